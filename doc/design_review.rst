@@ -11,7 +11,7 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. A second review of the
 same plan added the cases S1 to S6, and the testbench found D1 and D2 in the
 design and the mutant check D3 in the specification during the first full
-pass. Every finding was fixed in the plan and the
+pass. The latency check of the queues found D4 in the specification. Every finding was fixed in the plan and the
 specifications, or kept with its reason. Later changes to the architecture are
 reviewed the same way.
 
@@ -234,3 +234,14 @@ run records in ``runs/``.
        core cycles of the first room (interface 6). The design already did so.
      - ``bist``
      -
+   * - D4
+     - The specification gave the validate hit latency as 7 core cycles with
+       one stage spare. The completion queue is written in the cycle after
+       the write is accepted, so a hit takes 8 core cycles from the queue
+       read to the queue write, counting both, and no stage is spare.
+     - low
+     - The specification now states 8 cycles against the limit of 8 and no
+       spare stage (specification 3.1). The design is unchanged and meets the
+       limit.
+     - ``hits``
+     - ``scripts/hit_latency.sh``

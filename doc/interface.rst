@@ -518,7 +518,8 @@ registers. Each chain shifts from its ``scan_in`` bit to its ``scan_out`` bit.
 ===============
 
 A validate that hits goes from the command queue read to the completion queue
-write in 7 core cycles, within the limit of 8. Validates that hit retire one
+write in 8 core cycles, counting both, within the limit of 8, when its write is
+accepted at once. Validates that hit retire one
 every 2 core cycles. A miss holds its tracker entry for ``160`` core cycles
 when memory answers a read ``160 - P`` cycles after ``axi_arvalid`` rises, where
 ``P`` is the engine's own share of a miss, 10 core cycles. Misses then retire one

@@ -74,7 +74,8 @@ A transition passes these stages, each one core cycle.
    C3     read all four tag and all four data banks of the set
    C4     four tag compares, 512-to-128 way select, victim choice
    C5     check and rewrite of the entry, completion word
-   C6     write the way, AXI write, completion once the write is accepted
+   C6     write the way, AXI write; the tracker entry is done once the write
+          is accepted, and the completion queue is written in the next cycle
    =====  =============================================================
 
 Each bank has one port. Lookups (C3) take even slots and writes (C6) odd slots,

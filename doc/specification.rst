@@ -31,10 +31,10 @@ sign-off of the block. Its main figures are listed below.
    Scan shift clock                 100 MHz (10 ns) on both clock ports
    Standard cells                   about 50,000 (estimate), 7,000 um2 planned
    Macros                           10, 7,586 um2
-   Tracker depth N                  32 (allowed 16 to 48)
+   Tracker depth N                  48 (planned 32, allowed 16 to 48)
    Validate hit interval            2 core cycles
    Miss interval                    160/N core cycles at a 160-cycle round trip
-   Validate hit latency             7 core cycles, limit 8
+   Validate hit latency             8 core cycles, limit 8
    Outline                          3:2 tall, about 136 x 204 um (planned)
    Static IR drop                   3% at 1.25 times virus power (2.4% at virus
                                     power)
@@ -119,14 +119,19 @@ behind them.
 -----------
 
 A validate that hits passes the seven stages C0 to C6 of the lookup pipeline
-(Mopti-PSE microarchitecture, section 2). It goes from the command queue read
-to the completion queue write in 7 core cycles, against the limit of 8, when
-the scheduler accepts its write at once. The conflict check (C2) and the
-512-to-128 way select (C4) each complete in one cycle and cannot be split.
+(Mopti-PSE microarchitecture, section 2), and its completion is written to
+the completion queue in the cycle after the scheduler accepts its write. When
+the scheduler accepts the write at once, in C6, the validate goes from the
+command queue read to the completion queue write in 8 core cycles, counting
+the cycle of the read and the cycle of the write, against the limit of 8. The
+conflict check (C2) and the 512-to-128 way select (C4) each complete in one
+cycle and cannot be split.
 
-One stage is spare within the limit. It may go before C3. A spare stage
-between C3 and C6 would make the read-to-write distance even (section 3.2), so
-such stages come only in pairs, and a pair would take the latency to 9.
+No stage is spare within the limit: one more stage anywhere on this path
+would take the latency to 9. A stage between C3 and C6 would also make the
+read-to-write distance even (section 3.2), so such stages could only come in
+pairs. The latency is measured on the RTL by ``scripts/hit_latency.sh``, which
+runs the ``hits`` run and watches the two queues inside the design.
 
 Both one-cycle paths have 1,215 ps at SS, the period less the setup
 uncertainty. They were estimated to close in LVT with about 1.0 ns (way
@@ -592,6 +597,7 @@ levels is needed.
    Scan shift on the final netlist                      every chain shifts
    Four-state simulation from reset                     no control output unknown after reset
    Validate hit latency (``hit_latency_port_cycles``)   at most 8 core cycles and the crossing
+   Validate hit latency, queue read to queue write      at most 8 core cycles, counting both
    ===================================================  ========================================
 
 Figures that rest on the fakeram views, which are the macro power, the macro

@@ -47,6 +47,10 @@ expect_fail power_ratio "FAIL virus / workload standard-cell power 1.097" \
 expect_fail xprop "first: cmd_ready" \
     scripts/xprop.sh $cases/xprop_unreset.sv
 
+# Hit latency against a limit one cycle below the measured latency
+expect_fail hit_latency "FAIL worst 8 core cycles over 1 lone hits, 1 over the limit of 7" \
+    scripts/hit_latency.sh 7
+
 # Scan chain whose enable is tied low in one flop
 expect_fail scan_shift "FAIL 1 of 16 chains" \
     scripts/scan_shift.sh $cases/scan_stuck_enable.v
