@@ -513,7 +513,10 @@ must therefore stay light.
 The design has full scan. Synthesis maps every flop to a DFFHQN cell, which
 has a scan twin. After the floorplan, the flops are swapped for SDFH cells in
 the database. The chains are stitched by location after the first global
-placement.
+placement. Once the clock tree is built, each chain is reordered so that the
+flops of one leaf clock net follow each other, keeping its flops and its two
+ends. Links inside a leaf see little skew, which saves most of the shift-mode
+hold buffers that links between leaves need.
 
 There are 16 chains, balanced to within one flop in each domain. Chains 0 to
 14 hold core registers and chain 15 the fabric registers (Mopti-PSE interface

@@ -102,6 +102,7 @@ export SCAN_BAND            = 10
 # clock pins that are hung on it afterwards.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SCAN_REORDER_TCL       = $(FLOW_DIR)/scan_reorder.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 70

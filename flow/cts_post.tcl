@@ -61,6 +61,9 @@ dict for {pin flops} $::sram_clock_pins {
 global_connect
 detailed_placement
 
+# Scan chains by leaf, now that the leaves are known
+source $::env(SCAN_REORDER_TCL)
+
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
