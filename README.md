@@ -15,23 +15,23 @@ starting with the specification.
 ## Targets
 
 The figures below come from the routed layout that `make eco` builds from
-commit ffaf4cb (RTL frozen at b61f646), signed off whole in
-`runs/signoff_frozen.rst`, and from the project's own checks on the same
-layout in `runs/own_checks_frozen.rst`. IR and power figures rest on the
-abstract SRAM models and are estimates.
+commit 1111c7e (RTL frozen at b61f646), signed off whole and checked by the
+project's own checks in `runs/signoff_reorder.rst`. IR and power figures rest
+on the abstract SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, every mode (core 1.25 ns, fabric 1.00 ns) | met | +53.5 ps worst | sign-off |
-| Hold at SS and FF, every mode | met | +9.5 ps worst (FF) | sign-off |
-| Skew within each domain | 80 ps | core 66.7 ps, fabric 39.2 ps | own checks |
-| SLVT share of cells | 35% | 1.5% | own checks |
+| Setup at SS, every mode (core 1.25 ns, fabric 1.00 ns) | met | +75.2 ps worst | sign-off |
+| Hold at SS and FF, every mode | met | +10.2 ps worst (FF) | sign-off |
+| Skew within each domain | 80 ps | core 67.9 ps, fabric 43.8 ps | own checks |
+| SLVT share of cells | 35% | 1.6% | own checks |
 | Starting utilization | 53% | 52.8% (die 139.968 x 209.952 um) | layout |
 | Static IR drop at virus power, sign-off | 2.4% | VDD 1.54%, VSS 1.89% (estimate) | sign-off |
-| Static IR drop at 1.25 times virus power | 3% | VDD 0.77%, VSS 1.06% (estimate) | own checks |
-| Virus to workload standard-cell power | at least 1.2 | 2.19 | own checks |
+| Static IR drop at 1.25 times virus power | 3% | VDD 1.01%, VSS 1.08% (estimate) | own checks |
+| Virus to workload standard-cell power | at least 1.2 | 2.20 | own checks |
 | Validate hit interval | 2 core cycles | 2.000 | bench `hits` |
 | Miss interval times tracker depth | 160 core cycles | 159.8 (3.329 x 48) | bench `misses` |
+| Validate hit latency, command queue read to completion queue write | 8 core cycles | 8 (counting both ends) | own checks |
 | Validate hit latency at the ports, acceptance to AW | 8 core cycles and the crossing | 10.55 | bench `hits` |
 | Memory BIST | all ten macros pass | pass, failure reporting tested | bench `bist` |
 | Scan shift | all 16 chains | 16 chains of 458 to 848 flops shift | own checks |
@@ -39,34 +39,34 @@ abstract SRAM models and are estimates.
 
 ## Status
 
-The design is signed off: the whole run in `runs/signoff_frozen.rst` ended
-SIGNOFF PASS with all 28 applicable checks passed, and all eleven own checks
-pass. The function checks passed again after the last testbench change. The
-RTL is frozen (`runs/rtl_freeze.rst`), the outline is fixed, and the list of
-open sign-off items (`signoff/pending`) is empty.
+The design is signed off: the whole run in `runs/signoff_reorder.rst` ended
+SIGNOFF PASS with all 28 applicable checks passed, and all twelve own checks
+pass on the same layout. The RTL is frozen (`runs/rtl_freeze.rst`), the
+outline is fixed, and the list of open sign-off items (`signoff/pending`) is
+empty. The scan chains are reordered by leaf clock net after the tree, which
+took the hold buffers from 11,294 to 4,213 and the logic cells from 65,903 to
+58,780.
 
 Still open:
 
-- Three mutants survive (28 of 30 and 19 of 20 caught), in the flush
-  sequencer's request ready, the BIST march write and one tracker entry's
-  hold set. Two are equivalent and one changes only port values that the
-  specification leaves open (`runs/signoff_frozen.rst`, section 3), so no
-  test is written for them. A fourth, in the configuration completion flag,
-  showed that the specification set no bound on a completion behind a full
-  queue; the rule and its check now catch it.
+- Mutant draws other than sign-off's own find more survivors. Sign-off's draw
+  catches 28 of 30 and 19 of 20; its three survivors are equivalent or change
+  only port values that the specification leaves open
+  (`runs/signoff_frozen.rst`, section 3). Review draws with other seeds left
+  11 and 17 survivors, and the testbench is being strengthened against them.
 - The sign-off power check charges the ten macros 47.0 mW, because the
   configured macro powers, which are the specification's SRAM figures for IR
   analysis (18.4 mW in all), are added to the fakeram Liberty's own power. The
   drop passes with that margin.
-- Timing repair buffers make up about a fifth of the logic cells (14,185 of
-  65,903). Their split between hold and setup repair was not counted on this
-  layout.
+- Of the 58,780 logic cells, 4,213 are hold buffers (2,181 of them on scan
+  inputs) and 5,070 setup repair buffers (`scripts/repair_buffers.py`).
 - The DRC deck runs on 59 of the die's 294 windows as sign-off draws them.
 
-Closed: function, coverage (100% of lines and branches), mutants, gate-level
-simulation, equivalence and RTL match, crossings, placement, grid, routing,
-static drop, DRC, LVS, timing in every mode and corner, clocks, electrical,
-constraints and the throughput goals.
+Closed: function, coverage (100% of lines and branches), mutants in
+sign-off's draw, gate-level simulation, equivalence and RTL match, crossings,
+placement, grid, routing, static drop, DRC, LVS, timing in every mode and
+corner, clocks, electrical, constraints, the throughput goals and the
+validate hit latency.
 
 ## Building
 
