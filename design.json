@@ -76,7 +76,7 @@
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=bist",
-      "+test=bist_fail +bist_fault=3"
+      "+test=bist_fail +bist_fault=3 +bist_queue_fault=1"
     ]
   },
   "spec": "doc/interface.rst",

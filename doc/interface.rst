@@ -370,6 +370,14 @@ The outcome where requests meet on one resource is listed below.
                                         order of acceptance
    ===================================  =============================================
 
+The entry cache shows at the ports only through the ``COUNT_HITS`` and
+``COUNT_MISSES`` counters, and through the order in which commands complete.
+The entry of frame ``F`` lives in set ``F[7:0] ^ F[16:9] ^ F[25:18]``. A miss
+takes the lowest invalid way of its set that no other command holds, else the
+way that the set's tree pseudo-LRU names, else the lowest way that no other
+command holds. While no way of the set is held, a miss therefore never
+replaces the line of its set that was used last.
+
 8. Memory and agent traffic
 ===========================
 
@@ -454,7 +462,10 @@ payload with one pass bit per macro.
 
 The simulation models of the macros take the plusarg ``+bist_fault=N``, which
 makes the most significant read bit of the macro with pass bit ``N`` stick at
-zero, so that a testbench can check how a BIST failure is reported.
+zero, so that a testbench can check how a BIST failure is reported. The
+command queue macros also take ``+bist_queue_fault=N`` with ``N`` of 0 or 1,
+which adds the same fault to that queue macro, so that one run checks the
+report of a queue macro and of a data or tag bank together.
 
 10. Reset
 =========

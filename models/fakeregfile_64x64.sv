@@ -22,10 +22,12 @@ module fakeregfile_64x64 (
   // significant read bit at zero in the macro that holds command bits 63:0,
   // +bist_fault=1 in the one that holds bits 127:64 (instance name ending in
   // _hi). Command bits 63 and 127 are reserved in a configuration packet, so
-  // the BIST packet itself still passes the queue.
+  // the BIST packet itself still passes the queue. +bist_queue_fault=N does
+  // the same beside a data or tag bank fault of +bist_fault.
   initial begin
     string path;
     int    fault_index;
+    int    queue_index;
     int    half;
     path = $sformatf("%m");
     half = 0;
@@ -37,6 +39,9 @@ module fakeregfile_64x64 (
     stuck = 1'b0;
     if ($value$plusargs("bist_fault=%d", fault_index)) begin
       stuck = (fault_index == half);
+    end
+    if ($value$plusargs("bist_queue_fault=%d", queue_index)) begin
+      stuck = stuck || (queue_index == half);
     end
   end
 

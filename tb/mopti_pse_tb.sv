@@ -868,6 +868,8 @@ module mopti_pse_tb;
       fail($sformatf("hits: %0d hits counted, %0d lookups made", hits_after - hits_before, stream + 3));
     end
     most_recent_kept(3);
+    every_tag_bit();
+    newest_line_kept(6);
   endtask
 
   // Pseudo-LRU: the line used last in a set is never the next victim. Every
@@ -909,6 +911,76 @@ module mopti_pse_tb;
   function automatic bit [39:0] lru_frame(int set, int j);
     return (40'h50 << 18) + (40'(j + 1) << 9) + 40'(8'(set) ^ 8'(j + 1) ^ 8'h50);
   endfunction
+
+  // Each frame bit from 8 to 39 is set in one page, in a set of its own. The
+  // second lookup of every page hits, and no tag parity fault is counted.
+  task automatic every_tag_bit();
+    bit [39:0] frame [$];
+    bit [39:0] page;
+    bit [39:0] hits_before;
+    bit [39:0] misses_before;
+    bit [39:0] errors_before;
+    bit [39:0] hits_after;
+    bit [39:0] misses_after;
+    bit [39:0] errors_after;
+
+    for (int b = 8; b < 40; b++) begin
+      page = 40'h1 << b;
+      page = page | 40'(set_of(page) ^ 8'(b));
+      frame.push_back(page);
+      preload_page(40'h0, page, 16'h7A00 + 16'(b), SIZE_4K, 40'h7A00 + 40'(b));
+    end
+    read_register(REG_COUNT_ERRORS, errors_before);
+
+    // Fill one line per page
+    foreach (frame[i]) begin
+      void'(send(toggling_validate(40'h0, frame[i], 1'b1), ST_OK));
+    end
+    drain("every tag bit, fills");
+    read_register(REG_COUNT_HITS, hits_before);
+    read_register(REG_COUNT_MISSES, misses_before);
+
+    // Look every page up again
+    foreach (frame[i]) begin
+      void'(send(toggling_validate(40'h0, frame[i], 1'b0), ST_OK));
+    end
+    drain("every tag bit, hits");
+    read_register(REG_COUNT_HITS, hits_after);
+    read_register(REG_COUNT_MISSES, misses_after);
+    read_register(REG_COUNT_ERRORS, errors_after);
+    if (hits_after - hits_before != 40'(frame.size()) || misses_after != misses_before ||
+        errors_after != errors_before) begin
+      fail($sformatf("hits: %0d hits, %0d misses and %0d errors for %0d pages looked up again, one per tag bit",
+                     hits_after - hits_before, misses_after - misses_before, errors_after - errors_before,
+                     frame.size()));
+    end
+  endtask
+
+  // Pseudo-LRU: the line filled last in a set and then used again outlives
+  // the next miss of its set, whichever way it went to
+  task automatic newest_line_kept(int newest);
+    bit [39:0] hits_before;
+    bit [39:0] misses_before;
+    bit [39:0] hits_after;
+    bit [39:0] misses_after;
+
+    read_register(REG_COUNT_HITS, hits_before);
+    read_register(REG_COUNT_MISSES, misses_before);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int set = 0; set < 256; set++) begin
+        wait_room(32);
+        void'(send(validate_word(16'h5151, SIZE_4K, 1'b1, lru_frame(set, newest + (pass == 1)), 40'h0),
+                   ST_NOT_ASSIGNED));
+      end
+    end
+    drain("newest line kept");
+    read_register(REG_COUNT_HITS, hits_after);
+    read_register(REG_COUNT_MISSES, misses_after);
+    if (hits_after - hits_before != 40'd512 || misses_after - misses_before != 40'd256) begin
+      fail($sformatf("hits: %0d hits and %0d misses, expected 512 and 256, so the newest line of a set was evicted",
+                     hits_after - hits_before, misses_after - misses_before));
+    end
+  endtask
 
   // =========================================================================
   // misses: tracker depth, miss streams at both round-trip readings
@@ -971,6 +1043,48 @@ module mopti_pse_tb;
     end
   endtask
 
+  // Reads of the memory, held back, reach the expected number
+  task automatic wait_reads(int count, string where);
+    longint start;
+    start = core_cycle;
+    while (reads_outstanding < count && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+    end
+    if (reads_outstanding != count) begin
+      fail($sformatf("%s: %0d reads held, expected %0d", where, reads_outstanding, count));
+    end
+  endtask
+
+  // Five-step assigns in every tracker entry at once, with the heads and
+  // pages of all of them in cache set 0. Reads of 30 cycles and more keep
+  // the ways of the set held, so the count steps miss or wait for a held
+  // way while other entries replay. The payload, the page's own entry as
+  // its step wrote it, must come through the count steps.
+  task automatic heads_in_one_set();
+    bit [39:0]  page;
+    bit [127:0] entry;
+    bit         entry_seen [int];
+    int         reads_before;
+
+    memory_latency_min = 30;
+    memory_latency_max = 40;
+    reads_before = reads_log.size();
+    for (int k = 0; k < 2 * TRACKER_DEPTH; k++) begin
+      page = (40'(k + 1) << 26) + 40'h2_0100;
+      entry = owned_entry(16'h6600 + 16'(k), SIZE_4K, 1'b0, 1'b0, 40'h8000 + 40'(k));
+      void'(send(assign_word(16'h6600 + 16'(k), SIZE_4K, 1'b0, page, 40'h8000 + 40'(k)), ST_OK,
+                 40'(entry[21:0])));
+    end
+    drain("heads in one set");
+    for (int i = reads_before; i < reads_log.size(); i++) begin
+      entry_seen[reads_log[i].id] = 1'b1;
+    end
+    if (entry_seen.size() != TRACKER_DEPTH) begin
+      fail($sformatf("misses: %0d of %0d tracker entries read for the assigns in one set", entry_seen.size(),
+                     TRACKER_DEPTH));
+    end
+  endtask
+
   task automatic test_misses();
     int        count;
     bit [39:0] first;
@@ -1017,6 +1131,7 @@ module mopti_pse_tb;
     memory_latency_max   = 160;
     latency_from_arvalid = 1'b0;
     miss_stream(40'h38_0000, 40'h1, SIZE_4K, count, "miss_interval_at_port_cycles", interval_2m);
+    heads_in_one_set();
   endtask
 
   // =========================================================================
@@ -1325,6 +1440,30 @@ module mopti_pse_tb;
     return (40'(16 + index) << 18) + 40'h123;
   endfunction
 
+  // Every tracker entry ends a reclaim with AGENT_OWED: the reclaims miss
+  // with the reads held, so that they take the entries in order
+  task automatic owed_in_every_entry();
+    bit [39:0] page;
+
+    void'(config_write(REG_SD_TIMEOUT, 40'd300, ST_OK));
+    agent_mode[6] = AGENT_SILENT;
+    void'(send(reclaim_word(16'h0, SIZE_4K, shootdown_page(15)), ST_SD_TIMEOUT, 40'h0040));
+    drain("owed agent");
+    hold_reads = 1'b1;
+    for (int k = 0; k < TRACKER_DEPTH; k++) begin
+      page = (40'(8'h40 + k) << 18) + 40'h321;
+      preload_page(40'h0, page, 16'h0600 + 16'(k), SIZE_4K, 40'h900 + 40'(k));
+      void'(send(reclaim_word(16'h0, SIZE_4K, page), ST_AGENT_OWED, 40'h0040));
+    end
+    wait_reads(TRACKER_DEPTH, "owed in every entry");
+    hold_reads = 1'b0;
+    drain("owed in every entry");
+    void'(config_write(REG_AGENT_RELEASE, 40'h0040, ST_OK));
+    drain("owed released");
+    agent_mode[6]    = AGENT_NORMAL;
+    agent_restart[6] = 1'b1;
+  endtask
+
   task automatic test_shootdown();
     int unsigned serial;
     int unsigned behind;
@@ -1452,6 +1591,33 @@ module mopti_pse_tb;
       fail($sformatf("shootdown: head-of-line wait of %0.1f cycles exceeds the time-out plus the flush", hol));
     end
     normal_agents(5, 40);
+
+    // Finished validates wait in the tracker behind a full completion queue
+    // while another reclaim's shootdown answers, and keep their own status.
+    // The second group fills the lowest free entries, so entries 0 to 19
+    // all hold a finished validate.
+    cpl_ready_percent = 0;
+    for (int i = 0; i < 44; i++) begin
+      void'(send(validate_word(16'h0300, SIZE_4K, 1'b1, (40'd60 << 18) + 40'(i), 40'h0), ST_NOT_ASSIGNED, 0));
+      if (i == 23) begin
+        wait_core(400);
+      end
+    end
+    void'(send(reclaim_word(16'h0, SIZE_4K, shootdown_page(14)), ST_OK));
+    start = core_cycle;
+    while (sd_valid !== 1'b1 && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+    end
+    while (sd_valid === 1'b1 && core_cycle - start < 8000) begin
+      @(posedge core_clk);
+    end
+    if (core_cycle - start >= 8000) begin
+      fail("shootdown: the reclaim behind the full completion queue never ended its shootdown");
+    end
+    wait_core(300);
+    cpl_ready_percent = 100;
+    drain("completions held through a shootdown");
+    owed_in_every_entry();
   endtask
 
   // =========================================================================
@@ -1550,6 +1716,177 @@ module mopti_pse_tb;
     normal_agents(5, 30);
   endtask
 
+  // R1 at a high tracker entry: a long reclaim takes entry 0 and cold
+  // misses with their reads held take entries 1 to 26, so the miss holds its
+  // victim way from entry 27 and the lookups behind it start at entry 28.
+  // A wait on any entry but the holder shows as a late completion or none.
+  task automatic high_entry_wait();
+    bit [7:0]    set;
+    bit [39:0]   way_page [4];
+    bit [39:0]   miss_page;
+    bit [39:0]   reclaim_page;
+    int unsigned reclaim_serial;
+    int unsigned way_serial [4];
+    longint      start;
+
+    set = 8'hA7;
+    for (int j = 0; j < 5; j++) begin
+      bit [39:0] frame;
+      frame = (40'h3C << 18) + (40'(j + 1) << 9) + 40'(set ^ 8'(j + 1) ^ 8'h3C);
+      preload_page(40'h0, frame, 16'h0C10 + 16'(j), SIZE_4K, 40'h940 + 40'(j));
+      if (j < 4) begin
+        way_page[j] = frame;
+      end
+      else begin
+        miss_page = frame;
+      end
+    end
+    reclaim_page = (40'h3B << 18) + 40'h42;
+    preload_page(40'h0, reclaim_page, 16'h0D10, SIZE_4K, 40'hA10);
+    for (int j = 0; j < 4; j++) begin
+      void'(send(toggling_validate(40'h0, way_page[j], 1'b1), ST_OK));
+    end
+    drain("high entry set-up");
+
+    // Reclaim in entry 0, held misses in 1 to 26, the holder in 27
+    normal_agents(5, 30);
+    agent_delay[3]     = 1200;
+    memory_latency_min = 60;
+    memory_latency_max = 60;
+    reclaim_serial = send(reclaim_word(16'h0, SIZE_4K, reclaim_page), ST_OK);
+    start = core_cycle;
+    while (sd_valid !== 1'b1 && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (sd_valid !== 1'b1) begin
+      fail("ordering: the reclaim in entry 0 never started its shootdown");
+    end
+    hold_reads = 1'b1;
+    for (int index = 1; index <= 26; index++) begin
+      void'(send(validate_word(16'h0C7F, SIZE_4K, 1'b1, (40'h3A << 18) + 40'(index), 40'h0), ST_NOT_ASSIGNED));
+    end
+    void'(send(toggling_validate(40'h0, miss_page, 1'b1), ST_OK));
+    for (int j = 0; j < 4; j++) begin
+      way_serial[j] = send(toggling_validate(40'h0, way_page[j], 1'b0), ST_OK);
+    end
+    while (reads_outstanding < 27 && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+    end
+    if (reads_outstanding < 27) begin
+      fail($sformatf("ordering: %0d of the 27 held misses reached memory", reads_outstanding));
+    end
+    wait_core(100);
+    hold_reads = 1'b0;
+    drain("high entry wait");
+
+    for (int j = 0; j < 4; j++) begin
+      if (completion_at[way_serial[j]] > completion_at[reclaim_serial]) begin
+        fail($sformatf("ordering: a lookup of page %h behind the miss of page %h completed at %0t, after the unrelated reclaim at %0t",
+                       way_page[j], miss_page, completion_at[way_serial[j]], completion_at[reclaim_serial]));
+      end
+    end
+    normal_agents(5, 30);
+  endtask
+
+  function automatic bit [39:0] way_frame(int set, int j);
+    return (40'h70 << 18) + (40'(j + 1) << 9) + 40'(8'(set) ^ 8'(j + 1) ^ 8'h70);
+  endfunction
+
+  // R1 in every tracker entry: sixteen misses at a time hold one way each
+  // in their own set, and of the four pages cached in that set exactly the
+  // one in the held way waits for the miss. Cold misses below lift the
+  // holders to entries 16 to 31 and 32 to 47 and return first. The order of
+  // the last uses moves the victim from way to way between the sets.
+  task automatic held_way_every_entry();
+    int          set;
+    int          waited;
+    int unsigned holder_serial [16];
+    int unsigned way_serial [16][4];
+    int unsigned filler_serial [$];
+
+    void'(config_write(REG_TABLE_BASE, 40'h0, ST_OK, 0));
+    drain("held way per entry set-up");
+    for (int batch = 0; batch < 3; batch++) begin
+      // Four pages fill ways 0 to 3 of each set, then some are used again
+      memory_latency_min = 10;
+      memory_latency_max = 10;
+      for (int i = 0; i < 16; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          void'(send(validate_word(16'h0707, SIZE_4K, 1'b1, way_frame(8'h40 + 16 * batch + i, j), 40'h0),
+                     ST_NOT_ASSIGNED));
+        end
+      end
+      drain("held way per entry fill");
+      for (int i = 0; i < 16; i++) begin
+        int touch [$];
+        set = 8'h40 + 16 * batch + i;
+        case ((i + batch) % 4)
+          1: begin
+            touch.push_back(0);
+            touch.push_back(3);
+          end
+          2: touch.push_back(0);
+          3: begin
+            touch.push_back(2);
+            touch.push_back(1);
+          end
+          default: ;
+        endcase
+        foreach (touch[t]) begin
+          void'(send(validate_word(16'h0707, SIZE_4K, 1'b1, way_frame(set, touch[t]), 40'h0), ST_NOT_ASSIGNED));
+        end
+      end
+      drain("held way per entry use");
+
+      // Fillers, then the holders, with every read held
+      hold_reads = 1'b1;
+      memory_latency_min = 2;
+      memory_latency_max = 2;
+      filler_serial.delete();
+      for (int f = 0; f < 16 * batch; f++) begin
+        filler_serial.push_back(send(validate_word(16'h0707, SIZE_4K, 1'b1,
+                                                   (40'h71 << 18) + (40'(batch + 1) << 9) +
+                                                   40'(8'(8'hA0 + f) ^ 8'(batch + 1) ^ 8'h71), 40'h0),
+                                     ST_NOT_ASSIGNED));
+      end
+      wait_reads(16 * batch, "held way fillers");
+      memory_latency_min = 600;
+      memory_latency_max = 600;
+      for (int i = 0; i < 16; i++) begin
+        holder_serial[i] = send(validate_word(16'h0707, SIZE_4K, 1'b1, way_frame(8'h40 + 16 * batch + i, 4), 40'h0),
+                                ST_NOT_ASSIGNED);
+      end
+      wait_reads(16 * batch + 16, "held way holders");
+      hold_reads = 1'b0;
+      foreach (filler_serial[f]) begin
+        wait_done(filler_serial[f]);
+      end
+
+      // Every page of every set looked up while its holder waits
+      for (int i = 0; i < 16; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          way_serial[i][j] = send(validate_word(16'h0707, SIZE_4K, 1'b1, way_frame(8'h40 + 16 * batch + i, j), 40'h0),
+                                  ST_NOT_ASSIGNED);
+        end
+      end
+      memory_latency_min = 10;
+      memory_latency_max = 10;
+      drain("held way per entry");
+      for (int i = 0; i < 16; i++) begin
+        waited = 0;
+        for (int j = 0; j < 4; j++) begin
+          if (completion_at[way_serial[i][j]] > completion_at[holder_serial[i]]) begin
+            waited++;
+          end
+        end
+        if (waited != 1) begin
+          fail($sformatf("ordering: %0d of the four cached pages of set %h waited for the miss in entry %0d",
+                         waited, 8'h40 + 16 * batch + i, 16 * batch + i));
+        end
+      end
+    end
+  endtask
+
   task automatic test_ordering();
     bit [7:0]  set;
     bit [39:0] way_page [8];
@@ -1617,6 +1954,8 @@ module mopti_pse_tb;
     end
     drain("victim race");
     held_way_wait();
+    high_entry_wait();
+    held_way_every_entry();
 
     // Protocol model, own read waits: an assign whose page is its own 1 GiB
     // and 2 MiB head writes one entry three times, while misses of other
@@ -1698,6 +2037,53 @@ module mopti_pse_tb;
   // =========================================================================
   // pressure: back-pressure on every channel
   // =========================================================================
+  // With both write channels stopped, three hits fill the write queue ahead
+  // of a miss, whose write then waits in the last stage. That write ends a
+  // one-step assign in the first round and leads to a reclaim's shootdown
+  // in the second.
+  task automatic last_write_stage();
+    bit [39:0] first;
+    bit [39:0] reclaim_page;
+    bit        value;
+
+    first              = 40'h3E << 18;
+    reclaim_page       = (40'h3D << 18) + 40'h77;
+    awready_percent    = 100;
+    wready_percent     = 100;
+    arready_percent    = 100;
+    rvalid_gap_percent = 0;
+    memory_latency_min = 60;
+    memory_latency_max = 60;
+    for (int i = 0; i < 3; i++) begin
+      preload_page(40'h0, first + 40'(i), 16'h0F0F, SIZE_4K, 40'h60 + 40'(i));
+    end
+    preload_page(40'h0, reclaim_page, 16'h0F1F, SIZE_4K, 40'h70);
+    value = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      value = !value;
+      for (int i = 0; i < 3; i++) begin
+        void'(send(toggling_validate(40'h0, first + 40'(i), value), ST_OK));
+      end
+      drain("last write stage set-up");
+      awready_percent = 0;
+      wready_percent  = 0;
+      if (round == 0) begin
+        void'(send(assign_word(16'h0F2F, SIZE_1G, 1'b0, 40'h3F << 18, 40'h4_0000), ST_OK));
+      end
+      else begin
+        void'(send(reclaim_word(16'h0, SIZE_4K, reclaim_page), ST_OK));
+      end
+      value = !value;
+      for (int i = 0; i < 3; i++) begin
+        void'(send(toggling_validate(40'h0, first + 40'(i), value), ST_OK));
+      end
+      wait_core(200);
+      awready_percent = 100;
+      wready_percent  = 100;
+      drain("last write stage");
+    end
+  endtask
+
   task automatic test_pressure();
     int commands;
     commands = 2500;
@@ -1748,6 +2134,7 @@ module mopti_pse_tb;
 
     run_traffic(commands, 200);
     drain("pressure");
+    last_write_stage();
 
     $display("STATS stalls cmd %0d cpl %0d aw %0d w %0d b %0d ar %0d r %0d fk %0d", stall_cmd, stall_cpl,
              stall_aw, stall_w, stall_b, stall_ar, stall_r, stall_fk);
@@ -1865,8 +2252,9 @@ module mopti_pse_tb;
 
     // R6: a fabric reset ends a shootdown, and the reclaim reports it
     busy_page = (40'd40 << 18) + 40'h77;
-    agent_delay[4] = 300;
-    serial = send(reclaim_word(16'h0, SIZE_4K, busy_page), ST_SD_ABORTED, 40'h0010);
+    agent_delay[4]  = 300;
+    agent_delay[15] = 300;
+    serial = send(reclaim_word(16'h0, SIZE_4K, busy_page), ST_SD_ABORTED, 40'h8010);
     start = core_cycle;
     while (sd_valid !== 1'b1 && core_cycle - start < 2000) begin
       @(posedge fabric_clk);
@@ -1882,6 +2270,31 @@ module mopti_pse_tb;
     void'(send(reclaim_word(16'h0, SIZE_4K, busy_page), ST_OK));
     drain("reclaim after the aborted shootdown");
     normal_agents(5, 30);
+
+    // A reclaim whose busy write is accepted during a fabric reset shoots
+    // down its own page once the reset is over
+    busy_page  = (40'd44 << 18) + 40'h77;
+    hold_reads = 1'b1;
+    serial = send(reclaim_word(16'h0, SIZE_4K, busy_page), ST_OK);
+    start = core_cycle;
+    while (reads_outstanding == 0 && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (reads_outstanding == 0) begin
+      fail("resets: the reclaim before the fabric reset never read its entry");
+    end
+    fork
+      reset_pulse(RESET_FABRIC, 400.0, 0.0, 1'b0);
+      begin
+        #(40.0);
+        hold_reads = 1'b0;
+      end
+    join
+    foreach (pending[i]) begin
+      pending[i].may_drop = 1'b0;
+    end
+    wait_done(serial);
+    drain("shootdown request held through a fabric reset");
 
     // R6, S2, S3: a core reset ends a shootdown, the page stays
     // busy, and the slow agent owes until its old acknowledgement comes
@@ -2009,6 +2422,13 @@ module mopti_pse_tb;
     void'(config_read(REG_BIST_CTRL, ST_OK, 40'h7FF));
     wait_done(bist, 200000);
     $display("FIGURE bist_ns %0.1f", completion_at[bist] - started);
+
+    // March C- makes ten accesses to every word of the one-port banks, and
+    // the invalidation walk follows, so a shorter BIST skipped some words
+    if (completion_at[bist] - cmd_accept_at[bist] < real'(10 * 256 + INVALIDATE_CYCLES) * core_period_ns) begin
+      fail($sformatf("bist: completion %0.1f ns after the packet, less than March C- and the walk at %0d core cycles",
+                     completion_at[bist] - cmd_accept_at[bist], 10 * 256 + INVALIDATE_CYCLES));
+    end
     drain("bist", 200000);
     check_hold_off(bist, "bist");
 
@@ -2115,6 +2535,7 @@ module mopti_pse_tb;
 
   task automatic test_bist_fail();
     int          fault;
+    int          queue_fault;
     int unsigned bist;
     bit [9:0]    pass;
     if (!$value$plusargs("bist_fault=%d", fault) || fault < 0 || fault > 9) begin
@@ -2123,10 +2544,23 @@ module mopti_pse_tb;
     end
     pass = 10'h3FF;
     pass[fault] = 1'b0;
+    if ($value$plusargs("bist_queue_fault=%d", queue_fault)) begin
+      if (queue_fault < 0 || queue_fault > 1) begin
+        fail("bist_fail: +bist_queue_fault names command queue macro 0 or 1");
+        return;
+      end
+      pass[queue_fault] = 1'b0;
+    end
     bist = config_write(REG_BIST_CTRL, 40'h1, ST_BIST_FAIL, {30'h0, pass});
     void'(config_read(REG_BIST_CTRL, ST_OK, {29'h0, 1'b1, pass}));
     wait_done(bist, 200000);
     drain("bist failure", 200000);
+
+    // A second BIST without a reset between finds the same fault
+    bist = config_write(REG_BIST_CTRL, 40'h1, ST_BIST_FAIL, {30'h0, pass});
+    void'(config_read(REG_BIST_CTRL, ST_OK, {29'h0, 1'b1, pass}));
+    wait_done(bist, 200000);
+    drain("second bist failure", 200000);
   endtask
 
   // -------------------------------------------------------------------------

@@ -83,6 +83,11 @@ package pse_tb_scoreboard_pkg;
         bist_expected_pass[fault] = 1'b0;
       end
     end
+    if ($value$plusargs("bist_queue_fault=%d", fault)) begin
+      if (fault >= 0 && fault < 2) begin
+        bist_expected_pass[fault] = 1'b0;
+      end
+    end
   endfunction
 
   // Memory and model together, for tables laid out before a test
@@ -433,6 +438,7 @@ package pse_tb_scoreboard_pkg;
     end
     else begin
       check_transition(command, completion, at, status, payload);
+      payload_other = payload;
       transitions_seen++;
     end
 
