@@ -27,3 +27,4 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 11,ir_grid.rst,b61f646,final report,34.4,0,not timed,50 on 48 edges,0,not counted,not counted
 12,signoff_frozen.rst,b61f646,sign-off,53.5,0,9.5 (FF),62 on 62 edges,0,17914,65903
 13,signoff_reorder.rst,b61f646,sign-off,75.2,0,10.2 (FF),71 on 66 edges,0,17346,58780
+14,signoff_reorder.rst,b61f646,sign-off (testbench of f16e02b),75.2,0,10.2 (FF),71 on 66 edges,0,17346,58780

@@ -161,3 +161,26 @@ same bump budget. It rests on the specification's SRAM powers and is an
 estimate. The hit latency check is new: it runs the ``hits`` run on the RTL
 and watches the command queue read and the completion queue write inside the
 design, which the testbench itself may not do.
+
+6. DRC in other windows
+=======================
+
+Sign-off's DRC deck runs on 59 of the die's 294 windows of 10 um. Six more
+draws (``--only drc --seed 1`` to ``--seed 6``) ran on the same layout, and
+each passed with no marker judged. Together with sign-off's own draw they
+covered 189 of the 294 windows, counted from the window files of each run.
+Each draw found 57,047 to 61,819 markers in the 14 rules that stock blocks
+break too, which sign-off does not judge. The other 105 windows were not
+checked.
+
+7. Whole run after the testbench change
+=======================================
+
+After the testbench gained the checks of ``runs/mutant_review.rst``, the
+whole sign-off ran again with ``--record`` at commit f16e02b, on the same
+layout, in 91 minutes on eight threads beside other runs. It ended SIGNOFF
+PASS with the same 28 checks passed. Every layout, timing, power and drop
+figure equals that of section 4. The twelve runs took 11.0 s of simulation
+together. Coverage stayed at 100% of lines and branches, and sign-off's draw
+of mutants caught 28 of 30 and 19 of 20, with the same three survivors as in
+``runs/signoff_frozen.rst``, section 3.

@@ -15,9 +15,10 @@ starting with the specification.
 ## Targets
 
 The figures below come from the routed layout that `make eco` builds from
-commit 1111c7e (RTL frozen at b61f646), signed off whole and checked by the
-project's own checks in `runs/signoff_reorder.rst`. IR and power figures rest
-on the abstract SRAM models and are estimates.
+commit 1111c7e (RTL frozen at b61f646), checked by the project's own checks
+and signed off whole, last at commit f16e02b with the current testbench
+(`runs/signoff_reorder.rst`). IR and power figures rest on the abstract SRAM
+models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,9 +40,10 @@ on the abstract SRAM models and are estimates.
 
 ## Status
 
-The design is signed off: the whole run in `runs/signoff_reorder.rst` ended
-SIGNOFF PASS with all 28 applicable checks passed, and all twelve own checks
-pass on the same layout. The RTL is frozen (`runs/rtl_freeze.rst`), the
+The design is signed off: the whole run at commit f16e02b in
+`runs/signoff_reorder.rst` ended SIGNOFF PASS with all 28 applicable checks
+passed, and all twelve own checks pass on the same layout. `.ci/run` passed
+all seven steps in a fresh clone at that commit. The RTL is frozen (`runs/rtl_freeze.rst`), the
 outline is fixed, and the list of open sign-off items (`signoff/pending`) is
 empty. The scan chains are reordered by leaf clock net after the tree, which
 took the hold buffers from 11,294 to 4,213 and the logic cells from 65,903 to
@@ -49,11 +51,13 @@ took the hold buffers from 11,294 to 4,213 and the logic cells from 65,903 to
 
 Still open:
 
-- Mutant draws other than sign-off's own find more survivors. Sign-off's draw
-  catches 28 of 30 and 19 of 20; its three survivors are equivalent or change
-  only port values that the specification leaves open
-  (`runs/signoff_frozen.rst`, section 3). Review draws with other seeds left
-  11 and 17 survivors, and the testbench is being strengthened against them.
+- Mutant draws other than sign-off's own: two review draws had left 11 and
+  17 survivors, and after the testbench gained checks for them both pass
+  their bars (28 of 30 and 16 of 20, 27 of 30 and 18 of 20). The eleven
+  survivors left there, and the three of sign-off's own draw, are equivalent
+  or change only values that the specification leaves open
+  (`runs/mutant_review.rst`, `runs/signoff_frozen.rst` section 3). Other
+  draws may find others, and the record lists the testbench's known gaps.
 - The sign-off power check charges the ten macros 47.0 mW, because the
   configured macro powers, which are the specification's SRAM figures for IR
   analysis (18.4 mW in all), are added to the fakeram Liberty's own power. The
@@ -61,6 +65,8 @@ Still open:
 - Of the 58,780 logic cells, 4,213 are hold buffers (2,181 of them on scan
   inputs) and 5,070 setup repair buffers (`scripts/repair_buffers.py`).
 - The DRC deck runs on 59 of the die's 294 windows as sign-off draws them.
+  Six more draws on the same layout passed, covering 189 windows in all; the
+  other 105 were not checked.
 
 Closed: function, coverage (100% of lines and branches), mutants in
 sign-off's draw, gate-level simulation, equivalence and RTL match, crossings,
