@@ -94,3 +94,13 @@ max = 2.0
 figure = "miss_interval_times_depth"
 value = "bench_miss_interval_cycles * bench_tracker_depth"
 max = 160.0
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 139.968 x 209.952 um, 3:2 tall, from the frozen synthesis at 53% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29387.0
