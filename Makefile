@@ -24,7 +24,8 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
         SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place cts grt route gds eco views signoff own-checks picture check-floorplan test-floorplan-check clean FORCE
+.PHONY: synth floorplan place cts grt route gds eco views views-readback test-views-checks signoff own-checks picture \
+        check-floorplan test-floorplan-check clean FORCE
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -170,30 +171,71 @@ picture: $(STAMPS)/eco.done
 # Hand-off views and sign-off
 # ---------------------------------------------------------------------------
 
-# Each corner's Liberty and each mode's constraints in a session of its own,
-# from the database that the ECO left
-VIEWS := $(BUILD)/views
+# The hand-off set that the integration notes list, in one place. The check
+# fails on a missing, empty, unlisted or malformed file, and writes the
+# manifest of exactly these files.
+VIEWS        := $(BUILD)/views
+VIEWS_WORK   := $(BUILD)/views_work
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift bist
+VIEW_FILES   := mopti_pse.gds mopti_pse.lef $(foreach corner,$(VIEW_CORNERS),mopti_pse_$(corner).lib) \
+                mopti_pse.v mopti_pse.spef $(foreach mode,$(VIEW_MODES),mopti_pse_$(mode).sdc) \
+                mopti_pse_virus.vcd.gz mopti_pse_virus.txt mopti_pse_ir.csv mopti_pse_ir.png
 
+# The views and their read-back keep to four processors, whatever NUM_CORES
+# gives the layout steps.
+VIEWS_THREADS := 4
+ifndef VIEWS_CPUS
+VIEWS_CPUS    := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:4])))')
+endif
+VIEWS_PINNED  := taskset -c $(VIEWS_CPUS)
+VIEWS_SETTINGS = PROJECT=$(CURDIR) RESULTS=$(ECO_RESULTS) VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) SPEF=$(VIEWS)/mopti_pse.spef \
+                 THREADS=$(VIEWS_THREADS)
+VIEWS_KEEPOUT_UM := $(shell sed -n 's/^export PLAN_KEEPOUT_SIZE *= *//p' flow/config.mk)
+
+# From the database that the ECO left: each corner's Liberty and each mode's
+# constraints in a session of its own, the parasitics of the extraction
+# rules' only corner, and the virus run on the final netlist with the drop
+# map of its power
 views: $(STAMPS)/eco.done
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	    PROJECT=$(CURDIR) RESULTS=$(ECO_RESULTS) VIEWS=$(VIEWS) CORNER=$$corner \
-	        $(call run_layout_script,$(CURDIR)/flow/views_timing.tcl) > $(VIEWS)/timing_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS)/timing_$$corner.log; exit 1; }; \
-	done
-	for mode in func shift bist; do \
-	    PROJECT=$(CURDIR) RESULTS=$(ECO_RESULTS) VIEWS=$(VIEWS) MODE=$$mode \
-	        $(call run_layout_script,$(CURDIR)/flow/views_sdc.tcl) > $(VIEWS)/sdc_$$mode.log 2>&1 \
-	        || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
-	done
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mopti_pse.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mopti_pse.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mopti_pse.spef
-	cd $(VIEWS) && for view in mopti_pse.gds mopti_pse.lef mopti_pse_slow.lib mopti_pse_fast.lib mopti_pse.v \
-	    mopti_pse.spef mopti_pse_func.sdc mopti_pse_shift.sdc mopti_pse_bist.sdc; do \
-	    test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	$(VIEWS_SETTINGS) $(VIEWS_PINNED) $(call run_layout_script,$(CURDIR)/flow/views_abstract.tcl) \
+	    > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	    $(VIEWS_SETTINGS) CORNER=$$corner $(VIEWS_PINNED) $(call run_layout_script,$(CURDIR)/flow/views_timing.tcl) \
+	        > $(VIEWS_WORK)/timing_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_$$corner.log; exit 1; }; \
 	done
+	for mode in $(VIEW_MODES); do \
+	    $(VIEWS_SETTINGS) MODE=$$mode $(VIEWS_PINNED) $(call run_layout_script,$(CURDIR)/flow/views_sdc.tcl) \
+	        > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+	ACTIVITY_VCD=$(VIEWS)/mopti_pse_virus.vcd.gz $(VIEWS_PINNED) scripts/activity_power.sh \
+	    $(VIEWS)/mopti_pse.v $(VIEWS)/mopti_pse.spef virus $(VIEWS_WORK)/virus/virus
+	{ echo "stimulus mopti_pse_virus.vcd.gz"; echo "netlist mopti_pse.v"; echo "scope mopti_pse_tb/dut"; \
+	  sed -n 's/^TEST /test /p; s/^FIGURE virus_\(from\|to\)_ns /window_\1_ns /p' $(VIEWS_WORK)/virus/virus.sim.log; } \
+	    | awk '{ name = $$1; sub(/^[^ ]+ /, ""); printf "%-16s %s\n", name, $$0 }' > $(VIEWS)/mopti_pse_virus.txt
+	$(VIEWS_PINNED) scripts/ir_map.py $(ECO_RESULTS)/6_final.def $(VIEWS_WORK)/virus/virus.instances.rpt \
+	    --map $(VIEWS)/mopti_pse_ir.png --csv $(VIEWS)/mopti_pse_ir.csv --work $(VIEWS_WORK)/ir_map
+	scripts/check_views.py $(VIEWS) $(VIEW_FILES) --platform $(FLOW_HOME)/platforms/asap7 \
+	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --keepout-um $(VIEWS_KEEPOUT_UM)
+
+# Each Liberty view in a wrapper at the port budgets, against flat timing of
+# the final netlist at the same corner. Run after make views.
+VIEWS_READBACK := $(BUILD)/views_readback
+
+views-readback:
+	test -s $(VIEWS)/MANIFEST.txt || { echo "views_readback: FAIL no checked views in $(VIEWS)"; exit 1; }
+	$(VIEWS_PINNED) scripts/views_readback.py $(VIEWS) $(VIEWS_READBACK) --threads $(VIEWS_THREADS) -- \
+	    $(call run_layout_script,)
+
+# The checks of the views on inputs that they must refuse
+test-views-checks:
+	$(VIEWS_PINNED) tests/cases/views_bad_inputs.sh $(VIEWS) $(ECO_RESULTS) $(BUILD)/tests/views \
+	    $(FLOW_HOME)/platforms/asap7 $(VIEWS_KEEPOUT_UM) $(call run_layout_script,)
 
 # The own checks run ahead of sign-off and do not stop it when they fail, so
 # that both always run. The target then fails on either verdict.

@@ -1,23 +1,34 @@
 # ---------------------------------------------------------------------------
-# views_timing.tcl  Liberty model of one corner, and the LEF abstract
+# views_timing.tcl  Liberty model of one process corner
 # ---------------------------------------------------------------------------
 
-# One corner a session: with both loaded, the fast model would take the slow
-# clock-to-output delays and hide hold misses at the level above.
+# One corner a session: with several loaded, the fast model would take the
+# slow clock-to-output delays and hide hold misses at the level above.
 set corner $::env(CORNER)
+set process [string toupper $corner]
+set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] corner_libraries.tcl]
-read_corner_libraries [dict get {slow SS fast FF} $corner]
+read_corner_libraries $process
 
 read_db $::env(RESULTS)/6_final.odb
-read_spef $::env(RESULTS)/6_final.spef
+read_spef $::env(SPEF)
 
-# Functional constraints on the built tree, without port drivers
+# Functional constraints on the built tree, without port drivers. The model
+# would otherwise count the clock port's driver into every arc.
 set ::clock_tree_built 1
 set ports_undriven 1
-read_sdc $::env(PROJECT)/constraints/func.sdc
+read_sdc [expr {[info exists ::env(MODEL_SDC)] ? $::env(MODEL_SDC) : "$::env(PROJECT)/constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name mopti_pse_$corner $::env(VIEWS)/mopti_pse_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mopti_pse.lef
+# The constraints as the session holds them, kept beside the model
+set applied $::env(WORK)/model_$corner.sdc
+write_sdc $applied
+set handle [open $applied]
+set drivers [regexp -all -line {^\s*set_driving_cell\y} [read $handle]]
+close $handle
+if {$drivers} {
+    error "the constraints of the $corner model hold $drivers set_driving_cell lines, see $applied"
 }
+
+write_timing_model -library_name mopti_pse_$corner $::env(VIEWS)/mopti_pse_$corner.lib
+puts "VIEWS timing model $corner written"

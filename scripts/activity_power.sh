@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 # Usage: scripts/activity_power.sh NETLIST SPEF|- TEST OUTPUT_PREFIX
 # Writes OUTPUT_PREFIX.power.rpt (groups) and OUTPUT_PREFIX.instances.rpt.
+# With ACTIVITY_VCD set, the dump is kept there, gzipped when it ends in .gz.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -42,9 +43,27 @@ rm -f "$prefix.power.rpt" "$prefix.instances.rpt"
 POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_VCD=$vcd POWER_SDC=constraints/func.sdc POWER_OUT=$prefix \
     timeout 3600 sta -no_init -threads 4 -exit scripts/activity_power.tcl > "$prefix.power.log" 2>&1
 status=$?
-rm -f "$vcd"
 if [ "$status" -ne 0 ] || ! grep -q "ACTIVITY_POWER done" "$prefix.power.log"; then
+    rm -f "$vcd"
     echo "activity_power: FAIL power analysis stopped (exit $status), see $prefix.power.log"
+    exit 1
+fi
+
+# Dump kept for the hand-off views. The fastest gzip level packs a dump
+# nearly as small as the default does, in a fifth of the time.
+kept=${ACTIVITY_VCD:-}
+if [ -z "$kept" ]; then
+    rm -f "$vcd"
+elif [[ "$kept" == *.gz ]]; then
+    if ! gzip -1 -c "$vcd" > "$kept"; then
+        rm -f "$vcd" "$kept"
+        echo "activity_power: FAIL cannot write $kept"
+        exit 1
+    fi
+    rm -f "$vcd"
+elif ! mv "$vcd" "$kept"; then
+    rm -f "$vcd"
+    echo "activity_power: FAIL cannot write $kept"
     exit 1
 fi
 total=$(awk '$1 == "Total" { print $5 }' "$prefix.power.rpt")

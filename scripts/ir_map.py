@@ -190,6 +190,7 @@ def main():
     parser.add_argument("def_file", help="routed DEF with the supply grid")
     parser.add_argument("power", help="per-instance virus power (TSV, report_power -instances text or JSON)")
     parser.add_argument("--map", required=True, help="PNG to write")
+    parser.add_argument("--csv", help="CSV of the drop at every instance terminal, both rails")
     parser.add_argument("--corner", default="typical", choices=("typical", "slow", "fast"))
     parser.add_argument("--work", default="build/scripts/ir_map")
     parser.add_argument("--lef", nargs="+", help="LEF files for macro sizes (default: the kit's)")
@@ -270,6 +271,7 @@ def main():
     # Drop at every instance terminal
     drops = {}
     worst = {}
+    points_of = {}
     for rail in ("VDD", "VSS"):
         points = []
         path = os.path.join(args.work, f"{rail}.voltage.csv")
@@ -282,7 +284,7 @@ def main():
                 for row in reader:
                     volts = float(row[5])
                     drop = supply - volts if rail == "VDD" else volts
-                    points.append((float(row[3]), float(row[4]), 100.0 * drop / supply, row[0]))
+                    points.append((float(row[3]), float(row[4]), 100.0 * drop / supply, row[0], volts))
         except (OSError, ValueError, IndexError, StopIteration) as error:
             print(f"ir_map: FAIL cannot read {path}: {error}")
             return 1
@@ -291,12 +293,21 @@ def main():
             return 1
         worst[rail] = max(points, key=lambda point: point[2])
         drops[rail] = numpy.array([point[:3] for point in points])
+        points_of[rail] = points
 
     scale_top = max(LIMIT_PCT, max(point[2] for point in worst.values()))
     note = (f"Written by scripts/ir_map.py from {args.def_file} and {args.power}: static drop in % of {supply:g} V "
             f"at 1.25 times virus power, VDD left and VSS right, bumps as rings (filled: the panel's rail), "
             f"macros grey, keep-out black, magenta over {LIMIT_PCT:g}%")
     draw_map(args.map, layout, sizes, drops, all_bumps, scale_top, note)
+    if args.csv:
+        with open(args.csv, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["rail", "instance", "x_um", "y_um", "voltage_v", "drop_mv", "drop_pct"])
+            for rail in ("VDD", "VSS"):
+                for x, y, pct, name, volts in points_of[rail]:
+                    writer.writerow([rail, name, f"{x:.3f}", f"{y:.3f}", f"{volts:.6f}",
+                                     f"{pct * supply * 10:.4f}", f"{pct:.5f}"])
 
     print(f"Corner {args.corner}, supply {supply:.3f} V; {sum(1 for b in all_bumps if b[0] == 'VDD')} VDD and "
           f"{sum(1 for b in all_bumps if b[0] == 'VSS')} VSS bumps, each fed over a {PAD_UM:g} um pad on M9")
@@ -304,9 +315,11 @@ def main():
           f"({powers.group(1)} instances matched), macros {macro_watts * 1e3:.2f} mW "
           f"(estimates from abstract models)")
     for rail in ("VDD", "VSS"):
-        x, y, pct, name = worst[rail]
+        x, y, pct, name, _ = worst[rail]
         print(f"{rail}: worst drop {pct:.3f}% ({pct * supply * 10:.2f} mV) at {name} ({x:.1f}, {y:.1f})")
     print(f"Map: {args.map} ({os.path.getsize(args.map) // 1024} kB)")
+    if args.csv:
+        print(f"Values: {args.csv} ({os.path.getsize(args.csv) // 1024} kB)")
 
     summary = ", ".join(f"{rail} {worst[rail][2]:.2f}%" for rail in ("VDD", "VSS"))
     verdict = "PASS" if all(worst[rail][2] <= LIMIT_PCT for rail in worst) else "FAIL"

@@ -1,0 +1,206 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# views_bad_inputs.sh  View checks and read-back on inputs they must refuse
+# ---------------------------------------------------------------------------
+# Usage: views_bad_inputs.sh VIEWS RESULTS WORK_FOLDER PLATFORM KEEPOUT_UM TIMER_COMMAND..
+
+set -u
+cd "$(dirname "$0")/../.."
+
+views=$(realpath -m -- "$1")
+results=$(realpath -m -- "$2")
+work=$(realpath -m -- "$3")
+platform=$4
+keepout=$5
+shift 5
+timer=("$@")
+
+# The views that make views listed in its manifest
+if [ ! -s "$views/MANIFEST.txt" ]; then
+    echo "FAIL  no manifest of built views in $views to start the cases from"
+    exit 1
+fi
+mapfile -t files < <(awk 'NR > 1 { print $1 }' "$views/MANIFEST.txt")
+if [ ${#files[@]} -eq 0 ]; then
+    echo "FAIL  the manifest in $views lists no views"
+    exit 1
+fi
+for name in "${files[@]}"; do
+    if [ ! -s "$views/$name" ]; then
+        echo "FAIL  no built view $views/$name to start the cases from"
+        exit 1
+    fi
+done
+rm -rf "$work"
+mkdir -p "$work"
+status=0
+
+# A copy of the views, linked but for the file that a case changes
+copy_views() {
+    local folder=$work/$1
+    mkdir -p "$folder"
+    for name in "${files[@]}"; do
+        ln -s "$views/$name" "$folder/$name"
+    done
+    echo "$folder"
+}
+
+# The check must end non-zero with the expected message
+expect_fail() {
+    local name=$1
+    local expected=$2
+    shift 2
+    local log=$work/$name.log
+    "$@" > "$log" 2>&1
+    local code=$?
+    if [ "$code" -ne 0 ] && grep -qF -- "$expected" "$log"; then
+        echo "PASS  $name refused: $(grep -F -- "$expected" "$log" | tail -1)"
+    else
+        echo "FAIL  $name: exit $code without '$expected', see $log"
+        status=1
+    fi
+}
+
+check() {
+    scripts/check_views.py "$1" "${files[@]}" --platform "$platform" \
+        --rules "${2:-$platform/rcx_patterns.rules}" --keepout-um "$keepout"
+}
+
+# ---------------------------------------------------------------------------
+# View check
+# ---------------------------------------------------------------------------
+
+# A missing Liberty view
+folder=$(copy_views missing_view)
+rm "$folder/mopti_pse_tt.lib"
+expect_fail missing_view "mopti_pse_tt.lib is missing" check "$folder"
+
+# An empty constraints file
+folder=$(copy_views empty_view)
+rm "$folder/mopti_pse_func.sdc"
+: > "$folder/mopti_pse_func.sdc"
+expect_fail empty_view "mopti_pse_func.sdc is empty" check "$folder"
+
+# A file that the list does not name
+folder=$(copy_views unlisted_file)
+ln -s "$views/mopti_pse.spef" "$folder/mopti_pse_ss.spef"
+expect_fail unlisted_file "mopti_pse_ss.spef is not a listed view" check "$folder"
+
+# A layout cut off before its end
+folder=$(copy_views cut_layout)
+rm "$folder/mopti_pse.gds"
+head -c 1000000 "$views/mopti_pse.gds" > "$folder/mopti_pse.gds"
+expect_fail cut_layout "no ENDLIB record at the end" check "$folder"
+
+# A netlist cut off before its end
+folder=$(copy_views cut_netlist)
+rm "$folder/mopti_pse.v"
+head -c 1000000 "$views/mopti_pse.v" > "$folder/mopti_pse.v"
+expect_fail cut_netlist "does not end with endmodule" check "$folder"
+
+# Extraction rules with three corners, for which one SPEF is not enough
+awk '/^DensityRate/ { print "DensityRate 3  0 1 2"; next } { print }' "$platform/rcx_patterns.rules" \
+    > "$work/three_corners.rules"
+expect_fail three_corners "the extraction rules hold 3 corners" \
+    check "$(copy_views three_corners)" "$work/three_corners.rules"
+
+# The shift constraints under the functional name
+folder=$(copy_views wrong_mode)
+rm "$folder/mopti_pse_func.sdc"
+ln -s "$views/mopti_pse_shift.sdc" "$folder/mopti_pse_func.sdc"
+expect_fail wrong_mode "the func mode has 1250" check "$folder"
+
+# Values in place of the picture
+folder=$(copy_views no_picture)
+rm "$folder/mopti_pse_ir.png"
+ln -s "$views/mopti_pse_ir.csv" "$folder/mopti_pse_ir.png"
+expect_fail no_picture "not a PNG" check "$folder"
+
+# The fast model made to look like the slow one, name and voltage included,
+# which only the order of the insertion delays gives away
+folder=$(copy_views insertion_order)
+rm "$folder/mopti_pse_ss.lib"
+sed -e 's/^library (mopti_pse_ff)/library (mopti_pse_ss)/' -e 's/nom_voltage : 0.77;/nom_voltage : 0.63;/' \
+    "$views/mopti_pse_ff.lib" > "$folder/mopti_pse_ss.lib"
+expect_fail insertion_order "core_clk insertion is not slowest at SS" check "$folder"
+
+# An abstract whose obstructions cover the keep-out on every layer
+folder=$(copy_views closed_keepout)
+rm "$folder/mopti_pse.lef"
+awk '/^  OBS/ { inside = 1 }
+     inside && /^[ \t]*LAYER/ { print; print "     RECT  0 0 " width " " height " ;"; next }
+     inside && /^[ \t]*RECT/ { next }
+     /^  END$/ { inside = 0 }
+     /^  SIZE/ { width = $2; height = $4 }
+     { print }' "$views/mopti_pse.lef" > "$folder/mopti_pse.lef"
+expect_fail closed_keepout "M1 is closed over the keep-out" check "$folder"
+
+# The fast model under the slow model's name
+folder=$(copy_views swapped_corner)
+rm "$folder/mopti_pse_ss.lib"
+sed 's/^library (mopti_pse_ff)/library (mopti_pse_ss)/' "$views/mopti_pse_ff.lib" > "$folder/mopti_pse_ss.lib"
+expect_fail swapped_corner "nom_voltage" check "$folder"
+
+# A virus window that is not the 20,000 cycles of the run
+folder=$(copy_views short_window)
+rm "$folder/mopti_pse_virus.txt"
+awk '$1 == "window_to_ns" { $2 = $2 - 1000 } { print }' "$views/mopti_pse_virus.txt" > "$folder/mopti_pse_virus.txt"
+expect_fail short_window "core cycles, not 20000" check "$folder"
+
+# A dump cut short in transfer
+folder=$(copy_views cut_dump)
+rm "$folder/mopti_pse_virus.vcd.gz"
+head -c 4000000 "$views/mopti_pse_virus.vcd.gz" > "$folder/mopti_pse_virus.vcd.gz"
+expect_fail cut_dump "the gzip stream is cut off" check "$folder"
+
+# A drop map without its VSS values
+folder=$(copy_views one_rail)
+rm "$folder/mopti_pse_ir.csv"
+grep -v '^VSS,' "$views/mopti_pse_ir.csv" > "$folder/mopti_pse_ir.csv"
+expect_fail one_rail "0 terminals on VSS" check "$folder"
+
+# ---------------------------------------------------------------------------
+# Abstract and timing model
+# ---------------------------------------------------------------------------
+
+# A layout database without the keep-out's placement blockage
+mkdir -p "$work/no_blockage"
+cat > "$work/no_blockage/remove.tcl" << EOF
+read_db $results/6_final.odb
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy \$blockage }
+write_db $work/no_blockage/6_final.odb
+EOF
+if ! "${timer[@]}" "$work/no_blockage/remove.tcl" > "$work/no_blockage/remove.log" 2>&1; then
+    echo "FAIL  no layout without the blockage could be written, see $work/no_blockage/remove.log"
+    exit 1
+fi
+expect_fail no_blockage "expected one placement blockage for the keep-out, found 0" \
+    env RESULTS="$work/no_blockage" VIEWS="$work/no_blockage" THREADS=4 "${timer[@]}" "$(pwd)/flow/views_abstract.tcl"
+
+# Constraints with port drivers, whose delay the model would count into
+# every arc
+mkdir -p "$work/driven_model"
+expect_fail driven_model "set_driving_cell lines" \
+    env PROJECT="$(pwd)" RESULTS="$results" SPEF="$views/mopti_pse.spef" VIEWS="$work/driven_model" \
+    WORK="$work/driven_model" CORNER=ss THREADS=4 MODEL_SDC="$(pwd)/constraints/shift.sdc" \
+    "${timer[@]}" "$(pwd)/flow/views_timing.tcl"
+
+# ---------------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------------
+
+# A Liberty view that is missing
+folder=$(copy_views readback_missing)
+rm "$folder/mopti_pse_ff.lib"
+expect_fail readback_missing "mopti_pse_ff.lib is missing or empty" \
+    scripts/views_readback.py "$folder" "$work/readback_missing.out" --corners ff --threads 4 -- "${timer[@]}"
+
+# The fast model read as the slow one, with its name and voltage made to fit,
+# which only the comparison with flat timing can find
+folder=$(copy_views readback_swapped)
+rm "$folder/mopti_pse_ss.lib"
+sed 's/^library (mopti_pse_ff)/library (mopti_pse_ss)/' "$views/mopti_pse_ff.lib" > "$folder/mopti_pse_ss.lib"
+expect_fail readback_swapped "optimistic" \
+    scripts/views_readback.py "$folder" "$work/readback_swapped.out" --corners ss --threads 4 -- "${timer[@]}"
+
+exit $status
