@@ -222,6 +222,7 @@ views: $(STAMPS)/eco.done
 	    --map $(VIEWS)/mopti_pse_ir.png --csv $(VIEWS)/mopti_pse_ir.csv --work $(VIEWS_WORK)/ir_map
 	scripts/check_views.py $(VIEWS) $(VIEW_FILES) --platform $(FLOW_HOME)/platforms/asap7 \
 	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --keepout-um $(VIEWS_KEEPOUT_UM)
+	scripts/check_lef.py $(VIEWS)/mopti_pse.lef $(ECO_RESULTS)/6_final.def
 
 # Each Liberty view in a wrapper at the port budgets, against flat timing of
 # the final netlist at the same corner. Run after make views.

@@ -117,28 +117,105 @@ and every output must see at most 10 fF of wire and pins outside the block.
 7. Chip floorplan
 =================
 
-The outline is a rectangle, 3:2 tall, whose size is fixed at RTL freeze and
-given in the LEF view. The block uses every layer up to M9, so no chip wiring
-passes over it.
+7.1 Outline
+-----------
+
+The block is a rectangle, 3:2 tall, whose size was fixed at RTL freeze. The
+figures below are in block coordinates, with the origin at the lower-left
+corner of the die, and are read from the DEF of the layout signed off at
+commit f16e02b. The block uses every layer up to M9, so no chip wiring passes
+over it.
+
+.. table:: Outline
+
+   ===========  ======================================================
+   Item         Value
+   ===========  ======================================================
+   Die          (0, 0) to (139.968, 209.952) um, 29,386.6 um2
+   Core         (1.080, 1.080) to (138.888, 208.710) um, 137.808 x
+                207.630 um, 28,613.1 um2
+   ===========  ======================================================
+
+7.2 Bumps
+---------
 
 All four copies sit on the chip's 50 um bump grid with the same alignment and
 the same orientation. Each copy's lower-left corner lies 25 um left of and 25
 um below a VDD bump, so that the block's own bumps fall at
 ``(25 + 50i, 25 + 50j)`` um, with VDD where ``i + j`` is even. The M8 and M9
-meshes are aligned to those bumps. The planned width (136 um) is not a
-multiple of 50 um, so a mirrored copy would lose that alignment.
+meshes are aligned to those bumps. The width of 139.968 um is not a multiple
+of 50 um, so a mirrored copy would lose that alignment.
+
+The outline holds twelve bumps, six on each rail. Each bump has a 16 x 16 um
+pad, and the block's pins of that rail are the pieces of its M9 straps under
+the pad, each 2.0 x 16.0 um. A VDD pad covers two straps of its rail and a VSS
+pad one. The bump centres and pin shapes below are those of the DEF, and they
+equal what ``flow/bumps.tcl`` derives from the outline.
+
+.. table:: Bumps and their pins on M9
+
+   ====  ===========================================  =============================================
+   Rail  Bump centres (x, y) in um                     Pin shapes of a bump at (x, y)
+   ====  ===========================================  =============================================
+   VDD   (25, 25), (125, 25), (75, 75), (25, 125),     x - 5.72 to x - 3.72 and x + 4.28 to x + 6.28,
+         (125, 125), (75, 175)                         y - 8 to y + 8
+   VSS   (75, 25), (25, 75), (125, 75), (75, 125),     x - 0.72 to x + 1.28, y - 8 to y + 8
+         (25, 175), (125, 175)
+   ====  ===========================================  =============================================
+
+7.3 Keep-out
+------------
 
 The chip's voltage and process monitor goes in the block's 15 x 15 um
-keep-out, centred at mid-height and 40% of the width in from West (at the
-planned size, x 46.9 to 61.9 um and y 94.5 to 109.5 um). The hole holds no
-block cells and no block routing on M1 to M7. The block's M8 and M9 meshes pass
-over it.
+keep-out, centred at mid-height and 40% of the width in from West, with its
+corner on the 0.048 um grid. The hole holds no block cells and no block
+routing on M1 to M7. The block's M8 and M9 meshes pass over it. Its corners in
+the DEF (a placement blockage) are given below.
+
+.. table:: Keep-out corners
+
+   ============  ==========  ===========
+   Corner        x (um)      y (um)
+   ============  ==========  ===========
+   Lower left    48.480      97.488
+   Upper right   63.480      112.488
+   ============  ==========  ===========
+
+7.4 Pins
+--------
+
+Every signal pin lies on the edge of its interface. West and East pins are M6
+shapes of 0.069 x 0.032 um, and North and South pins M5 shapes of 0.024 x
+0.084 um, all touching the die edge. The table gives the span of the pin
+centres along the edge, from the DEF. The LEF view gives each pin's shape.
+
+.. table:: Pin edges and layers
+
+   ====================  =====  =====  ====  ==============================
+   Interface             Edge   Layer  Pins  Span (um)
+   ====================  =====  =====  ====  ==============================
+   Command               West   M6     130   y 78.608 to 123.920
+   Completion            West   M6     66    y 19.984 to 52.496
+   ``fabric_clk``        West   M6     1     y 69.776
+   ``fabric_rst_n``      West   M6     1     y 71.824
+   AXI4 master           East   M6     442   y 1.040 to 208.912
+   Flush-by-key          East   M6     61    y 71.952 to 195.984
+   ``core_clk``          East   M6     1     y 102.160
+   ``core_rst_n``        East   M6     1     y 71.824
+   Shootdown and ack     North  M5     75    x 0.780 to 139.116
+   Test                  South  M5     34    x 1.260 to 113.484
+   ====================  =====  =====  ====  ==============================
+
+The flush-by-key pins lie among the AXI4 pins. Neighbouring pins are at least
+0.128 um apart on M6 and 0.096 um apart on M5.
 
 8. Hand-off views
 =================
 
 ``make views`` builds the views below from the final routed database and
-writes them to ``build/flow/views/``.
+writes them to ``build/flow/views/``, with ``MANIFEST.txt`` giving the size
+and SHA-256 of each. The build fails when a view is missing, empty or
+malformed.
 
 .. table:: Hand-off views
 
@@ -147,22 +224,176 @@ writes them to ``build/flow/views/``.
    ======================  ==============================  ==========================================
    Layout                  ``mopti_pse.gds``               merged GDS of the block
    Abstract                ``mopti_pse.lef``               outline, pins, obstructions, keep-out hole
-   Timing, slow            ``mopti_pse_ss.lib``            Liberty at SS, 0.63 V, 100 C
-   Timing, typical         ``mopti_pse_tt.lib``            Liberty at TT
-   Timing, fast            ``mopti_pse_ff.lib``            Liberty at FF
+                                                           on M1 to M7
+   Timing, slow            ``mopti_pse_ss.lib``            Liberty at SS, 0.63 V
+   Timing, typical         ``mopti_pse_tt.lib``            Liberty at TT, 0.70 V
+   Timing, fast            ``mopti_pse_ff.lib``            Liberty at FF, 0.77 V
    Netlist                 ``mopti_pse.v``                 final netlist with scan
    Parasitics              ``mopti_pse.spef``              extracted from the final layout
    Constraints             ``mopti_pse_func.sdc``,         one SDC for each mode
                            ``mopti_pse_shift.sdc``,
                            ``mopti_pse_bist.sdc``
-   Virus stimulus          ``mopti_pse_virus.vcd``         activity of the 20,000-cycle virus run on
+   Virus stimulus          ``mopti_pse_virus.vcd.gz``      activity of the 20,000-cycle virus run on
                                                            the final netlist
+   Virus window            ``mopti_pse_virus.txt``         test, seed and the time window of the
+                                                           20,000 cycles within the dump
    IR map                  ``mopti_pse_ir.csv``,           static drop of both rails at 1.25 times
                            ``mopti_pse_ir.png``            virus power
    ======================  ==============================  ==========================================
 
-Each Liberty view is written in a session of its own corner. The kit's
-fakeram macros have no layout, so their cells in the GDS are empty and the
-chip must place real memories of the same size and pins there. The macros
-have a typical timing view only, so the macro arcs in the slow and fast
-Liberty views, the macro power and the IR map are estimates.
+Each Liberty view is written in a session of its own corner, from the
+functional constraints without port drivers. The extraction rules of the kit
+hold one corner, so one parasitics file serves all three. The macros have a
+typical timing view only, so the macro arcs in the slow and fast Liberty
+views, the macro power and the IR map are estimates.
+
+The abstract is checked against the routed DEF (``scripts/check_lef.py``) as
+part of ``make views``: its size against the die area and the outline of the
+flow settings, a hole in the obstructions of each of M1 to M7 over the
+keep-out, and the layer, edge and position of every pin.
+
+``make views-readback`` reads each Liberty view in a wrapper at the port
+budgets of section 6 and compares its setup, hold and clock-to-output figures
+with flat timing of the final netlist at the same corner. The data ports agree
+within 4 ps. The model carries no derate on its delay arcs, so the level above
+must derate the block instance as it derates its own cells. The reset inputs
+are asynchronous (section 5) and must be timed as such: the model gives them
+setup and hold arcs against the clock that flat timing does not have.
+
+9. Memory footprints
+====================
+
+The ten SRAMs of the block are the kit's fakeram abstracts. The layout was
+placed, routed and timed with their LEF and Liberty views, but they have no
+layout, so their cells in the GDS are empty. The footprints are listed below,
+from the DEF. FN is the DEF name of the orientation mirrored about the
+vertical axis (MY in LEF).
+
+.. table:: Memory footprints (lower-left corner)
+
+   ==================================  =================  ======  ==================  ============
+   Instance                            Macro              Orient  Position (um)       Size (um)
+   ==================================  =================  ======  ==================  ============
+   ``u_cmd_queue.u_ram_lo``            fakeregfile_64x64  N       (19.008, 75.600)    8.36 x 28.0
+   ``u_cmd_queue.u_ram_hi``            fakeregfile_64x64  N       (19.008, 108.000)   8.36 x 28.0
+   ``u_core.u_entry_cache.u_tag[0]``   fakeram7_256x34    N       (38.880, 2.160)     8.93 x 42.0
+   ``u_core.u_entry_cache.u_tag[1]``   fakeram7_256x34    FN      (47.952, 2.160)     8.93 x 42.0
+   ``u_core.u_entry_cache.u_tag[2]``   fakeram7_256x34    N       (38.880, 166.320)   8.93 x 42.0
+   ``u_core.u_entry_cache.u_tag[3]``   fakeram7_256x34    FN      (47.952, 166.320)   8.93 x 42.0
+   ``u_core.u_entry_cache.u_data[0]``  fakeram_256x128    FN      (75.168, 17.280)    16.72 x 84.0
+   ``u_core.u_entry_cache.u_data[1]``  fakeram_256x128    FN      (75.168, 108.000)   16.72 x 84.0
+   ``u_core.u_entry_cache.u_data[2]``  fakeram_256x128    N       (121.824, 17.280)   16.72 x 84.0
+   ``u_core.u_entry_cache.u_data[3]``  fakeram_256x128    N       (121.824, 108.000)  16.72 x 84.0
+   ==================================  =================  ======  ==================  ============
+
+Each instance is the ``u_macro`` cell inside the named wrapper. The chip must
+put a real memory into every footprint that matches the view that the block
+was built with, as listed below.
+
+* Its size equals that of the LEF view, in the footprint's orientation.
+* Every pin has the name, layer (M4), position and shape of the LEF view. All
+  pins lie on the macro's West edge before mirroring, facing the logic that
+  they serve.
+* The supply pins are M4 bars across the whole width, as in the LEF view. The
+  block's M5 straps join them from above, at 1.08 um a net over the command
+  queue macros.
+* The memory obstructs M1 to M4 only. The block routes signals and its M5 to
+  M7 straps over the macros, so a memory that uses M5 or above collides with
+  them.
+* Its timing is no worse than that of the Liberty view that the block was
+  timed with, given below, at every corner.
+* It behaves on every cycle as the macro's simulation model (``models/``),
+  which the testbench used. A read is registered on the clock edge and its
+  data held until the next read. The register file has
+  separate write (``wclk``, fabric) and read (``rclk``, core) clocks, which are
+  asynchronous to each other.
+
+The kit's views are typical only (TT, 0.7 V, 25 C), and the block was timed at
+its slow and fast corners with those same views. The figures below are
+therefore what the block assumed of each memory at every corner.
+
+.. table:: Liberty figures of the macro views (typical, used at every corner)
+
+   ========================================  ===============================================
+   Figure                                    All three macros
+   ========================================  ===============================================
+   Clock to read data                        218 ps
+   Setup of every input to its clock         50 ps
+   Hold of every input after its clock       50 ps
+   Minimum clock period                      157 ps
+   Clock pin capacitance                     25 fF
+   Input pin capacitance                     5 fF
+   ========================================  ===============================================
+
+A real memory comes with its own slow and fast views, and the block must be
+timed again with them. The margins that it has against the views above are
+those of section 10.1. The tightest hold path of the layout ends at a write
+data input of a data bank (``u_data[1]``, +10.2 ps at FF), so a memory that
+needs more than 10 ps of hold beyond the view's 50 ps at the fast corner
+breaks that path. Its power must stay within the macro power of the Mopti-PSE
+specification, section 4, on which the IR analysis rests.
+
+10. Timing and power
+====================
+
+The figures of this section come from one whole sign-off run, at commit
+f16e02b, on the layout that the ECO stage built from commit 1111c7e. That run
+ended SIGNOFF PASS. It was not run with the release bars. A later sign-off run
+of the hand-off layout replaces these figures and the commit as a whole.
+
+10.1 Timing
+-----------
+
+The worst setup and hold slack of every mode and corner are given below, as
+the sign-off report gives them (``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns``). Each figure is the worst over the register and
+port paths of that mode and corner, with the port budgets of section 6. SS is
+the slow corner (0.63 V, 100 C), TT the typical and FF the fast one. The
+macro arcs rest on the typical-only views of section 9, so the slow and fast
+figures of paths through the macros are estimates.
+
+.. table:: Worst slack, sign-off at commit f16e02b
+
+   =======  ======  ==========  =========
+   Mode     Corner  Setup       Hold
+   =======  ======  ==========  =========
+   func     SS      +75.2 ps    +31.4 ps
+   func     TT      +250.0 ps   +20.7 ps
+   func     FF      +294.9 ps   +10.2 ps
+   shift    SS      +511.4 ps   +31.4 ps
+   shift    TT      +678.2 ps   +20.7 ps
+   shift    FF      +767.7 ps   +10.2 ps
+   bist     SS      +75.2 ps    +31.4 ps
+   bist     TT      +250.0 ps   +20.5 ps
+   bist     FF      +294.9 ps   +10.6 ps
+   =======  ======  ==========  =========
+
+10.2 Power
+----------
+
+The power at the typical corner is given below for the ``workload`` run and
+for the ``virus`` run of the testbench. Both runs take their activity from a
+simulation without cell delays, so glitch power is left out. The macro power
+is an estimate, because the SRAMs are abstract models whose Liberty views are
+typical only. The own power check takes the macro power from those views
+alone. Sign-off adds to it the macro power of the Mopti-PSE specification,
+section 4 (18.4 mW for the ten macros), so its macro figure is the higher.
+
+.. table:: Power, typical corner, layout signed off at commit f16e02b (estimates)
+
+   ========  =========  ==============  ========  ========  ===========
+   Run       Source     Standard cells  Macros    Total     Macro share
+   ========  =========  ==============  ========  ========  ===========
+   workload  own check  3.92 mW         28.2 mW   32.2 mW   87.8%
+   virus     own check  8.64 mW         28.4 mW   37.0 mW   76.7%
+   virus     sign-off   8.50 mW         47.02 mW  55.53 mW  84.7%
+   ========  =========  ==============  ========  ========  ===========
+
+The own check is ``scripts/activity_power.sh`` on the final netlist and
+parasitics of the same layout, and its rows come from a run of that script on
+them. Its standard-cell figures, 3.92 mW for the workload and 8.64 mW for the
+virus run (a ratio of 2.20), equal those of the run record "Scan reorder and
+whole sign-off run", section 5, which gives no macro figure. The standard-cell
+figure of sign-off is the sum of its sequential, combinational and clock
+power. The static drop of sign-off at virus power, which rests on its macro
+power, is 1.54% on VDD and 1.89% on VSS against 2.4%.

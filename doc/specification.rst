@@ -35,7 +35,7 @@ sign-off of the block. Its main figures are listed below.
    Validate hit interval            2 core cycles
    Miss interval                    160/N core cycles at a 160-cycle round trip
    Validate hit latency             8 core cycles, limit 8
-   Outline                          3:2 tall, about 136 x 204 um (planned)
+   Outline                          139.968 x 209.952 um, 3:2 tall (frozen)
    Static IR drop                   3% at 1.25 times virus power (2.4% at virus
                                     power)
    ===============================  =============================================
@@ -259,6 +259,31 @@ Utilization is counted on the synthesized netlist. The scan swap of section 7
 adds 0.0729 um2 to each flop (SDFHx1 against DFFHQNx1), and the clock tree and
 repair add more, all of which the remaining 47% absorbs.
 
+The layout step solves the same relation for the die, with a margin of 1.08 um
+between die and core on every side. It rounds the die width up to 0.432 um
+(eight sites) and takes the height as exactly 1.5 times the width, and the
+core ends on the last whole site and row inside the margin. The outline was
+fixed at RTL freeze from 7,531 um2 of standard cells, measured on the cells'
+layout views (run record "RTL freeze", section 2), and set in the flow as
+``PLAN_DIE_WIDTH``. The die and the core below are read from the DEF of the
+layout signed off at commit f16e02b.
+
+.. table:: Frozen outline
+
+   ==================================  ==========================================
+   Quantity                            Frozen value
+   ==================================  ==========================================
+   Standard cells at RTL freeze        7,531 um2
+   Macros                              7,586 um2
+   Core area at 53%                    28,523 um2
+   Die                                 (0, 0) to (139.968, 209.952) um,
+                                       29,386.6 um2
+   Core                                (1.080, 1.080) to (138.888, 208.710) um,
+                                       137.808 x 207.630 um, 28,613.1 um2
+   Starting utilization                52.8% of the core
+   Free area (less macros, keep-out)   21,575 um2 of the die
+   ==================================  ==========================================
+
 5.2 Keep-out
 ------------
 
@@ -267,36 +292,42 @@ here to sense droop in this block. The keep-out is centred at mid-height and
 40% of the width in from West. It blocks cells and routing on M1 to M7, and
 the M8 and M9 meshes pass over it.
 
-Its position is derived below.
+Its position is derived below. The floorplan script rounds the lower-left
+corner to the 0.048 um grid, so the frozen keep-out, the placement blockage in
+the DEF of the layout signed off at commit f16e02b, lies up to 0.012 um from
+the formula.
 
 .. table:: Keep-out position
 
-   ============  ========================================  ===================
-   Point         Formula                                   Planned (um)
-   ============  ========================================  ===================
-   Centre        ``(0.4 W, H / 2)``                        (54.4, 102.0)
-   Lower left    ``(0.4 W - 7.5, H / 2 - 7.5)``            (46.9, 94.5)
-   Upper right   ``(0.4 W + 7.5, H / 2 + 7.5)``            (61.9, 109.5)
-   ============  ========================================  ===================
+   ============  ========================================  ===============  ==================
+   Point         Formula                                   Planned (um)     Frozen (um)
+   ============  ========================================  ===============  ==================
+   Centre        ``(0.4 W, H / 2)``                        (54.4, 102.0)    (55.980, 104.988)
+   Lower left    ``(0.4 W - 7.5, H / 2 - 7.5)``            (46.9, 94.5)     (48.480, 97.488)
+   Upper right   ``(0.4 W + 7.5, H / 2 + 7.5)``            (61.9, 109.5)    (63.480, 112.488)
+   ============  ========================================  ===============  ==================
 
 5.3 Interfaces and pins
 -----------------------
 
-The ports are placed by interface on the edges below. The pin pitch leaves
-ample tracks on the horizontal layers (M4, M6) of the West and East edges and
-on the vertical layers (M5, M7) of the North and South edges.
+The ports are placed by interface on the edges below. The pin placer puts the
+West and East pins on M6 and the North and South pins on M5. The table gives
+the frozen placement from the DEF of the layout signed off at commit f16e02b,
+with the span of the pin centres along the edge and the mean pitch within it.
+Neighbouring pins are at least two tracks apart, 0.128 um on M6 and 0.096 um
+on M5.
 
 .. table:: Pin sides
 
-   ======  ======================================================  ====  =============
-   Edge    Interfaces                                              Pins  Mean pitch
-   ======  ======================================================  ====  =============
-   West    command, completion, ``fabric_clk``, ``fabric_rst_n``   198   1.03 um
-   East    AXI4 master (442), flush-by-key (60), ``core_clk``,     504   0.40 um
+   ======  ======================================================  ====  =====  =====================  ==========
+   Edge    Interfaces                                              Pins  Layer  Span (um)              Mean pitch
+   ======  ======================================================  ====  =====  =====================  ==========
+   West    command, completion, ``fabric_clk``, ``fabric_rst_n``   198   M6     y 19.984 to 123.920    0.53 um
+   East    AXI4 master (442), flush-by-key (61), ``core_clk``,     505   M6     y 1.040 to 208.912     0.41 um
            ``core_rst_n``
-   North   shootdown                                               75    1.81 um
-   South   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   34    4.0 um
-   ======  ======================================================  ====  =============
+   North   shootdown                                               75    M5     x 0.780 to 139.116     1.87 um
+   South   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   34    M5     x 1.260 to 113.484     3.40 um
+   ======  ======================================================  ====  =====  =====================  ==========
 
 5.4 Macro and unit placement
 ----------------------------
@@ -314,28 +345,31 @@ East edge, the shootdown logic by the North edge and the scan ports on the
 South edge.
 
 Macros are R0 or MY only, with their pin edge facing the logic that they
-serve. The planned positions at 136 x 204 um are given below. The floorplan
-script places the macros by the same distances on the frozen outline.
+serve. The planned positions at 136 x 204 um are given below, with the frozen
+ones from the DEF of the layout signed off at commit f16e02b. The floorplan
+script puts every macro on a 0.432 x 2.16 um grid, the East data column flush
+with the core edge and each tag pair back to back at the South and North core
+edges, its West bank facing West and its East bank facing East.
 
-.. table:: Planned macro placement (lower-left corner)
+.. table:: Macro placement (orientation, lower-left corner)
 
-   ============================  ======  ================  =====================================
-   Instance                      Orient  Position (um)     Rule
-   ============================  ======  ================  =====================================
-   ``u_cmd_queue.u_ram_lo``      R0      (10.00, 74.00)    10 um from West, pins face the
-                                                           ingress, stacked on mid-height
-   ``u_cmd_queue.u_ram_hi``      R0      (10.00, 102.00)   the same
-   ``u_entry_cache.u_tag[0]``    MY      (20.00, 140.00)   North pair, pins face each other
-                                                           across a 10 um compare channel
-   ``u_entry_cache.u_tag[1]``    R0      (38.93, 140.00)   the same
-   ``u_entry_cache.u_tag[2]``    MY      (20.00, 20.00)    South pair, the same
-   ``u_entry_cache.u_tag[3]``    R0      (38.93, 20.00)    the same
-   ``u_entry_cache.u_data[0]``   MY      (67.56, 18.00)    West column, pins face the channel
-   ``u_entry_cache.u_data[1]``   MY      (67.56, 102.00)   the same
-   ``u_entry_cache.u_data[2]``   R0      (114.28, 18.00)   East column, 5 um from East, pins
-                                                           face the channel
-   ``u_entry_cache.u_data[3]``   R0      (114.28, 102.00)  the same
-   ============================  ======  ================  =====================================
+   ===========================  ===================  =====================  ==================================
+   Instance                     Planned (um)         Frozen (um)            Planned rule
+   ===========================  ===================  =====================  ==================================
+   ``u_cmd_queue.u_ram_lo``     R0 (10.00, 74.00)    R0 (19.008, 75.600)    10 um from West, pins face the
+                                                                            ingress, stacked on mid-height
+   ``u_cmd_queue.u_ram_hi``     R0 (10.00, 102.00)   R0 (19.008, 108.000)   the same
+   ``u_entry_cache.u_tag[0]``   MY (20.00, 140.00)   R0 (38.880, 2.160)     North pair, pins face each other
+                                                                            across a 10 um compare channel
+   ``u_entry_cache.u_tag[1]``   R0 (38.93, 140.00)   MY (47.952, 2.160)     the same
+   ``u_entry_cache.u_tag[2]``   MY (20.00, 20.00)    R0 (38.880, 166.320)   South pair, the same
+   ``u_entry_cache.u_tag[3]``   R0 (38.93, 20.00)    MY (47.952, 166.320)   the same
+   ``u_entry_cache.u_data[0]``  MY (67.56, 18.00)    MY (75.168, 17.280)    West column, pins face the channel
+   ``u_entry_cache.u_data[1]``  MY (67.56, 102.00)   MY (75.168, 108.000)   the same
+   ``u_entry_cache.u_data[2]``  R0 (114.28, 18.00)   R0 (121.824, 17.280)   East column, 5 um from East, pins
+                                                                            face the channel
+   ``u_entry_cache.u_data[3]``  R0 (114.28, 102.00)  R0 (121.824, 108.000)  the same
+   ===========================  ===================  =====================  ==================================
 
 The units are planned in three regions. The data channel holds
 ``pse_entry_cache``, ``pse_update`` and ``pse_axi_master``. The tracker band
@@ -398,11 +432,25 @@ C4 bumps on a 50 um grid land on M9, with VDD and VSS alternating in both
 directions. In block coordinates the bumps are at ``(25 + 50i, 25 + 50j)`` um,
 VDD where ``i + j`` is even and VSS where it is odd. Each bump feeds the grid
 over its pad footprint. Because the rails alternate in both directions, each
-rail has one bump per 5,000 um2. A bump
-belongs to the block when its centre lies in the outline, so the planned
-outline of 136 x 204 um holds 12 bumps, six on each rail, at x = 25, 75 and
-125 um and y = 25, 75, 125 and 175 um. The count stays at six per rail for a
-width above 125 um and up to 150 um, where a fifth row enters.
+rail has one bump per 5,000 um2. A bump belongs to the block when its centre
+lies in the outline. The count stays at six per rail while the width lies
+above 125 um and up to 175 um and the height above 175 um and up to 225 um.
+
+The frozen outline of 139.968 x 209.952 um holds 12 bumps, listed below from
+the DEF of the layout signed off at commit f16e02b. The pins of each bump are
+the pieces of its rail's 2 um M9 straps under its 16 um pad, two for a VDD
+bump and one for a VSS bump.
+
+.. table:: Bumps of the frozen outline
+
+   ====  ===========================================================  ==========
+   Rail  Bump centres (um)                                            M9 pins
+   ====  ===========================================================  ==========
+   VDD   (25, 25), (125, 25), (75, 75), (25, 125), (125, 125),         12
+         (75, 175)
+   VSS   (75, 25), (25, 75), (125, 75), (75, 125), (25, 175),          6
+         (125, 175)
+   ====  ===========================================================  ==========
 
 6.3 IR limit
 ------------
@@ -503,6 +551,12 @@ first, at 15.1 mW of evenly spread cell power for the whole block, well below
 the block total of 23.0 mW. The North-middle region, which holds only the
 shootdown logic and the tops of the West data column and the North tag pair,
 must therefore stay light.
+
+On the layout signed off at commit f16e02b, with the frozen outline and macro
+placement, the rule of section 6.4 holds with the worst bump at 5.99 mW at
+virus power, again the VDD bump at (75, 175), against 6.9 mW (run record "Scan
+reorder and whole sign-off run", section 5). That figure rests on the macro
+power of section 4 and is an estimate.
 
 7. Test
 =======

@@ -55,6 +55,14 @@ expect_fail hit_latency "FAIL worst 8 core cycles over 1 lone hits, 1 over the l
 expect_fail scan_shift "FAIL 1 of 16 chains" \
     scripts/scan_shift.sh $cases/scan_stuck_enable.v
 
+# Abstract view of the planned outline, one pin short, against the frozen outline
+expect_fail check_lef_outline "FAIL  size         LEF 136.000 x 204.000 um, DEF die area 139.968 x 209.952 um" \
+    scripts/check_lef.py $cases/check_lef_planned.lef $cases/check_lef_block.def
+expect_fail check_lef_pin "missing sd_valid" \
+    scripts/check_lef.py $cases/check_lef_planned.lef $cases/check_lef_block.def
+expect_fail check_lef_hole "FAIL  hole M4      obstructions and pins cover 63.799 of 225.000 um2" \
+    scripts/check_lef.py $cases/check_lef_planned.lef $cases/check_lef_block.def
+
 # The layout checks run on the best layout there is, with a bad input of their own
 expect_fail clock_skew "clock slew" \
     env LAYOUT_DEF="$layout_def" LAYOUT_SPEF="$layout_spef" SDC_DIR=$cases/clock_slew_limit MODES=func \
