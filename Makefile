@@ -44,12 +44,12 @@ endef
 
 $(eval $(call content_hash,synth,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC)))
 $(eval $(call content_hash,floorplan,$(STAMPS)/synth.done $(NETLIST) flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl flow/setrc.tcl))
-$(eval $(call content_hash,place,$(STAMPS)/floorplan.done flow/pins.tcl flow/scan_stitch.tcl))
-$(eval $(call content_hash,cts,$(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl))
+$(eval $(call content_hash,place,$(STAMPS)/floorplan.done flow/pins.tcl flow/place_pre.tcl flow/scan_stitch.tcl))
+$(eval $(call content_hash,cts,$(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl))
 $(eval $(call content_hash,grt,$(STAMPS)/cts.done))
 $(eval $(call content_hash,route,$(STAMPS)/grt.done))
 $(eval $(call content_hash,gds,$(STAMPS)/route.done))
-$(eval $(call content_hash,eco,$(STAMPS)/gds.done $(STAMPS)/signoff_parasitics.done flow/eco.tcl flow/corner_libraries.tcl flow/setrc.tcl))
+$(eval $(call content_hash,eco,$(STAMPS)/gds.done flow/eco.tcl flow/sram_clocks.tcl flow/corner_libraries.tcl flow/setrc.tcl))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -120,25 +120,16 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.hash $(STAMPS)/route.done
 # ECO
 # ---------------------------------------------------------------------------
 
-# The ECO repairs what sign-off still finds on the routed database, reading
-# sign-off's parasitics of each corner where its last run read this very
-# layout. Its result is a variant of its own that the final report and the
-# GDS merge finish as they do the base, and that sign-off reads with
+# The ECO repairs what the extraction of the routed database still shows. Its
+# result is a variant of its own that the final report and the GDS merge
+# finish as they do the base, and that sign-off reads with
 # -D layout=build/flow/results/asap7/mopti_pse/eco.
 eco: $(STAMPS)/eco.done
-
-# The line of sign-off's report that names the base DEF and its hash, empty
-# when its last run judged another layout
-$(STAMPS)/signoff_parasitics.done: FORCE $(STAMPS)/gds.done
-	@{ grep -o '"build/flow/results/asap7/mopti_pse/base/6_final.def": "[0-9a-f]*"' \
-	    $(SIGNOFF_OUT)/report.json 2>/dev/null || true; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/gds.done
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	PROJECT=$(CURDIR) RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	    SIGNOFF=$(SIGNOFF_OUT) DEF=build/flow/results/asap7/mopti_pse/base/6_final.def \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE='$(DONT_USE)' HOLD_AIM=10 \
 	    $(call run_layout_script,$(CURDIR)/flow/eco.tcl) > $(ECO_REPORTS)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
@@ -249,7 +240,7 @@ signoff: $(STAMPS)/eco.done
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
 own-checks: $(STAMPS)/eco.done
-	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) scripts/own_checks.sh $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
 	    $(ECO_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
 
 clean:

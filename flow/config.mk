@@ -54,6 +54,10 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export PLAN_KEEPOUT_SIZE    = 15
 export PLAN_KEEPOUT_X_SHARE = 0.40
 
+# Ring around the keep-out where cells stand at 40% density at most
+export PLAN_KEEPOUT_RING    = 4
+export PLAN_RING_DENSITY    = 40
+
 # Macros
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export PLAN_INGRESS_WIDTH   = 18
@@ -80,9 +84,15 @@ export PLAN_BUMP_PAD        = 16
 # ---------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
+export PORT_BUFFER_CELL     = BUFx3_ASAP7_75t_SL
 export IO_PLACER_H          = M6
 export IO_PLACER_V          = M5
-export PLACE_DENSITY        = 0.62
+
+# At 0.62 the cells spread over the data channel, and the nets between them
+# and the tracker crossed the West data banks on M6, the only horizontal layer
+# over a bank, where it overflowed at the banks' pin edge.
+export PLACE_DENSITY        = 0.70
 
 # Scan chains, stitched after the first global placement. The core domain
 # holds about 13,000 flops and the fabric domain about 460, so chains 0 to 14

@@ -70,6 +70,11 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clock buffers sized for the pin and its wire, since a copy of a small
+# leaf buffer left its SRAM 40 ps later than the registers, at 100 ps of slew
+source [file join [file dirname [info script]] sram_clocks.tcl]
+size_sram_clock_buffers 0.0
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -22,26 +22,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# Sign-off's own extraction of each corner is read where its last run judged
-# this very DEF, as its report's input hash shows, so that the repair sees the
-# slacks that sign-off reported. Otherwise the layout is extracted here.
-set signoff_run 0
-set report $::env(SIGNOFF)/report.json
-if {[file exists $report] && [file exists $::env(SIGNOFF)/parasitics/SS.spef] && [file exists $::env(SIGNOFF)/parasitics/FF.spef]} {
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set def_hash [lindex [exec sha256sum $::env(PROJECT)/$::env(DEF)] 0]
-    set signoff_run [expr {[string first "\"$::env(DEF)\": \"$def_hash\"" $text] >= 0}]
-}
-if {$signoff_run} {
-    read_spef -corner slow $::env(SIGNOFF)/parasitics/SS.spef
-    read_spef -corner fast $::env(SIGNOFF)/parasitics/FF.spef
-    puts "ECO parasitics: sign-off's, from $::env(SIGNOFF)/parasitics"
-} else {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules -for_timing
-    puts "ECO parasitics: extracted from the routed layout"
-}
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules -for_timing
 
 # Misses at both corners, slew, capacitance and fanout together
 proc report_misses {stage} {
@@ -73,28 +54,30 @@ proc unbuffered_inputs {block} {
     return $ports
 }
 
-# SRAM clock buffers weaker than the SRAM clock pin and its wire need. Each
-# is a copy of a nearby leaf buffer, and a small leaf's copy left its SRAM
-# 40 ps later than any register of the domain, with 100 ps of slew.
-proc weak_sram_clock_buffers {block} {
-    set weak {}
-    foreach inst [$block getInsts] {
-        if {![string match sram_clock_buffer_* [$inst getName]]} continue
-        set master [[$inst getMaster] getName]
-        if {[regexp {^BUFx([0-9]+)} $master -> drive] && $drive < 8} {
-            lappend weak [$inst getName]
+# SRAM clock pins slower than the registers. The clock tree stage sizes each
+# SRAM clock buffer on estimated wires, so only a pin whose slew exceeds the
+# registers' worst by more than the margin is counted here.
+source [file join [file dirname [info script]] sram_clocks.tcl]
+set sram_slew_margin 10.0
+proc slow_sram_clocks {margin} {
+    set slow {}
+    set register_slew [register_clock_slew]
+    foreach entry [sram_clock_slews] {
+        lassign $entry name sram_slew
+        if {$sram_slew > $register_slew + $margin} {
+            lappend slow $name
         }
     }
-    return $weak
+    return $slow
 }
 
 set misses [report_misses before]
 set unbuffered [unbuffered_inputs $block]
 puts "ECO before: [llength $unbuffered] input ports without a buffer ([join $unbuffered { }])"
-set weak [weak_sram_clock_buffers $block]
-puts "ECO before: [llength $weak] SRAM clock buffers below BUFx8 ([join $weak { }])"
+set slow [slow_sram_clocks $sram_slew_margin]
+puts "ECO before: [llength $slow] SRAM clock pins slower than the registers ([join $slow { }])"
 file mkdir $::env(ECO_RESULTS)
-if {!$misses && [llength $unbuffered] == 0 && [llength $weak] == 0} {
+if {!$misses && [llength $unbuffered] == 0 && [llength $slow] == 0} {
     puts "ECO: nothing to repair, the routed database passes unchanged"
     write_db $::env(ECO_RESULTS)/6_1_fill.odb
     exit
@@ -122,11 +105,8 @@ remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
 
-# SRAM clock buffers, in the same flavour
-foreach name $weak {
-    set master [[[$block findInst $name] getMaster] getName]
-    replace_cell $name [regsub {^BUFx[0-9]+} $master BUFx8]
-}
+# SRAM clock buffers
+size_sram_clock_buffers $sram_slew_margin
 
 # Port buffers
 set count 0
@@ -230,9 +210,9 @@ puts "ECO after: [llength $unbuffered] input ports without a buffer ([join $unbu
 if {[llength $unbuffered]} {
     error "eco.tcl: input ports without a buffer remain"
 }
-set weak [weak_sram_clock_buffers $block]
-puts "ECO after: [llength $weak] SRAM clock buffers below BUFx8 ([join $weak { }])"
-if {[llength $weak]} {
-    error "eco.tcl: SRAM clock buffers below BUFx8 remain"
+set slow [slow_sram_clocks $sram_slew_margin]
+puts "ECO after: [llength $slow] SRAM clock pins slower than the registers ([join $slow { }])"
+if {[llength $slow]} {
+    error "eco.tcl: SRAM clock pins slower than the registers remain"
 }
 write_db $::env(ECO_RESULTS)/6_1_fill.odb

@@ -11,7 +11,11 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set mid_y   [expr {[ord::dbu_to_microns [$die dy]] / 2.0}]
 
-set keepout [lindex [$block getBlockages] 0]
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set keepout $blockage
+    }
+}
 set keepout_box [[$keepout getBBox] getBox]
 set keepout_x0 [ord::dbu_to_microns [$keepout_box xMin]]
 set keepout_x1 [ord::dbu_to_microns [$keepout_box xMax]]

@@ -14,7 +14,7 @@ proc scan_flop {inst} {
 }
 
 proc scan_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # Scan inputs reached from a net, through buffers and inverters only

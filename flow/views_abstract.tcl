@@ -9,9 +9,14 @@ set lef $::env(VIEWS)/mopti_pse.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # Keep-out, from the placement blockage and the routing obstructions on it
-set blockages [$block getBlockages]
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend blockages $blockage
+    }
+}
 if {[llength $blockages] != 1} {
-    error "expected one placement blockage for the keep-out, found [llength $blockages]"
+    error "expected one hard placement blockage for the keep-out, found [llength $blockages]"
 }
 set hole [[lindex $blockages 0] getBBox]
 set open_layers {}

@@ -345,7 +345,7 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output

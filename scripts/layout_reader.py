@@ -129,9 +129,12 @@ def read_def(path):
     # Placement blockages, the keep-out among them
     blockages = re.search(r"^\s*BLOCKAGES\s+\d+\s*;(.*?)^\s*END\s+BLOCKAGES", text, flags=re.S | re.M)
     if blockages is not None:
-        for match in re.finditer(r"-\s*PLACEMENT[^;]*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+        for match in re.finditer(r"-\s*PLACEMENT([^;]*?)RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                  blockages.group(1)):
-            layout.keepouts.append(tuple(int(value) / scale for value in match.groups()))
+            # Soft and partial blockages only thin the cells out
+            if re.search(r"\b(SOFT|PARTIAL)\b", match.group(1)):
+                continue
+            layout.keepouts.append(tuple(int(value) / scale for value in match.groups()[1:]))
     return layout
 
 

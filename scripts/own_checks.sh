@@ -123,25 +123,31 @@ check_hit_latency() {
     "$1/tree/scripts/hit_latency.sh"
 }
 
-export root out layout_def netlist spef placed_def scan_report threads
+check_route_overflow() {
+    "$root/scripts/route_overflow.py" "${GRT_LOG:-}"
+}
+
+export root out layout_def netlist spef placed_def scan_report threads GRT_LOG
 export -f link_tree check_slvt_share check_clock_skew check_floorplan check_virus_power check_workload_power \
-    check_power_ratio check_ir_map check_ir_budget check_scan_shift check_xprop_rtl check_xprop_netlist check_hit_latency
+    check_power_ratio check_ir_map check_ir_budget check_scan_shift check_xprop_rtl check_xprop_netlist check_hit_latency \
+    check_route_overflow
 
 # Report order, and the line of each script's verdict
 checks=(slvt_share clock_skew floorplan virus_power workload_power power_ratio ir_map ir_budget scan_shift
-        xprop_rtl xprop_netlist hit_latency)
+        xprop_rtl xprop_netlist hit_latency route_overflow)
 declare -A verdict_tag=(
     [slvt_share]="slvt_share:"         [clock_skew]="clock_skew:"         [floorplan]="Floorplan check:"
     [virus_power]="activity_power:"    [workload_power]="activity_power:" [power_ratio]="power_ratio:"
     [ir_map]="ir_map:"                 [ir_budget]="ir_budget:"           [scan_shift]="scan_shift:"
     [xprop_rtl]="xprop:"               [xprop_netlist]="xprop:"           [hit_latency]="hit_latency:"
+    [route_overflow]="route_overflow:"
 )
 declare -A needs=([power_ratio]="virus_power workload_power" [ir_map]=virus_power [ir_budget]=virus_power)
 
 # The power runs start first, since three checks wait on the virus run and
 # together they take the longest.
 start_order=(virus_power workload_power floorplan slvt_share scan_shift xprop_rtl xprop_netlist hit_latency
-             clock_skew ir_map ir_budget power_ratio)
+             clock_skew ir_map ir_budget power_ratio route_overflow)
 timeout_s=${OWN_CHECKS_TIMEOUT_S:-10800}
 
 # ---------------------------------------------------------------------------

@@ -16,7 +16,7 @@ KINDS = (("hold", "hold repair"), ("rebuffer", "setup repair"), ("split", "setup
          ("input", "input port"), ("output", "output port"), ("clkbuf", "clock tree"),
          ("sram_clock_buffer", "clock tree"), ("load_slew", "slew repair"), ("wire", "slew repair"),
          ("max_cap", "slew repair"), ("eco_port", "input port"))
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 FLOP = re.compile(r"^(SDF|DFF)")
 
 

@@ -55,6 +55,10 @@ expect_fail hit_latency "FAIL worst 8 core cycles over 1 lone hits, 1 over the l
 expect_fail scan_shift "FAIL 1 of 16 chains" \
     scripts/scan_shift.sh $cases/scan_stuck_enable.v
 
+# Global route that left one gcell edge over capacity after its last repair
+expect_fail route_overflow "FAIL 1 gcell edges over capacity" \
+    scripts/route_overflow.py $cases/route_overflow/grt_stage.txt
+
 # Abstract view of the planned outline, one pin short, against the frozen outline
 expect_fail check_lef_outline "FAIL  size         LEF 136.000 x 204.000 um, DEF die area 139.968 x 209.952 um" \
     scripts/check_lef.py $cases/check_lef_planned.lef $cases/check_lef_block.def
