@@ -36,11 +36,18 @@ proc report_misses {stage} {
 }
 
 # Input ports whose net reaches anything but buffers. The timing repair can
-# take a port buffer out, which leaves the port's logic without one.
+# take a port buffer out, which leaves the port's logic without one. Clock
+# ports feed the tree, whose root may be a clock gate.
 proc unbuffered_inputs {block} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
     set ports {}
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         foreach iterm [$net getITerms] {
