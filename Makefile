@@ -11,6 +11,7 @@ NETLIST     := $(BUILD)/synth/mopti_pse.v
 ECO_RESULTS := $(BUILD)/results/asap7/mopti_pse/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/mopti_pse/eco
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mopti_pse
+SIGNOFF_FLAGS ?=
 OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks
 SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC    := $(CURDIR)/constraints/flow.sdc
@@ -234,7 +235,7 @@ test-views-checks:
 signoff: $(STAMPS)/eco.done
 	rm -f $(OWN_CHECKS_OUT)/summary.txt
 	-$(MAKE) --no-print-directory own-checks
-	signoff run signoff/mopti_pse.toml -D layout=build/flow/results/asap7/mopti_pse/eco
+	signoff run signoff/mopti_pse.toml -D layout=build/flow/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS)
 	grep -q '^own_checks: PASS' $(OWN_CHECKS_OUT)/summary.txt
 
 # Own checks of the layout after the ECO, with the placed design and the scan
