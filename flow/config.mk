@@ -54,9 +54,8 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export PLAN_KEEPOUT_SIZE    = 15
 export PLAN_KEEPOUT_X_SHARE = 0.40
 
-# Ring around the keep-out where cells stand at 40% density at most
+# Band around the keep-out left free at global placement
 export PLAN_KEEPOUT_RING    = 4
-export PLAN_RING_DENSITY    = 40
 
 # Macros
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl

@@ -57,8 +57,8 @@ foreach row [$block getRows] {
 puts [format "Keep-out: %.3f %.3f %.3f %.3f um, cells and M1 to M7" {*}$keepout]
 
 # Every net that meets the keep-out on M1 to M7 turns at its edge. A ring of
-# soft blockage around it holds the cells there to a lower density, to leave
-# room for those turns.
+# soft blockage keeps the global placement out of a band around it, to leave
+# room for those turns. Buffers of later repairs may still stand there.
 set ring [ord::microns_to_dbu $::env(PLAN_KEEPOUT_RING)]
 foreach box [list \
     [list [expr {$keep_x0 - $ring}] [expr {$keep_y0 - $ring}] $keep_x0 [expr {$keep_y1 + $ring}]] \
@@ -66,7 +66,6 @@ foreach box [list \
     [list $keep_x0 [expr {$keep_y0 - $ring}] $keep_x1 $keep_y0] \
     [list $keep_x0 $keep_y1 $keep_x1 [expr {$keep_y1 + $ring}]]] {
     set blockage [odb::dbBlockage_create $block {*}$box]
-    $blockage setMaxDensity $::env(PLAN_RING_DENSITY)
     $blockage setSoft
 }
 
