@@ -18,3 +18,8 @@ run_layout_script = $(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)
 # Pictures and the floorplan check run in OpenROAD, which reads DEF only.
 run_picture_script = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)
 run_check_script   = $(PICTURE_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)
+
+# The layout tool's own repair options for the ECO: no cell moves and no new
+# placement behind the tree, so that the routed database changes only where
+# a repair puts a cell
+ECO_REPAIR_OPTIONS := -skip_cell_moves -skip_placing_again
