@@ -131,7 +131,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/gds.done
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	PROJECT=$(CURDIR) RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE='$(DONT_USE)' HOLD_AIM=10 \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE='$(DONT_USE)' HOLD_MARGIN=5 ECO_REPAIR_OPTIONS='$(ECO_REPAIR_OPTIONS)' \
 	    $(call run_layout_script,$(CURDIR)/flow/eco.tcl) > $(ECO_REPORTS)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	grep '^ECO' $(ECO_REPORTS)/eco.log

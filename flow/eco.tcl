@@ -32,7 +32,7 @@ proc report_misses {stage} {
         + [sta::max_fanout_violation_count]}]
     puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations" \
         $stage [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
-    return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+    return [expr {$setup < 0 || $hold < $::env(HOLD_MARGIN) * 1e-12 || $electrical > 0}]
 }
 
 # Input ports whose net reaches anything but buffers. The timing repair can
@@ -123,12 +123,11 @@ foreach port $unbuffered {
     incr count
 }
 
-# Only the ends that miss are repaired, and those are aimed HOLD_AIM past
-# zero, so that the patch stays small.
+# Ends under HOLD_MARGIN are repaired too, because sign-off's extraction and
+# derates can read hold a few ps below the ECO's own.
 repair_design
-repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin 0 -hold_beyond $::env(HOLD_AIM) -hold_missed_only \
-    -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin 0 {*}$::env(ECO_REPAIR_OPTIONS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_REPAIR_OPTIONS)
 
 # Hold repair can leave a few endpoints. Each gets a buffer of its own in
 # front of the failing pin.
