@@ -230,13 +230,15 @@ test-views-checks:
 	$(VIEWS_PINNED) tests/cases/views_bad_inputs.sh $(VIEWS) $(ECO_RESULTS) $(BUILD)/tests/views \
 	    $(FLOW_HOME)/platforms/asap7 $(VIEWS_KEEPOUT_UM) $(call run_layout_script,)
 
-# The own checks run ahead of sign-off and do not stop it when they fail, so
-# that both always run. The target then fails on either verdict.
+# The own checks run beside sign-off on three processors of their own, and
+# neither stops the other. The target fails on either verdict.
 signoff: $(STAMPS)/eco.done
 	rm -f $(OWN_CHECKS_OUT)/summary.txt
-	-$(MAKE) --no-print-directory own-checks
-	signoff run signoff/mopti_pse.toml -D layout=build/flow/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS)
-	grep -q '^own_checks: PASS' $(OWN_CHECKS_OUT)/summary.txt
+	mkdir -p $(OWN_CHECKS_OUT)
+	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_OUT)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/mopti_pse.toml -D layout=build/flow/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$own; cat $(OWN_CHECKS_OUT)/own_checks.log; \
+	grep -q '^own_checks: PASS' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
 
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
