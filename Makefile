@@ -25,7 +25,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
         SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place cts grt route gds eco views views-readback test-views-checks signoff own-checks picture \
+.PHONY: synth floorplan place cts grt route gds eco views drc-windows views-readback test-views-checks signoff own-checks picture \
         check-floorplan test-floorplan-check clean FORCE
 
 # ---------------------------------------------------------------------------
@@ -239,6 +239,13 @@ signoff: $(STAMPS)/eco.done
 	signoff run signoff/mopti_pse.toml -D layout=build/flow/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; cat $(OWN_CHECKS_OUT)/own_checks.log; \
 	grep -q '^own_checks: PASS' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
+	$(MAKE) --no-print-directory drc-windows
+
+# The kit's deck on every window of 10 um, since sign-off draws 59 of the 294
+# windows in a run. The rules that the passing sign-off run lists among the
+# stock blocks' markers are not judged.
+drc-windows: $(STAMPS)/eco.done
+	python3 scripts/drc_windows.py $(ECO_RESULTS)/6_final.gds $(SIGNOFF_OUT) --work $(BUILD)/drc_windows
 
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build

@@ -55,6 +55,12 @@ expect_fail hit_latency "FAIL worst 8 core cycles over 1 lone hits, 1 over the l
 expect_fail scan_shift "FAIL 1 of 16 chains" \
     scripts/scan_shift.sh $cases/scan_stuck_enable.v
 
+# Two M1 wires 10 nm apart in one window, against a run whose stock rules are
+# GATE.S.1 and V7.M8.AUX.2
+expect_fail drc_windows "FAIL 1 markers in 1 judged rules over 1 windows" \
+    "${PYTHON_EXE:-python3}" scripts/drc_windows.py $cases/drc_windows/m1_spacing.gds $cases/drc_windows/signoff \
+    --work $work/drc_windows
+
 # Global route that left one gcell edge over capacity after its last repair
 expect_fail route_overflow "FAIL 1 gcell edges over capacity" \
     scripts/route_overflow.py $cases/route_overflow/grt_stage.txt

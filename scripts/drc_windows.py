@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# drc_windows.py  The flow's DRC deck on every window of a GDS
+# ---------------------------------------------------------------------------
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+try:
+    import klayout.db as db
+    import klayout.rdb as rdb
+except ImportError:
+    print("drc_windows: FAIL the klayout module is missing")
+    sys.exit(1)
+
+WINDOW_UM = 10.0
+BORDER_UM = 2.0
+
+
+def fail(message):
+    print(f"drc_windows: FAIL {message}")
+    sys.exit(1)
+
+
+# Each window is cut with a border, so that rules near its edge see their
+# neighbours, and only markers inside the window itself are counted.
+def cut_windows(gds, folder, only):
+    layout = db.Layout()
+    try:
+        layout.read(str(gds))
+    except RuntimeError as error:
+        fail(f"cannot read {gds}: {error}")
+    top = layout.top_cell()
+    die = top.bbox().to_dtype(layout.dbu)
+    columns = int(-(-die.width() // WINDOW_UM))
+    rows = int(-(-die.height() // WINDOW_UM))
+    windows = []
+    for column in range(columns):
+        for row in range(rows):
+            if only and f"{column},{row}" not in only:
+                continue
+            x0, y0 = die.left + column * WINDOW_UM, die.bottom + row * WINDOW_UM
+            core = db.DBox(x0, y0, min(x0 + WINDOW_UM, die.right), min(y0 + WINDOW_UM, die.top))
+            cut = core.enlarged(BORDER_UM, BORDER_UM).to_itype(layout.dbu)
+            clip = db.Layout()
+            clip.dbu = layout.dbu
+            clip_top = clip.create_cell(top.name)
+            for index in layout.layer_indexes():
+                region = db.Region(top.begin_shapes_rec_touching(index, cut)) & db.Region(cut)
+                if not region.is_empty():
+                    clip_top.shapes(clip.layer(layout.get_info(index))).insert(region)
+            path = folder / f"window_{column}_{row}.gds"
+            clip.write(str(path))
+            windows.append((column, row, core, path))
+    return windows
+
+
+def run_deck(deck, window, cpu, timeout_s):
+    column, row, core, path = window
+    report = path.with_suffix(".lyrdb")
+    command = ["taskset", "-c", str(cpu), "klayout", "-b", "-r", str(deck),
+               "-rd", f"in_gds={path}", "-rd", f"report_file={report}"]
+    with open(path.with_suffix(".log"), "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout_s).returncode
+        except subprocess.TimeoutExpired:
+            return window, None, f"timed out after {timeout_s} s"
+    if status != 0 or not report.is_file():
+        return window, None, f"deck ended with exit {status}"
+    return window, report, ""
+
+
+# The deck names some rules only in their description, and doubles others
+# into their description, so each name is taken as the rule's leading token.
+def rule_name(category):
+    text = category.name().strip() or category.description
+    match = re.match(r"[A-Za-z0-9_.\-]+", text.strip())
+    if match is None:
+        fail(f"a category of the deck has no rule name: {category.name()!r}")
+    token = match.group(0)
+    half = len(token) // 2
+    if len(token) % 2 == 0 and token[:half] == token[half:]:
+        token = token[:half]
+    return token
+
+
+# Markers of one window's report by rule, those inside the window only
+def count_markers(window, report):
+    column, row, core, path = window
+    database = rdb.ReportDatabase("")
+    database.load(str(report))
+    names = {category.rdb_id(): rule_name(category) for category in database.each_category()}
+    counts = {}
+    for item in database.each_item():
+        box = db.DBox()
+        for value in item.each_value():
+            if value.is_polygon():
+                box += value.polygon().bbox()
+            elif value.is_edge_pair():
+                box += value.edge_pair().bbox()
+            elif value.is_edge():
+                box += value.edge().bbox()
+            elif value.is_box():
+                box += value.box()
+        if box.empty():
+            fail(f"{report}: a marker of {names[item.category_id()]} has no shape")
+        if core.contains(box.center()):
+            rule = names[item.category_id()]
+            counts[rule] = counts.get(rule, 0) + 1
+    return counts
+
+
+# Rules that stock blocks break too, as a passing sign-off run lists them
+def stock_rules(signoff_out):
+    report = json.loads((signoff_out / "report.json").read_text())
+    drc = report.get("checks", {}).get("drc")
+    if drc is None or drc.get("status") != "pass":
+        fail(f"the sign-off run in {signoff_out} has no passing drc check")
+    violations = signoff_out / "drc" / "violations.txt"
+    if not violations.is_file():
+        fail(f"no {violations}")
+    rules = set()
+    for line in violations.read_text().splitlines():
+        words = line.split()
+        if len(words) != 5:
+            fail(f"unparsed line in {violations}: {line}")
+        rules.add(words[0])
+    return rules
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds", type=Path)
+    parser.add_argument("signoff_out", type=Path, help="a whole sign-off run whose drc check passed")
+    parser.add_argument("--deck", type=Path,
+                        default=Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/drc/asap7.lydrc")
+    parser.add_argument("--work", type=Path, default=Path("build/drc_windows"))
+    parser.add_argument("--reports", action="store_true", help="judge the reports already in --work, without running the deck")
+    parser.add_argument("--timeout-s", type=int, default=1800)
+    parser.add_argument("--windows", nargs="+", help="only these windows, as COLUMN,ROW")
+    arguments = parser.parse_args()
+
+    if not arguments.deck.is_file():
+        fail(f"no deck {arguments.deck}")
+    if not arguments.gds.is_file():
+        fail(f"no GDS {arguments.gds}")
+    stock = stock_rules(arguments.signoff_out)
+    arguments.work.mkdir(parents=True, exist_ok=True)
+
+    windows = cut_windows(arguments.gds, arguments.work, set(arguments.windows or []))
+    if not windows:
+        fail("no window to check")
+    cpus = sorted(os.sched_getaffinity(0))
+    print(f"drc_windows: {len(windows)} windows of {WINDOW_UM:.0f} um on {len(cpus)} processors")
+    if arguments.reports:
+        results = [(window, window[3].with_suffix(".lyrdb"), "") for window in windows]
+    else:
+        with ThreadPoolExecutor(max_workers=len(cpus)) as pool:
+            futures = [pool.submit(run_deck, arguments.deck, window, cpus[index % len(cpus)], arguments.timeout_s)
+                       for index, window in enumerate(windows)]
+            results = [future.result() for future in futures]
+
+    judged = {}
+    stock_count = 0
+    failures = []
+    for window, report, problem in results:
+        column, row = window[0], window[1]
+        if report is None or not report.is_file():
+            failures.append(f"window {column},{row}: {problem or 'no report'}")
+            continue
+        for rule, count in count_markers(window, report).items():
+            if rule in stock:
+                stock_count += count
+            else:
+                judged.setdefault(rule, []).append((column, row, count))
+
+    for rule, places in sorted(judged.items()):
+        total = sum(count for _, _, count in places)
+        print(f"  {rule}: {total} markers in {len(places)} windows, first at window {places[0][0]},{places[0][1]}")
+    print(f"drc_windows: {stock_count} markers in {len(stock)} rules that stock blocks break, not judged")
+    if failures:
+        fail(f"{len(failures)} of {len(windows)} windows not judged, first: {failures[0]}")
+    if judged:
+        fail(f"{sum(sum(c for _, _, c in p) for p in judged.values())} markers in {len(judged)} judged rules "
+             f"over {len(windows)} windows")
+    print(f"drc_windows: PASS no judged marker in any of the {len(windows)} windows")
+
+
+if __name__ == "__main__":
+    main()
