@@ -25,7 +25,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
         SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place cts grt route gds eco views drc-windows views-readback test-views-checks signoff own-checks picture \
+.PHONY: synth floorplan place cts grt route gds eco views drc-windows worst-paths test-worst-paths views-readback test-views-checks signoff own-checks picture \
         check-floorplan test-floorplan-check clean FORCE
 
 # ---------------------------------------------------------------------------
@@ -158,6 +158,22 @@ picture: $(STAMPS)/eco.done
 	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/layout.png RESOLUTION=0.7 \
 	    $(call run_picture_script,$(CURDIR)/scripts/picture.tcl)
 	test $$(stat -c %s runs/layout.png) -lt 100000
+
+# The five worst setup and hold endpoints of each mode and corner, from a
+# routed layout and sign-off's parasitics of it. Nothing is built here, so
+# both must be in place.
+WORST_PATHS_LAYOUT     ?= $(ECO_RESULTS)
+WORST_PATHS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+WORST_PATHS_OUT        ?= $(CURDIR)/build/worst_paths
+
+worst-paths:
+	LAYOUT_NETLIST=$(WORST_PATHS_LAYOUT)/6_final.v LAYOUT_DEF=$(WORST_PATHS_LAYOUT)/6_final.def \
+	    PARASITICS=$(WORST_PATHS_PARASITICS) REPORTS=$(WORST_PATHS_OUT) \
+	    $(call run_layout_script,$(CURDIR)/scripts/worst_paths.tcl)
+
+test-worst-paths:
+	tests/cases/worst_paths_bad_inputs.sh $(WORST_PATHS_LAYOUT) $(WORST_PATHS_PARASITICS) $(BUILD)/tests/worst_paths \
+	    $(call run_layout_script,)
 
 # ---------------------------------------------------------------------------
 # Hand-off views and sign-off
