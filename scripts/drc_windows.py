@@ -150,6 +150,7 @@ def main():
     if not arguments.gds.is_file():
         fail(f"no GDS {arguments.gds}")
     stock = stock_rules(arguments.signoff_out)
+    arguments.work = arguments.work.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
 
     windows = cut_windows(arguments.gds, arguments.work, set(arguments.windows or []))
