@@ -46,7 +46,7 @@ equivalence: $(STAMPS)/place.done
 # ---------------------------------------------------------------------------
 
 early: $(STAMPS)/place.done
-	signoff run signoff/mopti_pse.toml --early $(PLACED_DEF)
+	signoff run signoff/mopti_pse.toml -j $(SCRIPT_THREADS) --early $(PLACED_DEF)
 
 # The Makefile includes this file ahead of its own rules, so its first rule
 # stays the default goal.

@@ -6,32 +6,82 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-timings=()
+steps=(function place own-checks floorplan placed equivalence early)
+rm -rf build/ci/status
+mkdir -p build/ci/status
+for name in "${steps[@]}"; do
+    rm -f "build/ci/$name.log"
+done
 started=$(date +%s)
 
+# ---------------------------------------------------------------------------
+# Cores
+# ---------------------------------------------------------------------------
+
+# Placement takes the flow's thread count, which is part of the layout's
+# content hash and so is read here rather than set. The function step
+# compiles the testbench once for each of bench, coverage and mutants, each
+# for about 20 minutes on one processor, and sign-off runs all three at once
+# only from -j 9 on (with -j 7 it ran two, and the third after them). So
+# placement runs first, and then the function step takes all but four
+# processors, on which the checks of the placed design run. With one processor
+# those checks took 46 minutes, so below thirteen processors the steps run one
+# after the other, each on every processor.
+cpus=($(python3 -c 'import os; print(" ".join(map(str, sorted(os.sched_getaffinity(0)))))'))
+cores=${#cpus[@]}
+layout_threads=$(sed -n 's/^NUM_CORES *:= *\([0-9][0-9]*\) *$/\1/p' Makefile)
+if [ -z "$layout_threads" ] || [ "$cores" -eq 0 ]; then
+    echo "ci: FAIL cannot read NUM_CORES from the Makefile or the processors of this run"
+    exit 1
+fi
+function_least_jobs=9
+check_threads=4
+
+join() {
+    local IFS=,
+    echo "$*"
+}
+
+all_cpus=$(join "${cpus[@]}")
+place_cpus=$(join "${cpus[@]:0:layout_threads}")
+if [ "$cores" -ge $((function_least_jobs + check_threads)) ]; then
+    side_by_side=1
+    check_cpus=$(join "${cpus[@]:0:check_threads}")
+    function_cpus=$(join "${cpus[@]:check_threads}")
+    function_jobs=$((cores - check_threads))
+    echo "ci: $cores processors; placement on $place_cpus with $layout_threads threads, then the function" \
+        "step on $function_cpus with -j $function_jobs beside the placed design's checks on $check_cpus" \
+        "with SCRIPT_THREADS=$check_threads"
+else
+    side_by_side=0
+    check_threads=$((cores < layout_threads ? cores : layout_threads))
+    check_cpus=$all_cpus
+    function_cpus=$all_cpus
+    function_jobs=$cores
+    echo "ci: $cores processors; every step on $all_cpus, one after the other"
+fi
+
+# ---------------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------------
+
+# Each step writes its log to build/ci/NAME.log and its exit status, start
+# and length to build/ci/status/NAME. A step that leaves no status failed.
 step() {
     local name=$1
     shift
-    local start seconds status=0
+    local start status=0
     start=$(date +%s)
     echo "=== $name: $*"
-    "$@" > "build/ci/$name.log" 2>&1 || status=1
-    seconds=$(( $(date +%s) - start ))
-    timings+=("$(printf '%-12s %5d s' "$name" "$seconds")")
+    "$@" > "build/ci/$name.log" 2>&1 || status=$?
+    local seconds=$(( $(date +%s) - start ))
+    echo "$status $((start - started)) $seconds" > "build/ci/status/$name"
     if [ "$status" -eq 0 ]; then
         echo "ok    $name, $seconds s"
-        passed=$((passed + 1))
-        return 0
+    else
+        echo "FAIL  $name, $seconds s (build/ci/$name.log)"
     fi
-    echo "FAIL  $name, $seconds s (build/ci/$name.log)"
-    grep -v -E '^\[(INFO|WARNING) ' "build/ci/$name.log" | tail -n 40
-    failed=$((failed + 1))
-    failures+=("$name")
-    return 1
+    return "$status"
 }
 
 # A step that needs the placed design fails unrun when placement failed,
@@ -43,34 +93,87 @@ placed_step() {
         step "$name" "$@"
     else
         echo "FAIL  $name not run, because placement failed"
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "not-run 0 0" > "build/ci/status/$name"
     fi
 }
 
 # Function, from the sources
-step function   signoff run signoff/mopti_pse.toml --only lock,design,bench,mutants
+function_lane() {
+    step function taskset -c "$function_cpus" \
+        signoff run signoff/mopti_pse.toml -j "$function_jobs" --only lock,design,bench,coverage,mutants
+}
 
-# Layout through global placement
+# Checks of the placed design
+check_lane() {
+    # Own scripts fail on their bad inputs. CI builds no routed layout, so the
+    # layout checks' cases take the placed DEF without wires.
+    step own-checks taskset -c "$check_cpus" \
+        env LAYOUT_DEF=build/flow/mopti_pse.place.def LAYOUT_SPEF=none scripts/test_scripts.sh
+
+    # Placed design held to the floorplan, scan targets, legal places and supplies
+    placed_step floorplan   taskset -c "$check_cpus" \
+        make check-floorplan test-floorplan-check SCRIPT_THREADS="$check_threads"
+    placed_step placed      taskset -c "$check_cpus" \
+        make check-placed test-placed-check SCRIPT_THREADS="$check_threads"
+
+    # Placed netlist against the RTL
+    placed_step equivalence taskset -c "$check_cpus" make equivalence SCRIPT_THREADS="$check_threads"
+
+    # Constraints and taps on the placed design
+    placed_step early       taskset -c "$check_cpus" make early SCRIPT_THREADS="$check_threads"
+}
+
+# Layout through detailed placement
 placed=0
-step place      make place && placed=1
+step place taskset -c "$place_cpus" make place && placed=1
 
-# Own scripts fail on their bad inputs. CI builds no routed layout, so the
-# layout checks' cases take the placed DEF without wires.
-step own-checks env LAYOUT_DEF=build/flow/mopti_pse.place.def LAYOUT_SPEF=none scripts/test_scripts.sh
+if [ "$side_by_side" -eq 1 ]; then
+    function_lane &
+    function_pid=$!
+    check_lane &
+    check_pid=$!
+    wait "$function_pid"
+    wait "$check_pid"
+else
+    function_lane
+    check_lane
+fi
 
-# Placed design held to the floorplan, scan targets, legal places and supplies
-placed_step floorplan   make check-floorplan test-floorplan-check
-placed_step placed      make check-placed test-placed-check
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
 
-# Placed netlist against the RTL
-placed_step equivalence make equivalence
-
-# Constraints and taps on the placed design
-placed_step early       make early
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+    if [ ! -s "build/ci/status/$name" ]; then
+        echo "not-run 0 0" > "build/ci/status/$name"
+    fi
+    read -r status offset seconds < "build/ci/status/$name"
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        continue
+    fi
+    failed=$((failed + 1))
+    failures+=("$name")
+    if [ -s "build/ci/$name.log" ]; then
+        echo "=== $name failed, end of build/ci/$name.log"
+        grep -v -E '^\[(INFO|WARNING) ' "build/ci/$name.log" | tail -n 40
+    fi
+done
 
 echo "=== timings"
-printf '%s\n' "${timings[@]}"
+printf '%-12s %-7s %8s %8s\n' step result "start s" "time s"
+for name in "${steps[@]}"; do
+    read -r status offset seconds < "build/ci/status/$name"
+    case $status in
+        0)       result=ok ;;
+        not-run) result="not run" ;;
+        *)       result=FAIL ;;
+    esac
+    printf '%-12s %-7s %8d %8d\n' "$name" "$result" "$offset" "$seconds"
+done
 echo "total        $(( $(date +%s) - started )) s"
 
 echo "ci: $passed passed, $failed failed"
