@@ -29,7 +29,7 @@ def fail(message):
 
 # Each window is cut with a border, so that rules near its edge see their
 # neighbours, and only markers inside the window itself are counted.
-def cut_windows(gds, folder, only):
+def cut_windows(gds, folder, only, write):
     layout = db.Layout()
     try:
         layout.read(str(gds))
@@ -46,6 +46,10 @@ def cut_windows(gds, folder, only):
                 continue
             x0, y0 = die.left + column * WINDOW_UM, die.bottom + row * WINDOW_UM
             core = db.DBox(x0, y0, min(x0 + WINDOW_UM, die.right), min(y0 + WINDOW_UM, die.top))
+            path = folder / f"window_{column}_{row}.gds"
+            windows.append((column, row, core, path))
+            if not write:
+                continue
             cut = core.enlarged(BORDER_UM, BORDER_UM).to_itype(layout.dbu)
             clip = db.Layout()
             clip.dbu = layout.dbu
@@ -54,9 +58,7 @@ def cut_windows(gds, folder, only):
                 region = db.Region(top.begin_shapes_rec_touching(index, cut)) & db.Region(cut)
                 if not region.is_empty():
                     clip_top.shapes(clip.layer(layout.get_info(index))).insert(region)
-            path = folder / f"window_{column}_{row}.gds"
             clip.write(str(path))
-            windows.append((column, row, core, path))
     return windows
 
 
@@ -115,7 +117,9 @@ def count_markers(window, report):
     return counts
 
 
-# Rules that stock blocks break too, as a passing sign-off run lists them
+# Rules that stock blocks break too, as a passing sign-off run lists them. A
+# run lists only the rules met in its own windows, so several runs may be
+# given.
 def stock_rules(signoff_out):
     report = json.loads((signoff_out / "report.json").read_text())
     drc = report.get("checks", {}).get("drc")
@@ -136,7 +140,7 @@ def stock_rules(signoff_out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds", type=Path)
-    parser.add_argument("signoff_out", type=Path, help="a whole sign-off run whose drc check passed")
+    parser.add_argument("signoff_out", type=Path, nargs="+", help="whole sign-off runs whose drc check passed")
     parser.add_argument("--deck", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/drc/asap7.lydrc")
     parser.add_argument("--work", type=Path, default=Path("build/drc_windows"))
@@ -149,11 +153,13 @@ def main():
         fail(f"no deck {arguments.deck}")
     if not arguments.gds.is_file():
         fail(f"no GDS {arguments.gds}")
-    stock = stock_rules(arguments.signoff_out)
+    stock = set()
+    for signoff_out in arguments.signoff_out:
+        stock |= stock_rules(signoff_out)
     arguments.work = arguments.work.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
 
-    windows = cut_windows(arguments.gds, arguments.work, set(arguments.windows or []))
+    windows = cut_windows(arguments.gds, arguments.work, set(arguments.windows or []), not arguments.reports)
     if not windows:
         fail("no window to check")
     cpus = sorted(os.sched_getaffinity(0))
