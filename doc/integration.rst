@@ -122,8 +122,8 @@ and every output must see at most 10 fF of wire and pins outside the block.
 
 The block is a rectangle, 3:2 tall, whose size was fixed at RTL freeze. The
 figures below are in block coordinates, with the origin at the lower-left
-corner of the die, and are read from the DEF of the layout signed off at
-commit f16e02b. The block uses every layer up to M9, so no chip wiring passes
+corner of the die, and are read from the DEF of the layout built from commit
+6e31bc7. The block uses every layer up to M9, so no chip wiring passes
 over it.
 
 .. table:: Outline
@@ -170,7 +170,7 @@ The chip's voltage and process monitor goes in the block's 15 x 15 um
 keep-out, centred at mid-height and 40% of the width in from West, with its
 corner on the 0.048 um grid. The hole holds no block cells and no block
 routing on M1 to M7. The block's M8 and M9 meshes pass over it. Its corners in
-the DEF (a placement blockage) are given below.
+the DEF (the hard placement blockage) are given below.
 
 .. table:: Keep-out corners
 
@@ -194,20 +194,21 @@ centres along the edge, from the DEF. The LEF view gives each pin's shape.
    ====================  =====  =====  ====  ==============================
    Interface             Edge   Layer  Pins  Span (um)
    ====================  =====  =====  ====  ==============================
-   Command               West   M6     130   y 78.608 to 123.920
-   Completion            West   M6     66    y 19.984 to 52.496
-   ``fabric_clk``        West   M6     1     y 69.776
-   ``fabric_rst_n``      West   M6     1     y 71.824
+   Command               West   M6     130   y 82.320 to 121.872
+   Completion            West   M6     66    y 23.952 to 142.480
+   ``fabric_clk``        West   M6     1     y 90.640
+   ``fabric_rst_n``      West   M6     1     y 107.152
    AXI4 master           East   M6     442   y 1.040 to 208.912
-   Flush-by-key          East   M6     61    y 71.952 to 195.984
-   ``core_clk``          East   M6     1     y 102.160
-   ``core_rst_n``        East   M6     1     y 71.824
-   Shootdown and ack     North  M5     75    x 0.780 to 139.116
-   Test                  South  M5     34    x 1.260 to 113.484
+   Flush-by-key          East   M6     61    y 5.904 to 124.816
+   ``core_clk``          East   M6     1     y 64.400
+   ``core_rst_n``        East   M6     1     y 107.408
+   Shootdown and ack     North  M5     75    x 0.780 to 64.044
+   Test                  South  M5     34    x 1.260 to 118.284
    ====================  =====  =====  ====  ==============================
 
-The flush-by-key pins lie among the AXI4 pins. Neighbouring pins are at least
-0.128 um apart on M6 and 0.096 um apart on M5.
+The command pins lie among the completion pins, and the flush-by-key pins
+among the AXI4 pins. Neighbouring pins are at least 0.128 um apart on M6 and
+0.096 um apart on M5.
 
 8. Hand-off views
 =================
@@ -327,19 +328,22 @@ therefore what the block assumed of each memory at every corner.
 
 A real memory comes with its own slow and fast views, and the block must be
 timed again with them. The margins that it has against the views above are
-those of section 10.1. The tightest hold path of the layout ends at a write
-data input of a data bank (``u_data[1]``, +10.2 ps at FF), so a memory that
-needs more than 10 ps of hold beyond the view's 50 ps at the fast corner
-breaks that path. Its power must stay within the macro power of the Mopti-PSE
-specification, section 4, on which the IR analysis rests.
+those of section 10.1. The tightest hold path into a memory ends at the write
+enable of a tag bank (``u_tag[2]``, +20.1 ps at FF in every mode), and the
+tightest write data path at a data bank (``u_data[0]``, +20.7 ps). A memory
+that needs more than 20 ps of hold beyond the view's 50 ps at the fast corner
+therefore breaks those paths. Its power must stay within the macro power of
+the Mopti-PSE specification, section 4, on which the IR analysis rests.
 
 10. Timing and power
 ====================
 
-The figures of this section come from one whole sign-off run, at commit
-f16e02b, on the layout that the ECO stage built from commit 1111c7e. That run
-ended SIGNOFF PASS. It was not run with the release bars. A later sign-off run
-of the hand-off layout replaces these figures and the commit as a whole.
+The figures of this section come from the whole sign-off run of the layout
+built from commit 6e31bc7. That run ended SIGNOFF PASS. It was not run with
+the release bars. Of the 13 own checks that ran beside it, 12 passed. The
+check of global route overflow failed on 5 gcell edges that stay over
+capacity after the last global route, an open item of the layout. A later
+sign-off run of the hand-off layout replaces these figures as a whole.
 
 10.1 Timing
 -----------
@@ -352,21 +356,24 @@ the slow corner (0.63 V, 100 C), TT the typical and FF the fast one. The
 macro arcs rest on the typical-only views of section 9, so the slow and fast
 figures of paths through the macros are estimates.
 
-.. table:: Worst slack, sign-off at commit f16e02b
+.. table:: Worst slack, sign-off of the layout built from commit 6e31bc7
 
    =======  ======  ==========  =========
    Mode     Corner  Setup       Hold
    =======  ======  ==========  =========
-   func     SS      +75.2 ps    +31.4 ps
-   func     TT      +250.0 ps   +20.7 ps
-   func     FF      +294.9 ps   +10.2 ps
-   shift    SS      +511.4 ps   +31.4 ps
-   shift    TT      +678.2 ps   +20.7 ps
-   shift    FF      +767.7 ps   +10.2 ps
-   bist     SS      +75.2 ps    +31.4 ps
-   bist     TT      +250.0 ps   +20.5 ps
-   bist     FF      +294.9 ps   +10.6 ps
+   func     SS      +77.7 ps    +37.5 ps
+   func     TT      +237.4 ps   +22.4 ps
+   func     FF      +289.4 ps   +14.1 ps
+   shift    SS      +493.0 ps   +37.5 ps
+   shift    TT      +668.7 ps   +22.4 ps
+   shift    FF      +768.7 ps   +14.1 ps
+   bist     SS      +78.9 ps    +37.5 ps
+   bist     TT      +237.4 ps   +22.4 ps
+   bist     FF      +289.4 ps   +14.1 ps
    =======  ======  ==========  =========
+
+The worst hold path of every mode and corner is a scan link between two
+registers of the entry cache, so it does not end at a memory.
 
 10.2 Power
 ----------
@@ -379,21 +386,20 @@ typical only. The own power check takes the macro power from those views
 alone. Sign-off adds to it the macro power of the Mopti-PSE specification,
 section 4 (18.4 mW for the ten macros), so its macro figure is the higher.
 
-.. table:: Power, typical corner, layout signed off at commit f16e02b (estimates)
+.. table:: Power, typical corner, layout built from commit 6e31bc7 (estimates)
 
    ========  =========  ==============  ========  ========  ===========
    Run       Source     Standard cells  Macros    Total     Macro share
    ========  =========  ==============  ========  ========  ===========
-   workload  own check  3.92 mW         28.2 mW   32.2 mW   87.8%
-   virus     own check  8.64 mW         28.4 mW   37.0 mW   76.7%
-   virus     sign-off   8.50 mW         47.02 mW  55.53 mW  84.7%
+   workload  own check  3.79 mW         28.2 mW   32.0 mW   88.2%
+   virus     own check  8.46 mW         28.4 mW   36.8 mW   77.0%
+   virus     sign-off   8.34 mW         46.99 mW  55.33 mW  84.9%
    ========  =========  ==============  ========  ========  ===========
 
 The own check is ``scripts/activity_power.sh`` on the final netlist and
-parasitics of the same layout, and its rows come from a run of that script on
-them. Its standard-cell figures, 3.92 mW for the workload and 8.64 mW for the
-virus run (a ratio of 2.20), equal those of the run record "Scan reorder and
-whole sign-off run", section 5, which gives no macro figure. The standard-cell
-figure of sign-off is the sum of its sequential, combinational and clock
-power. The static drop of sign-off at virus power, which rests on its macro
-power, is 1.54% on VDD and 1.89% on VSS against 2.4%.
+parasitics of the same layout, and its rows come from the run of that script
+among the own checks beside the sign-off run. Its standard-cell figures give a
+virus to workload ratio of 2.23. The standard-cell figure of each source is
+the sum of its sequential, combinational and clock power. The static drop of
+sign-off at virus power, which rests on its macro power, is 1.55% on VDD and
+1.91% on VSS against 2.4%.

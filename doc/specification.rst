@@ -266,7 +266,7 @@ core ends on the last whole site and row inside the margin. The outline was
 fixed at RTL freeze from 7,531 um2 of standard cells, measured on the cells'
 layout views (run record "RTL freeze", section 2), and set in the flow as
 ``PLAN_DIE_WIDTH``. The die and the core below are read from the DEF of the
-layout signed off at commit f16e02b.
+layout built from commit 6e31bc7.
 
 .. table:: Frozen outline
 
@@ -294,8 +294,8 @@ the M8 and M9 meshes pass over it.
 
 Its position is derived below. The floorplan script rounds the lower-left
 corner to the 0.048 um grid, so the frozen keep-out, the placement blockage in
-the DEF of the layout signed off at commit f16e02b, lies up to 0.012 um from
-the formula.
+the DEF of the layout built from commit 6e31bc7, lies up to 0.012 um from the
+formula.
 
 .. table:: Keep-out position
 
@@ -307,13 +307,18 @@ the formula.
    Upper right   ``(0.4 W + 7.5, H / 2 + 7.5)``            (61.9, 109.5)    (63.480, 112.488)
    ============  ========================================  ===============  ==================
 
+A band 4 um wide around the keep-out, from (44.480, 93.488) to (67.480,
+116.488) um, is a soft placement blockage in the same DEF. It keeps the global
+placement out of the band to leave room for the nets that turn at the
+keep-out's edge. Buffers of later repairs may still stand in it.
+
 5.3 Interfaces and pins
 -----------------------
 
 The ports are placed by interface on the edges below. The pin placer puts the
 West and East pins on M6 and the North and South pins on M5. The table gives
-the frozen placement from the DEF of the layout signed off at commit f16e02b,
-with the span of the pin centres along the edge and the mean pitch within it.
+the pin placement from the DEF of the layout built from commit 6e31bc7, with
+the span of the pin centres along the edge and the mean pitch within it.
 Neighbouring pins are at least two tracks apart, 0.128 um on M6 and 0.096 um
 on M5.
 
@@ -322,11 +327,11 @@ on M5.
    ======  ======================================================  ====  =====  =====================  ==========
    Edge    Interfaces                                              Pins  Layer  Span (um)              Mean pitch
    ======  ======================================================  ====  =====  =====================  ==========
-   West    command, completion, ``fabric_clk``, ``fabric_rst_n``   198   M6     y 19.984 to 123.920    0.53 um
+   West    command, completion, ``fabric_clk``, ``fabric_rst_n``   198   M6     y 23.952 to 142.480    0.60 um
    East    AXI4 master (442), flush-by-key (61), ``core_clk``,     505   M6     y 1.040 to 208.912     0.41 um
            ``core_rst_n``
-   North   shootdown                                               75    M5     x 0.780 to 139.116     1.87 um
-   South   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   34    M5     x 1.260 to 113.484     3.40 um
+   North   shootdown                                               75    M5     x 0.780 to 64.044      0.85 um
+   South   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   34    M5     x 1.260 to 118.284     3.55 um
    ======  ======================================================  ====  =====  =====================  ==========
 
 5.4 Macro and unit placement
@@ -346,7 +351,7 @@ South edge.
 
 Macros are R0 or MY only, with their pin edge facing the logic that they
 serve. The planned positions at 136 x 204 um are given below, with the frozen
-ones from the DEF of the layout signed off at commit f16e02b. The floorplan
+ones from the DEF of the layout built from commit 6e31bc7. The floorplan
 script puts every macro on a 0.432 x 2.16 um grid, the East data column flush
 with the core edge and each tag pair back to back at the South and North core
 edges, its West bank facing West and its East bank facing East.
@@ -437,7 +442,7 @@ lies in the outline. The count stays at six per rail while the width lies
 above 125 um and up to 175 um and the height above 175 um and up to 225 um.
 
 The frozen outline of 139.968 x 209.952 um holds 12 bumps, listed below from
-the DEF of the layout signed off at commit f16e02b. The pins of each bump are
+the DEF of the layout built from commit 6e31bc7. The pins of each bump are
 the pieces of its rail's 2 um M9 straps under its 16 um pad, two for a VDD
 bump and one for a VSS bump.
 
@@ -552,11 +557,12 @@ the block total of 23.0 mW. The North-middle region, which holds only the
 shootdown logic and the tops of the West data column and the North tag pair,
 must therefore stay light.
 
-On the layout signed off at commit f16e02b, with the frozen outline and macro
-placement, the rule of section 6.4 holds with the worst bump at 5.99 mW at
-virus power, again the VDD bump at (75, 175), against 6.9 mW (run record "Scan
-reorder and whole sign-off run", section 5). That figure rests on the macro
-power of section 4 and is an estimate.
+On the layout built from commit 6e31bc7, with the frozen outline and macro
+placement, the rule of section 6.4 holds with the worst bump at 6.31 mW at
+virus power, again the VDD bump at (75, 175), against 6.9 mW. The block total
+is 26.85 mW against 41.4 mW. These figures come from the own checks beside the
+whole sign-off run of that layout, which ended SIGNOFF PASS. They rest on the
+macro power of section 4 and are estimates.
 
 7. Test
 =======
