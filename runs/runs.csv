@@ -28,3 +28,5 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 12,signoff_frozen.rst,b61f646,sign-off,53.5,0,9.5 (FF),62 on 62 edges,0,17914,65903
 13,signoff_reorder.rst,b61f646,sign-off,75.2,0,10.2 (FF),71 on 66 edges,0,17346,58780
 14,signoff_reorder.rst,b61f646,sign-off (testbench of f16e02b),75.2,0,10.2 (FF),71 on 66 edges,0,17346,58780
+15,closure_rebuild.rst,b61f646,global route (density 0.70 and soft band; trials in section 3),60.2,0,not timed,5 on 5 edges,not routed,not counted,not counted
+16,closure_rebuild.rst,b61f646,sign-off (layout of 6e31bc7),77.7,0,14.1 (FF),5 on 5 edges,0,17251,57614

@@ -6,7 +6,7 @@ copies. It checks and rewrites the 128-bit ownership entry of every 4 KiB page
 on assign, validate and reclaim commands, caches the entries in a 4-way cache
 of ten SRAM macros, writes every change through to memory over AXI4, and
 removes reclaimed pages from 16 agents' TLBs and from the caches. It is one
-flat ASAP7 block of 47,140 synthesized cells (tracker depth 48) with an
+flat ASAP7 block of 47,021 synthesized cells (tracker depth 48) with an
 800 MHz core clock and a 1 GHz fabric clock. The documents are in `doc/`,
 starting with the specification.
 
@@ -15,75 +15,81 @@ starting with the specification.
 ## Targets
 
 The figures below come from the routed layout that `make eco` builds from
-commit 1111c7e (RTL frozen at b61f646), checked by the project's own checks
-and signed off whole, last at commit f16e02b with the current testbench
-(`runs/signoff_reorder.rst`). IR and power figures rest on the abstract SRAM
-models and are estimates.
+commit 6e31bc7 (RTL frozen at b61f646), from an empty `build/`, and from the
+whole `make signoff` run on it (`runs/closure_rebuild.rst`). IR and power
+figures rest on the abstract SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, every mode (core 1.25 ns, fabric 1.00 ns) | met | +75.2 ps worst | sign-off |
-| Hold at SS and FF, every mode | met | +10.2 ps worst (FF) | sign-off |
-| Skew within each domain | 80 ps | core 67.9 ps, fabric 43.8 ps | own checks |
-| SLVT share of cells | 35% | 1.6% | own checks |
+| Setup at SS, every mode (core 1.25 ns, fabric 1.00 ns) | met | +77.7 ps worst (func) | sign-off |
+| Hold at SS and FF, every mode | met | +14.1 ps worst (FF) | sign-off |
+| Skew within each domain | 80 ps | 65.7 ps worst (core, slow) | own checks |
+| SLVT share of cells | 35% | 3.5% | own checks |
 | Starting utilization | 53% | 52.8% (die 139.968 x 209.952 um) | layout |
-| Static IR drop at virus power, sign-off | 2.4% | VDD 1.54%, VSS 1.89% (estimate) | sign-off |
-| Static IR drop at 1.25 times virus power | 3% | VDD 1.01%, VSS 1.08% (estimate) | own checks |
-| Virus to workload standard-cell power | at least 1.2 | 2.20 | own checks |
+| Static IR drop at virus power, sign-off | 2.4% | VDD 1.55%, VSS 1.91% (estimate) | sign-off |
+| Static IR drop at 1.25 times virus power | 3% | VDD 1.09%, VSS 1.28% (estimate) | own checks |
+| Virus to workload standard-cell power | at least 1.2 | 2.23 | own checks |
 | Validate hit interval | 2 core cycles | 2.000 | bench `hits` |
 | Miss interval times tracker depth | 160 core cycles | 159.8 (3.329 x 48) | bench `misses` |
 | Validate hit latency, command queue read to completion queue write | 8 core cycles | 8 (counting both ends) | own checks |
 | Validate hit latency at the ports, acceptance to AW | 8 core cycles and the crossing | 10.55 | bench `hits` |
 | Memory BIST | all ten macros pass | pass, failure reporting tested | bench `bist` |
 | Scan shift | all 16 chains | 16 chains of 458 to 848 flops shift | own checks |
-| DRC and LVS | clean | clean (stock markers aside) | sign-off |
+| DRC and LVS | clean | clean in sign-off's draw (stock markers aside), LVS clean; DRC_OWN | sign-off, own check |
+| Global route overflow before detailed routing | none | 5 edges of one track | own checks |
 
 ## Status
 
-The design is signed off: the whole run at commit f16e02b in
-`runs/signoff_reorder.rst` ended SIGNOFF PASS with all 28 applicable checks
-passed, and all twelve own checks pass on the same layout. `.ci/run` passed
-all seven steps in a fresh clone at that commit. The RTL is frozen (`runs/rtl_freeze.rst`), the
-outline is fixed, and the list of open sign-off items (`signoff/pending`) is
-empty. The scan chains are reordered by leaf clock net after the tree, which
-took the hold buffers from 11,294 to 4,213 and the logic cells from 65,903 to
-58,780.
+The whole sign-off run of this layout ended SIGNOFF PASS with all 28
+applicable checks passed (`runs/closure_rebuild.rst`, section 5). Twelve of
+the thirteen own checks pass, and the global route overflow check fails, so
+the design is not signed off as a whole until that item closes. Two builds
+from an empty `build/` give the same routed DEF, and the ECO finds nothing to
+repair among the SRAM clock and port buffers. The RTL is frozen
+(`runs/rtl_freeze.rst`) and the outline is fixed.
 
 Still open:
 
-- Mutant draws other than sign-off's own: two review draws had left 11 and
-  17 survivors, and after the testbench gained checks for them both pass
-  their bars (28 of 30 and 16 of 20, 27 of 30 and 18 of 20). The eleven
-  survivors left there, and the three of sign-off's own draw, are equivalent
-  or change only values that the specification leaves open
-  (`runs/mutant_review.rst`, `runs/signoff_frozen.rst` section 3). Other
-  draws may find others, and the record lists the testbench's known gaps.
-- The sign-off power check charges the ten macros 47.0 mW, because the
-  configured macro powers, which are the specification's SRAM figures for IR
-  analysis (18.4 mW in all), are added to the fakeram Liberty's own power. The
-  drop passes with that margin.
-- Of the 58,780 logic cells, 4,213 are hold buffers (2,181 of them on scan
-  inputs) and 5,070 setup repair buffers (`scripts/repair_buffers.py`).
-- The DRC deck runs on 59 of the die's 294 windows as sign-off draws them.
-  Six more draws on the same layout passed, covering 189 windows in all; the
-  other 105 were not checked.
+- Global route overflow: 5 gcell edges of one track each stay over the
+  derated capacity after the last repair, in the dense logic of the tracker
+  band and at a keep-out corner (`signoff/pending`, `runs/closure_rebuild.rst`
+  section 3). Detailed routing ends with no violation.
+- DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run, and
+  78 draws reached only 249 windows, so the draws cannot judge every window
+  (a `tool:` row in `signoff/pending`). The own check `make drc-windows` runs
+  the same deck on all 294 windows instead. DRC_WINDOWS_SENTENCE
+- The timing models' read-back (`make views-readback`) fails on the reset
+  ports: the models give the asynchronous resets setup and hold arcs against
+  the clock that flat timing does not have. The data ports agree within 4 ps.
+- Mutant draws other than sign-off's own may find survivors;
+  `runs/mutant_review.rst` lists the testbench's known gaps and the eleven
+  survivors of two review draws with their reasons.
+- The sign-off power check charges the ten macros the fakeram Liberty power
+  plus the configured macro powers (18.4 mW), so its macro figure is the
+  higher. The drop passes with that margin.
+- Release 1.0 (`signoff run --release` on a clean rebuild) has not been run.
 
-Closed: function, coverage (100% of lines and branches), mutants in
-sign-off's draw, gate-level simulation, equivalence and RTL match, crossings,
-placement, grid, routing, static drop, DRC, LVS, timing in every mode and
-corner, clocks, electrical, constraints, the throughput goals and the
-validate hit latency.
+Closed: function, coverage, mutants in sign-off's draw, gate-level
+simulation, equivalence and RTL match, crossings, placement, grid, routing,
+static drop, LVS, timing in every mode and corner, clocks, electrical,
+constraints, the throughput goals, the validate hit latency, a routed layout
+that two clean builds reproduce exactly, and repairs kept out of the ECO:
+the SRAM clock buffers are sized where the tree stage makes them and the
+input port buffers are held through placement.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make` | layout to GDS, hand-off views and the picture |
-| `make synth`, `make place`, `make gds` | one stage and those before it |
+| `make synth`, `make place`, `make grt`, `make gds` | one stage and those before it |
 | `make eco` | repairs on the routed database |
-| `make views` | hand-off views in `build/flow/views/` |
+| `make views` | hand-off views and their manifest in `build/flow/views/` |
+| `make views-readback` | each Liberty view against flat timing at its corner |
 | `make own-checks` | the project's own checks on the layout after the ECO |
-| `make signoff` | the own checks and the sign-off run on the layout after the ECO |
+| `make signoff` | the own checks and the sign-off run side by side, then `make drc-windows` |
+| `make drc-windows` | the kit's DRC deck on every 10 um window of the GDS |
+| `make worst-paths` | the five worst setup and hold endpoints of each mode and corner |
 | `make model` | the protocol models (outside CI) |
 
 The test command is `make ci`, which `.ci/run` calls.
