@@ -350,7 +350,27 @@ into the same 294 windows with a border of 2 um, runs the kit's deck on each,
 one processor a window, and counts only the markers inside each window. The
 rules that a passing sign-off run lists among the stock blocks' markers are
 not judged, as sign-off does not judge them. It fails on two M1 wires 10 nm
-apart (``tests/cases/drc_windows``). DRC_RESULT
+apart (``tests/cases/drc_windows``).
+
+On the layout of this record, with the stock rules of the whole run of
+section 5 and of the run before it, the check ran on all 294 windows in 64
+minutes on eleven processors and failed on one rule, with no judged marker of
+any other rule in any window. The lines below are from its report.
+
+::
+
+    drc_windows: 294 windows of 10 um on 11 processors
+      ACTIVE.LUP.1: 104 markers in 52 windows, first at window 1,0
+    drc_windows: 245058 markers in 14 rules that stock blocks break, not judged
+    drc_windows: FAIL 104 markers in 1 judged rules over 294 windows
+
+ACTIVE.LUP.1 asks for a substrate or well contact within 30 um of every
+device. A window cut with a border of 2 um holds no tap cell in 52 windows,
+and those are exactly the windows that report it, so the markers come from
+the cut and not from the layout, whose tap rows stand every few microns. The
+check cannot judge a rule of 30 um reach with its border, which is a fault of
+the check: a border past 30 um for that rule was not run, so the rule stays
+unjudged over the die and the own check stays failed.
 
 7. Continuous integration
 =========================
@@ -374,37 +394,40 @@ clone with an empty HOME on a loaded machine.
    * - function
      - 1,412 (no coverage)
      - 1,546
-     - CI_F
+     - 1,516
    * - place
      - 170
      - 222
-     - CI_P
+     - 214
    * - own-checks
      - 415
      - 426
-     - CI_O
+     - 423
    * - floorplan
      - 24
      - 21
-     - CI_FL
+     - 24
    * - placed
      - 3
      - 3
-     - CI_PL
+     - 3
    * - equivalence
      - 27
      - 33
-     - CI_E
+     - 34
    * - early
      - 382
      - 401
-     - CI_EA
+     - 579
    * - total
      - 2,433
      - 2,653
-     - CI_T
+     - 1,730
 
-The aim of 20 minutes is not met. The function step has a floor of about 24
+The run on 15 processors, at commit 3dff2f1 with ``.ci/run`` in a fresh clone,
+passed all seven steps in 29 minutes, with the function step running beside
+the placed design's checks after placement. The aim of 20 minutes is not
+met. The function step has a floor of about 24
 minutes: the testbench's main initial block becomes one C++ function of
 257,766 lines, which the compiler takes about 20 minutes to build, and
 sign-off builds it for the bench, coverage and mutants, all three at once

@@ -35,7 +35,7 @@ figures rest on the abstract SRAM models and are estimates.
 | Validate hit latency at the ports, acceptance to AW | 8 core cycles and the crossing | 10.55 | bench `hits` |
 | Memory BIST | all ten macros pass | pass, failure reporting tested | bench `bist` |
 | Scan shift | all 16 chains | 16 chains of 458 to 848 flops shift | own checks |
-| DRC and LVS | clean | clean in sign-off's draw (stock markers aside), LVS clean; DRC_OWN | sign-off, own check |
+| DRC and LVS | clean | clean in sign-off's draw (stock markers aside), LVS clean; own window check clean but for one rule it cannot judge | sign-off, own check |
 | Global route overflow before detailed routing | none | 5 edges of one track | own checks |
 
 ## Status
@@ -45,8 +45,10 @@ applicable checks passed (`runs/closure_rebuild.rst`, section 5). Twelve of
 the thirteen own checks pass, and the global route overflow check fails, so
 the design is not signed off as a whole until that item closes. Two builds
 from an empty `build/` give the same routed DEF, and the ECO finds nothing to
-repair among the SRAM clock and port buffers. The RTL is frozen
-(`runs/rtl_freeze.rst`) and the outline is fixed.
+repair among the SRAM clock and port buffers. `.ci/run` passed all seven
+steps, the function step with coverage, in a fresh clone at commit 3dff2f1 in
+29 minutes on 15 processors. The RTL is frozen (`runs/rtl_freeze.rst`) and
+the outline is fixed.
 
 Still open:
 
@@ -57,16 +59,24 @@ Still open:
 - DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run, and
   78 draws reached only 249 windows, so the draws cannot judge every window
   (a `tool:` row in `signoff/pending`). The own check `make drc-windows` runs
-  the same deck on all 294 windows instead. DRC_WINDOWS_SENTENCE
-- The timing models' read-back (`make views-readback`) fails on the reset
-  ports: the models give the asynchronous resets setup and hold arcs against
-  the clock that flat timing does not have. The data ports agree within 4 ps.
+  the same deck on all 294 windows instead. It found no judged marker but
+  104 of ACTIVE.LUP.1, a rule of 30 um reach that its 2 um window border
+  cannot judge: they lie in exactly the 52 windows whose cut holds no tap
+  cell. The check stays failed until it judges that rule with a wider border.
+- The timing models' read-back (`make views-readback`, run on the layout
+  before this one) fails on the reset ports: the models give the asynchronous
+  resets setup and hold arcs against the clock that flat timing does not
+  have. The data ports agreed within 4 ps. The views and the read-back were
+  not run on this layout.
 - Mutant draws other than sign-off's own may find survivors;
   `runs/mutant_review.rst` lists the testbench's known gaps and the eleven
   survivors of two review draws with their reasons.
 - The sign-off power check charges the ten macros the fakeram Liberty power
   plus the configured macro powers (18.4 mW), so its macro figure is the
   higher. The drop passes with that margin.
+- CI takes 29 minutes against an aim of 20: the testbench's main initial
+  block compiles as one C++ function for about 20 minutes, once each for the
+  bench, coverage and mutants (`runs/closure_rebuild.rst`, section 7).
 - Release 1.0 (`signoff run --release` on a clean rebuild) has not been run.
 
 Closed: function, coverage, mutants in sign-off's draw, gate-level
