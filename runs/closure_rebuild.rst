@@ -437,9 +437,10 @@ the next step. The testbench was not changed here.
 8. Not run
 ==========
 
-The release bars (``--release``), the hand-off views and their read-back on
-this layout, and further mutant draws were not run in this work. The clean
-rebuild check of section 1 was run at commit 6e31bc7; later commits change
-checks, CI and documents only, and the thread setting that commit daae421
-added to the tools include, which reruns synthesis, was not rebuilt a second
-time.
+The release bars (``--release``) and further mutant draws were not run in
+this work. ``make views`` built and checked all fourteen views of this layout,
+the abstract check among them (16 of 16 passed), and its read-back failed, as
+``runs/views_readback.rst`` gives. The thread
+setting that commit daae421 added to the tools include reruns synthesis, and
+the build that followed, at commit 9296e81, gave the same routed DEF
+(``f72a6dd6...``) as the two builds of section 1.

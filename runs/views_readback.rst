@@ -85,3 +85,13 @@ latency, with no hold check, while the model gives the resets setup and hold
 arcs against the clock. The level above must time the resets as asynchronous
 inputs (integration notes, section 5) and not by these arcs. Writing the
 views with the reset arcs cut was not done.
+
+4. Rebuilt layout
+=================
+
+On the views of the layout of ``runs/closure_rebuild.rst``, built at commit
+9296e81, the read-back failed on four figures. The resets' setup slack reads
+144.4, 97.8 and 71.5 ps better in the model than flat at SS, TT and FF, as
+above, and at SS the hold slack of the flush-by-key inputs reads 7.0 ps
+better in the model, over the check's 5 ps bound. The other data groups agree
+within 3 ps. The flush-by-key hold difference was not traced further.

@@ -63,11 +63,11 @@ Still open:
   104 of ACTIVE.LUP.1, a rule of 30 um reach that its 2 um window border
   cannot judge: they lie in exactly the 52 windows whose cut holds no tap
   cell. The check stays failed until it judges that rule with a wider border.
-- The timing models' read-back (`make views-readback`, run on the layout
-  before this one) fails on the reset ports: the models give the asynchronous
-  resets setup and hold arcs against the clock that flat timing does not
-  have. The data ports agreed within 4 ps. The views and the read-back were
-  not run on this layout.
+- `make views` builds and checks all fourteen hand-off views of this layout,
+  but the timing models' read-back (`make views-readback`) fails: the models
+  give the asynchronous resets setup and hold arcs against the clock that
+  flat timing does not have, and at SS the flush-by-key inputs' hold slack
+  reads 7.0 ps better in the model than flat (`runs/views_readback.rst`).
 - Mutant draws other than sign-off's own may find survivors;
   `runs/mutant_review.rst` lists the testbench's known gaps and the eleven
   survivors of two review draws with their reasons.
