@@ -1430,7 +1430,7 @@ module mopti_pse_tb;
     wready_percent   = 100;
     void'(config_read(REG_COUNT_CMDS));
     drain("rules");
-    error_burst();
+    fork error_burst(); join
   endtask
 
   // =========================================================================
@@ -1673,7 +1673,7 @@ module mopti_pse_tb;
     memory_latency_max = 60;
     hold_reads         = 1'b1;
     next_reclaim       = 0;
-    for (int index = 0; index <= 32; index++) begin
+    for (int index = 0; index <= 32; index++) begin /*verilator unroll_disable*/
       if (index != 0 && (index & (index - 1)) == 0) begin
         reclaim_serial[next_reclaim] = send(reclaim_word(16'h0, SIZE_4K, reclaim_page[next_reclaim]), ST_OK);
         next_reclaim++;
@@ -1762,7 +1762,7 @@ module mopti_pse_tb;
       fail("ordering: the reclaim in entry 0 never started its shootdown");
     end
     hold_reads = 1'b1;
-    for (int index = 1; index <= 26; index++) begin
+    for (int index = 1; index <= 26; index++) begin /*verilator unroll_disable*/
       void'(send(validate_word(16'h0C7F, SIZE_4K, 1'b1, (40'h3A << 18) + 40'(index), 40'h0), ST_NOT_ASSIGNED));
     end
     void'(send(toggling_validate(40'h0, miss_page, 1'b1), ST_OK));
@@ -1810,7 +1810,7 @@ module mopti_pse_tb;
       // Four pages fill ways 0 to 3 of each set, then some are used again
       memory_latency_min = 10;
       memory_latency_max = 10;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 16; i++) begin /*verilator unroll_disable*/
         for (int j = 0; j < 4; j++) begin
           void'(send(validate_word(16'h0707, SIZE_4K, 1'b1, way_frame(8'h40 + 16 * batch + i, j), 40'h0),
                      ST_NOT_ASSIGNED));
@@ -1852,7 +1852,7 @@ module mopti_pse_tb;
       wait_reads(16 * batch, "held way fillers");
       memory_latency_min = 600;
       memory_latency_max = 600;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 16; i++) begin /*verilator unroll_disable*/
         holder_serial[i] = send(validate_word(16'h0707, SIZE_4K, 1'b1, way_frame(8'h40 + 16 * batch + i, 4), 40'h0),
                                 ST_NOT_ASSIGNED);
       end
@@ -1863,7 +1863,7 @@ module mopti_pse_tb;
       end
 
       // Every page of every set looked up while its holder waits
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 16; i++) begin /*verilator unroll_disable*/
         for (int j = 0; j < 4; j++) begin
           way_serial[i][j] = send(validate_word(16'h0707, SIZE_4K, 1'b1, way_frame(8'h40 + 16 * batch + i, j), 40'h0),
                                   ST_NOT_ASSIGNED);
@@ -1953,9 +1953,9 @@ module mopti_pse_tb;
       void'(send(toggling_validate(40'h0, page, value[page]), ST_OK));
     end
     drain("victim race");
-    held_way_wait();
-    high_entry_wait();
-    held_way_every_entry();
+    fork held_way_wait(); join
+    fork high_entry_wait(); join
+    fork held_way_every_entry(); join
 
     // Protocol model, own read waits: an assign whose page is its own 1 GiB
     // and 2 MiB head writes one entry three times, while misses of other
@@ -1976,7 +1976,7 @@ module mopti_pse_tb;
       end
     end
     thrash_next = 0;
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < 40; k++) begin /*verilator unroll_disable*/
       void'(send(assign_word(16'h0A00 + 16'(k), SIZE_4K, 1'b0, 40'h18 << 18, 40'(k)), ST_OK));
       for (int n = 0; n < 10; n++) begin
         void'(send(validate_word(16'h0900, SIZE_4K, 1'b1, thrash_page[thrash_next], 40'h0), ST_NOT_ASSIGNED));
@@ -1998,7 +1998,7 @@ module mopti_pse_tb;
       end
     end
     thrash_next = 0;
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 24; k++) begin /*verilator unroll_disable*/
       void'(send(assign_word(16'h0B00 + 16'(k), SIZE_2M, 1'b0, 40'h19 << 18, 40'(k) << 9), ST_OK));
       for (int n = 0; n < 10; n++) begin
         void'(send(validate_word(16'h0900, SIZE_4K, 1'b1, thrash_page[thrash_next], 40'h0), ST_NOT_ASSIGNED));
@@ -2590,18 +2590,18 @@ module mopti_pse_tb;
     wait_core(4);
     out_of_first_reset = 1'b1;
 
-    case (test_name)
-      "workload":  test_workload();
-      "virus":     test_virus();
-      "hits":      test_hits();
-      "misses":    test_misses();
-      "rules":     test_rules();
-      "shootdown": test_shootdown();
-      "ordering":  test_ordering();
-      "pressure":  test_pressure();
-      "resets":    test_resets();
-      "bist":      test_bist();
-      "bist_fail": test_bist_fail();
+    case (test_name)  // a fork each, so that every test compiles as a function of its own
+      "workload":  fork test_workload(); join
+      "virus":     fork test_virus(); join
+      "hits":      fork test_hits(); join
+      "misses":    fork test_misses(); join
+      "rules":     fork test_rules(); join
+      "shootdown": fork test_shootdown(); join
+      "ordering":  fork test_ordering(); join
+      "pressure":  fork test_pressure(); join
+      "resets":    fork test_resets(); join
+      "bist":      fork test_bist(); join
+      "bist_fail": fork test_bist_fail(); join
       default:     fail($sformatf("no test named %s", test_name));
     endcase
 
