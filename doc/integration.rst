@@ -91,6 +91,34 @@ The reset ports follow the rules below.
   commands must not wait for their completions.
 * ``test_mode`` and ``scan_en`` are tied to 0 in functional use.
 
+Each reset reaches only the first stages of two reset synchronizers, one in
+each clock domain, so it has no setup or hold relation to either clock. The
+Liberty views therefore carry no timing arc for ``core_rst_n`` or
+``fabric_rst_n``, and the level above must time both as asynchronous inputs.
+The functional constraints bound each reset by 1 ns up to those first stages,
+their setup time included, and the block and the level above share that
+bound. The block's share is the delay from its pin to a first stage plus
+that stage's setup time, the larger of the two stages. The figures below come
+from flat timing of the final netlist and parasitics of the layout built from
+commit 6e31bc7 (``make views-readback``). The level above must bring each
+reset from its source to the block's pin within the rest.
+
+.. table:: Shares of the 1 ns reset bound, layout built from commit 6e31bc7
+
+   ================  ======  ==============  ===========  ====================
+   Port              Corner  Delay in block  Block share  Left for level above
+   ================  ======  ==============  ===========  ====================
+   ``core_rst_n``    SS      149.0 ps        183.7 ps     816.3 ps
+   ``core_rst_n``    TT      112.8 ps        135.2 ps     864.8 ps
+   ``core_rst_n``    FF      91.6 ps         108.7 ps     891.3 ps
+   ``fabric_rst_n``  SS      56.4 ps         99.6 ps      900.4 ps
+   ``fabric_rst_n``  TT      37.3 ps         64.5 ps      935.5 ps
+   ``fabric_rst_n``  FF      27.1 ps         47.5 ps      952.5 ps
+   ================  ======  ==============  ===========  ====================
+
+The port buffer of ``core_rst_n`` stands about 125 um from its pin on the
+East edge, which gives that reset the larger share.
+
 6. Port budgets
 ===============
 
@@ -243,10 +271,11 @@ malformed.
    ======================  ==============================  ==========================================
 
 Each Liberty view is written in a session of its own corner, from the
-functional constraints without port drivers. The extraction rules of the kit
-hold one corner, so one parasitics file serves all three. The macros have a
-typical timing view only, so the macro arcs in the slow and fast Liberty
-views, the macro power and the IR map are estimates.
+functional constraints without port drivers and with the two reset ports cut
+(section 5). The extraction rules of the kit hold one corner, so one
+parasitics file serves all three. The macros have a typical timing view
+only, so the macro arcs in the slow and fast Liberty views, the macro power
+and the IR map are estimates.
 
 The abstract is checked against the routed DEF (``scripts/check_lef.py``) as
 part of ``make views``: its size against the die area and the outline of the
@@ -254,12 +283,36 @@ flow settings, a hole in the obstructions of each of M1 to M7 over the
 keep-out, and the layer, edge and position of every pin.
 
 ``make views-readback`` reads each Liberty view in a wrapper at the port
-budgets of section 6 and compares its setup, hold and clock-to-output figures
-with flat timing of the final netlist at the same corner. The data ports agree
-within 4 ps. The model carries no derate on its delay arcs, so the level above
-must derate the block instance as it derates its own cells. The reset inputs
-are asynchronous (section 5) and must be timed as such: the model gives them
-setup and hold arcs against the clock that flat timing does not have.
+budgets of section 6 and compares, port by port, its setup and hold slack and
+its clock-to-output delays with flat timing of the final netlist at the same
+corner. It fails where a model is more than 5 ps optimistic at a port, lacks
+a path that flat timing has, or carries an arc at a reset pin, and it gives
+the reset shares of section 5. The model carries no derate on its delay arcs,
+so the level above must derate the block instance as it derates its own
+cells.
+
+On the views of the layout built from commit 6e31bc7, setup is at most 3.9
+ps optimistic at any port. The earliest clock-to-output of the model lies up
+to 3.7 ps later than flat timing, so at least 4 ps of hold margin must be
+kept on paths from the block's outputs. A Liberty input pin is one lumped
+capacitance, so a driver outside the block sees the whole wire from the pin
+to the block's port buffer at once, where flat timing sees that wire's
+resistance shield part of it. The driver's delay, and with it the data, is
+then later in the model. On three inputs whose port buffer stands far from
+the pin, hold therefore reads better in the model than in flat timing by more
+than the read-back's bound, and the read-back fails. The level above must
+take the amounts below off the model's hold slack at these inputs, or time
+them with the block flat. Every other input reads within 5 ps.
+
+.. table:: Hold read better in the model than flat, layout built from commit 6e31bc7
+
+   ===============  ===============  ======  ======  ======
+   Port             Capacitance, SS  SS      TT      FF
+   ===============  ===============  ======  ======  ======
+   ``scan_in[14]``  24.3 fF          8.1 ps  6.4 ps  4.6 ps
+   ``fk_ready``     25.8 fF          7.0 ps  5.5 ps  3.8 ps
+   ``scan_in[11]``  22.2 fF          5.6 ps  4.7 ps  3.5 ps
+   ===============  ===============  ======  ======  ======
 
 9. Memory footprints
 ====================

@@ -20,6 +20,12 @@ set ports_undriven 1
 read_sdc [expr {[info exists ::env(MODEL_SDC)] ? $::env(MODEL_SDC) : "$::env(PROJECT)/constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
+# Resets
+# The reset ports are cut from the model. An asynchronous input into a
+# synchronizer has no setup or hold relation to the clock, and Liberty cannot
+# carry the maximum delay that bounds it in the functional constraints.
+set_false_path -from [get_ports {core_rst_n fabric_rst_n}]
+
 # The constraints as the session holds them, kept beside the model
 set applied $::env(WORK)/model_$corner.sdc
 write_sdc $applied

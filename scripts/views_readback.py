@@ -5,24 +5,32 @@
 
 import argparse
 import csv
+import fnmatch
 import os
 import subprocess
 import sys
 
 CORNERS = ("ss", "tt", "ff")
-GROUPS = ("command", "completion", "shootdown", "axi", "flush", "scan_core", "scan_fabric", "resets")
+GROUPS = ("command", "completion", "shootdown", "axi", "flush", "scan_core", "scan_fabric")
+RESETS = ("core_rst_n", "fabric_rst_n")
 TIMEOUT_S = 1800
 
 # A model may be optimistic by less than half the 10 ps hold uncertainty,
 # which covers the rounding of its tables. More fails.
 TOLERANCE_PS = 5.0
 
-# Figure, the sign of model minus flat that is optimistic, and its heading
+# The functional constraints bound each reset from its port to the first
+# stages of the synchronizers, which are the only registers that it reaches.
+RESET_BOUND_PS = 1000.0
+RESET_STAGES = "u_*rst*_sync.stage1*/D"
+
+# Figure, the port direction and column of its value, the sign of model minus
+# flat that is optimistic, and its heading
 FIGURES = (
-    ("setup_slack", +1, "setup slack"),
-    ("hold_slack", +1, "hold slack"),
-    ("clock_to_output_max", -1, "clock to output, max"),
-    ("clock_to_output_min", +1, "clock to output, min"),
+    ("setup_slack", "input", 0, +1, "setup slack"),
+    ("hold_slack", "input", 1, +1, "hold slack"),
+    ("clock_to_output_max", "output", 0, -1, "clock to output, max"),
+    ("clock_to_output_min", "output", 1, +1, "clock to output, min"),
 )
 
 
@@ -49,24 +57,50 @@ def run_side(command, side, corner, views, work, threads):
         finished = f"READBACK {side} {corner} done" in handle.read()
     if run.returncode != 0 or not finished or not os.path.exists(out):
         raise ReadbackError(f"the {side} session at {corner} stopped (exit {run.returncode}), see {log}")
-    return read_figures(out)
+    return read_figures(out, side)
 
 
-# {(kind, group): [values]}, every value a float or None where no path was found
-def read_figures(path):
-    figures = {}
+def number(value, row, path):
+    if value == "":
+        return None
+    try:
+        return float(value)
+    except ValueError:
+        raise ReadbackError(f"unreadable line {row} in {path}")
+
+
+# Ports by direction as {group: {port: (first, second)}}, every value a float
+# or None where no path was found, the reset paths of the flat side as
+# {port: [(register, delay, share)]} and the arcs of the model at each reset
+def read_figures(path, side):
+    figures = {"input": {}, "output": {}, "reset": {}, "reset_arcs": {}}
     with open(path) as handle:
         for row in csv.reader(handle):
-            if len(row) < 3:
+            kind = row[0] if row else ""
+            if kind == "arrival" and len(row) == 4:
+                continue
+            if kind in ("input", "output") and len(row) == 5:
+                values = (number(row[3], row, path), number(row[4], row, path))
+                figures[kind].setdefault(row[1], {})[row[2]] = values
+            elif kind == "reset" and len(row) == 6:
+                start, arrival, required = (number(value, row, path) for value in row[3:])
+                if None in (start, arrival, required):
+                    raise ReadbackError(f"unreadable line {row} in {path}")
+                # The block's share of the bound is its delay from the port to
+                # the register and that register's setup time.
+                share = arrival - start + RESET_BOUND_PS - required
+                figures["reset"].setdefault(row[1], []).append((row[2], arrival - start, share))
+            elif kind == "reset_arcs" and len(row) == 3 and row[2].isdigit():
+                figures["reset_arcs"][row[1]] = int(row[2])
+            else:
                 raise ReadbackError(f"unreadable line {row} in {path}")
-            try:
-                figures[(row[0], row[1])] = [float(value) if value != "" else None for value in row[2:]]
-            except ValueError:
-                raise ReadbackError(f"unreadable line {row} in {path}")
-    for group in GROUPS:
-        for kind in ("inputs", "setup_slack", "hold_slack"):
-            if (kind, group) not in figures:
-                raise ReadbackError(f"no {kind} of {group} in {path}")
+    for group in GROUPS + ("resets",):
+        if group not in figures["input"]:
+            raise ReadbackError(f"no inputs of {group} in {path}")
+    if side == "model":
+        for port in RESETS:
+            if port not in figures["reset_arcs"]:
+                raise ReadbackError(f"no count of the arcs at {port} in {path}")
     return figures
 
 
@@ -99,8 +133,12 @@ def main():
                 print(f"views_readback: FAIL {path} is missing or empty")
                 return 1
 
-    # Flat, then the model placed at the flat side's clock arrivals
+    # Flat, then the model placed at the flat side's clock arrivals. Each
+    # figure is compared port by port, since the worst port of a group can
+    # differ between the two.
     rows = []
+    port_rows = []
+    reset_rows = []
     faults = []
     try:
         for corner in args.corners:
@@ -108,56 +146,103 @@ def main():
             model = run_side(command, "model", corner, views, work, args.threads)
             for group in GROUPS:
                 row = {"corner": corner, "group": group}
-                for kind in ("inputs", "outputs"):
-                    if (kind, group) in flat:
-                        row[kind] = (flat[(kind, group)], model.get((kind, group), [0, 0]))
-                        flat_timed = flat[(kind, group)][1]
-                        model_timed = row[kind][1][1]
-                        if model_timed < flat_timed:
-                            faults.append(f"{corner} {group}: {flat_timed - model_timed:.0f} {kind} timed flat have "
-                                          f"no arc in the model")
-                for kind, optimistic, heading in FIGURES:
-                    if (kind, group) not in flat:
+                for direction in ("input", "output"):
+                    flat_ports = flat[direction].get(group, {})
+                    model_ports = model[direction].get(group, {})
+                    if not flat_ports:
                         continue
-                    flat_value = flat[(kind, group)][0]
-                    model_value = model.get((kind, group), [None])[0]
-                    difference = None
-                    if flat_value is not None and model_value is not None:
-                        difference = model_value - flat_value
-                        if difference * optimistic > TOLERANCE_PS:
-                            faults.append(f"{corner} {group}: {heading} {difference:+.1f} ps, optimistic")
-                    elif flat_value is not None:
-                        faults.append(f"{corner} {group}: {heading} has no path in the model")
-                    row[kind] = (flat_value, model_value, difference)
+                    if set(flat_ports) != set(model_ports):
+                        raise ReadbackError(f"the {direction}s of {group} differ between the flat and model "
+                                            f"sides at {corner}")
+                    timed = [sum(any(value is not None for value in values) for values in ports.values())
+                             for ports in (flat_ports, model_ports)]
+                    row[direction] = f"{timed[0]}/{timed[1]}"
+                for kind, direction, column, optimistic, heading in FIGURES:
+                    flat_ports = flat[direction].get(group, {})
+                    model_ports = model[direction].get(group, {})
+                    if not flat_ports:
+                        continue
+                    pick = min if optimistic > 0 else max
+                    worst = {}
+                    for side, ports in (("flat", flat_ports), ("model", model_ports)):
+                        values = [ports[port][column] for port in ports if ports[port][column] is not None]
+                        worst[side] = pick(values) if values else None
+                    most = None
+                    for port in sorted(flat_ports):
+                        flat_value = flat_ports[port][column]
+                        model_value = model_ports[port][column]
+                        difference = None
+                        if flat_value is not None and model_value is not None:
+                            difference = model_value - flat_value
+                            if difference * optimistic > TOLERANCE_PS:
+                                faults.append(f"{corner} {group}: {heading} {difference:+.1f} ps at {port}, "
+                                              f"optimistic")
+                            if most is None or difference * optimistic > most * optimistic:
+                                most = difference
+                        elif flat_value is not None:
+                            faults.append(f"{corner} {group}: {heading} of {port} has no path in the model")
+                        port_rows.append([corner, group, port, kind] + [
+                            "" if value is None else f"{value:.2f}" for value in (flat_value, model_value, difference)])
+                    row[kind] = (worst["flat"], worst["model"], most)
                 rows.append(row)
+
+            # Resets: no arc in the model, and from flat timing the block's
+            # share of the bound up to each first stage that the port reaches
+            for port in RESETS:
+                arcs = model["reset_arcs"][port]
+                if arcs:
+                    faults.append(f"{corner} {port}: the model has {arcs} timing arcs at the reset port")
+                timed = model["input"]["resets"].get(port, (None, None))
+                if any(value is not None for value in timed):
+                    faults.append(f"{corner} {port}: the model times the reset port against a clock")
+                paths = flat["reset"].get(port, [])
+                if not paths:
+                    faults.append(f"{corner} {port}: flat timing finds no path to a first synchronizer stage")
+                for register, delay, share in paths:
+                    if not fnmatch.fnmatchcase(register, RESET_STAGES):
+                        faults.append(f"{corner} {port}: flat timing reaches {register}, which is not the first "
+                                      f"stage of a reset synchronizer")
+                if paths:
+                    register, delay, share = max(paths, key=lambda path: path[2])
+                    reset_rows.append([corner, port, arcs, len(paths), delay, share - delay, share, register])
     except ReadbackError as error:
         print(f"views_readback: FAIL {error}")
         return 1
 
-    # Table, model minus flat, with the ports timed flat and in the model
-    def ports(row, kind):
-        if kind not in row:
-            return "-"
-        return f"{row[kind][0][1]:.0f}/{row[kind][1][1]:.0f}"
-
+    # Tables: the worst port of each group flat and in the model, and the
+    # most optimistic difference of one port, model minus flat
     lines = [f"{'corner':6} {'group':12} {'inputs':>7} {'outputs':>7} {'setup slack':>23} {'hold slack':>23} "
              f"{'clock to output, max':>23} {'clock to output, min':>23}",
-             f"{'':6} {'':12} {'':>7} {'':>7} " + " ".join(f"{'flat':>7} {'model':>7} {'diff':>7}" for _ in FIGURES)]
+             f"{'':6} {'':12} {'':>7} {'':>7} " + " ".join(f"{'flat':>7} {'model':>7} {'port':>7}" for _ in FIGURES)]
     with open(os.path.join(work, "readback.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
-        parts = ("flat_ps", "model_ps", "difference_ps")
+        parts = ("flat_ps", "model_ps", "port_difference_ps")
         writer.writerow(["corner", "group", "inputs_timed", "outputs_timed"]
-                        + [f"{kind}_{part}" for kind, _, _ in FIGURES for part in parts])
+                        + [f"{kind}_{part}" for kind, *_ in FIGURES for part in parts])
         for row in rows:
             cells = []
             values = []
-            for kind, _, _ in FIGURES:
+            for kind, *_ in FIGURES:
                 triple = row.get(kind, (None, None, None))
                 cells.append(" ".join(f"{text(value):>7}" for value in triple))
                 values += ["" if value is None else f"{value:.2f}" for value in triple]
-            lines.append(f"{row['corner']:6} {row['group']:12} {ports(row, 'inputs'):>7} {ports(row, 'outputs'):>7} "
-                         + " ".join(cells))
-            writer.writerow([row["corner"], row["group"], ports(row, "inputs"), ports(row, "outputs")] + values)
+            inputs = row.get("input", "-")
+            outputs = row.get("output", "-")
+            lines.append(f"{row['corner']:6} {row['group']:12} {inputs:>7} {outputs:>7} " + " ".join(cells))
+            writer.writerow([row["corner"], row["group"], inputs, outputs] + values)
+    lines += ["", f"{'corner':6} {'reset':12} {'arcs':>5} {'stages':>6} {'delay':>7} {'setup':>7} {'share':>7}  "
+              f"stage"]
+    for corner, port, arcs, stages, delay, setup, share, register in reset_rows:
+        lines.append(f"{corner:6} {port:12} {arcs:>5} {stages:>6} {delay:>7.1f} {setup:>7.1f} {share:>7.1f}  "
+                     f"{register}")
+    with open(os.path.join(work, "ports.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["corner", "group", "port", "figure", "flat_ps", "model_ps", "difference_ps"])
+        writer.writerows(port_rows)
+    with open(os.path.join(work, "resets.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["corner", "port", "model_arcs", "stages", "delay_ps", "setup_ps", "share_ps", "stage"])
+        writer.writerows([row[:4] + [f"{value:.2f}" for value in row[4:7]] + row[7:] for row in reset_rows])
     with open(os.path.join(work, "readback.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -165,11 +250,12 @@ def main():
     for fault in faults:
         print(f"views_readback: {fault}")
     if faults:
-        print(f"views_readback: FAIL {len(faults)} figures where a model is optimistic by more than "
-              f"{TOLERANCE_PS:g} ps or lacks an arc, table in {work}/readback.txt")
+        print(f"views_readback: FAIL {len(faults)} faults, where a model is optimistic by more than "
+              f"{TOLERANCE_PS:g} ps at a port, lacks a path of flat timing or has an arc at a reset, "
+              f"table in {work}/readback.txt")
         return 1
-    print(f"views_readback: PASS {len(args.corners)} corners, every model within {TOLERANCE_PS:g} ps of flat timing "
-          f"or pessimistic, table in {work}/readback.txt")
+    print(f"views_readback: PASS {len(args.corners)} corners, every port of every model within {TOLERANCE_PS:g} ps "
+          f"of flat timing or pessimistic, no arc at the resets, table in {work}/readback.txt")
     return 0
 
 

@@ -137,8 +137,8 @@ if {$side eq "model"} {
         set_output_delay -clock $clock -min [expr {-$late}] [get_ports $outputs]
     }
 
-    # Resets, bounded as in the functional constraints. Their hold exception
-    # names registers inside the block, which a model cannot carry.
+    # Resets, with an arrival on each clock, so that any arc that a model
+    # gives them against a clock is timed
     set resets [get_ports {core_rst_n fabric_rst_n}]
     set add {}
     foreach {clock period} $clocks {
@@ -147,11 +147,10 @@ if {$side eq "model"} {
         set_input_delay -clock $clock -min $early $resets {*}$add
         set add -add_delay
     }
-    set_max_delay 1000 -ignore_clock_latency -from $resets
 }
 
 # ---------------------------------------------------------------------------
-# Figures of each group
+# Figures of each port
 # ---------------------------------------------------------------------------
 
 # Worst value of a property over paths, empty where there is no path
@@ -163,35 +162,53 @@ proc worst {paths property pick} {
     return [tcl::mathfunc::$pick {*}$values]
 }
 
-# Ports of a group with at least one timed path
-proc timed_ports {ports direction} {
-    set count 0
-    foreach port $ports {
-        if {[llength [find_timing_paths -$direction $port -path_delay min_max -group_path_count 1]]} {
-            incr count
-        }
-    }
-    return $count
-}
-
 set handle [open $::env(OUT) w]
 dict for {clock times} $arrival {
     puts $handle "arrival,$clock,[join $times ,]"
 }
 foreach {group clock input_budget output_budget inputs outputs} $groups {
-    set from [get_ports $inputs]
-    set setup [find_timing_paths -from $from -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    set hold  [find_timing_paths -from $from -path_delay min -group_path_count 1000 -endpoint_path_count 1]
-    puts $handle "inputs,$group,[llength $from],[timed_ports $from from]"
-    puts $handle "setup_slack,$group,[worst $setup slack min]"
-    puts $handle "hold_slack,$group,[worst $hold slack min]"
+    foreach port [get_ports $inputs] {
+        set setup [find_timing_paths -from $port -path_delay max -group_path_count 1]
+        set hold  [find_timing_paths -from $port -path_delay min -group_path_count 1]
+        puts $handle "input,$group,[get_full_name $port],[worst $setup slack min],[worst $hold slack min]"
+    }
     if {![llength $outputs]} continue
-    set to [get_ports $outputs]
-    set late  [find_timing_paths -to $to -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    set early [find_timing_paths -to $to -path_delay min -group_path_count 1000 -endpoint_path_count 1]
-    puts $handle "outputs,$group,[llength $to],[timed_ports $to to]"
-    puts $handle "clock_to_output_max,$group,[worst $late arrival max]"
-    puts $handle "clock_to_output_min,$group,[worst $early arrival min]"
+    foreach port [get_ports $outputs] {
+        set late  [find_timing_paths -to $port -path_delay max -group_path_count 1]
+        set early [find_timing_paths -to $port -path_delay min -group_path_count 1]
+        puts $handle "output,$group,[get_full_name $port],[worst $late arrival max],[worst $early arrival min]"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+# Flat, every register that each reset reaches, with the arrival at the port
+# and at the register and the required time of the bound
+if {$side eq "flat"} {
+    foreach port [get_ports {core_rst_n fabric_rst_n}] {
+        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+            set start [get_property [lindex [get_property $path points] 0] arrival]
+            puts $handle [join [list reset [get_full_name $port] [get_full_name [get_property $path endpoint]] $start \
+                                    [get_property $path arrival] [get_property $path required]] ,]
+        }
+    }
+}
+
+# Model, the arcs of the block's cell that start or end at each reset pin
+if {$side eq "model"} {
+    foreach port {core_rst_n fabric_rst_n} {
+        set pin [get_pins u_block/$port]
+        set arcs 0
+        foreach edge [concat [get_timing_edges -to $pin] [get_timing_edges -from $pin]] {
+            if {[string match u_block/* [get_full_name [$edge from_pin]]]
+                && [string match u_block/* [get_full_name [$edge to_pin]]]} {
+                incr arcs
+            }
+        }
+        puts $handle "reset_arcs,$port,$arcs"
+    }
 }
 close $handle
 puts "READBACK $side $corner done"

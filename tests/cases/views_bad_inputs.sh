@@ -163,18 +163,21 @@ expect_fail one_rail "0 terminals on VSS" check "$folder"
 # Abstract and timing model
 # ---------------------------------------------------------------------------
 
-# A layout database without the keep-out's placement blockage
+# A layout database without the keep-out's placement blockage, the soft band
+# round it kept
 mkdir -p "$work/no_blockage"
 cat > "$work/no_blockage/remove.tcl" << EOF
 read_db $results/6_final.odb
-foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy \$blockage }
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![\$blockage isSoft]} { odb::dbBlockage_destroy \$blockage }
+}
 write_db $work/no_blockage/6_final.odb
 EOF
 if ! "${timer[@]}" "$work/no_blockage/remove.tcl" > "$work/no_blockage/remove.log" 2>&1; then
     echo "FAIL  no layout without the blockage could be written, see $work/no_blockage/remove.log"
     exit 1
 fi
-expect_fail no_blockage "expected one placement blockage for the keep-out, found 0" \
+expect_fail no_blockage "expected one hard placement blockage for the keep-out, found 0" \
     env RESULTS="$work/no_blockage" VIEWS="$work/no_blockage" THREADS=4 "${timer[@]}" "$(pwd)/flow/views_abstract.tcl"
 
 # Constraints with port drivers, whose delay the model would count into
@@ -202,5 +205,57 @@ rm "$folder/mopti_pse_ss.lib"
 sed 's/^library (mopti_pse_ff)/library (mopti_pse_ss)/' "$views/mopti_pse_ff.lib" > "$folder/mopti_pse_ss.lib"
 expect_fail readback_swapped "optimistic" \
     scripts/views_readback.py "$folder" "$work/readback_swapped.out" --corners ss --threads 4 -- "${timer[@]}"
+
+# A slow model whose core reset carries the setup and hold arcs of fk_done
+folder=$(copy_views readback_reset_arc)
+rm "$folder/mopti_pse_ss.lib"
+awk '/^    pin\("core_rst_n"\)/ { skip = 1 }
+     skip { if ($0 == "    }") skip = 0; next }
+     /^    pin\("fk_done"\)/ { copy = 1 }
+     { print }
+     copy {
+         block = block $0 "\n"
+         if ($0 == "    }") { copy = 0; sub(/pin\("fk_done"\)/, "pin(\"core_rst_n\")", block); printf "%s", block }
+     }' "$views/mopti_pse_ss.lib" > "$folder/mopti_pse_ss.lib"
+expect_fail readback_reset_arc "core_rst_n: the model has 2 timing arcs at the reset port" \
+    scripts/views_readback.py "$folder" "$work/readback_reset_arc.out" --corners ss --threads 4 -- "${timer[@]}"
+
+# A slow model whose hold at one command input reads 20 ps short, a port far
+# from the worst of its group, which only the comparison port by port finds
+folder=$(copy_views readback_one_port)
+rm "$folder/mopti_pse_ss.lib"
+python3 - "$views/mopti_pse_ss.lib" "$folder/mopti_pse_ss.lib" << 'EOF'
+import re
+import sys
+
+inside = hold = False
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    for line in source:
+        if line.startswith('    pin("cmd_data[80]")'):
+            inside = True
+        elif inside and line.rstrip("\n") == "    }":
+            inside = False
+        if inside and "timing_type" in line:
+            hold = "hold_rising" in line
+        if inside and hold and re.match(r' (values\()?"', line):
+            line = re.sub(r"-?\d+(\.\d+)?", lambda match: f"{float(match.group()) - 20:.2f}", line)
+        target.write(line)
+EOF
+expect_fail readback_one_port "at cmd_data[80], optimistic" \
+    scripts/views_readback.py "$folder" "$work/readback_one_port.out" --corners ss --threads 4 -- "${timer[@]}"
+
+# A netlist whose core reset also drives the port buffer of fk_ready, so that
+# it reaches registers beyond the synchronizers
+folder=$(copy_views readback_reset_reach)
+rm "$folder/mopti_pse.v"
+sed 's/^ BUFx3_ASAP7_75t_SL input587 (\.A(fk_ready),$/ BUFx3_ASAP7_75t_SL input587 (.A(core_rst_n),/' \
+    "$views/mopti_pse.v" > "$folder/mopti_pse.v"
+if ! grep -q '^ BUFx3_ASAP7_75t_SL input587 (\.A(core_rst_n),$' "$folder/mopti_pse.v"; then
+    echo "FAIL  readback_reset_reach: the port buffer of fk_ready is not in $views/mopti_pse.v as expected"
+    status=1
+else
+    expect_fail readback_reset_reach "which is not the first stage of a reset synchronizer" \
+        scripts/views_readback.py "$folder" "$work/readback_reset_reach.out" --corners ss --threads 4 -- "${timer[@]}"
+fi
 
 exit $status

@@ -64,10 +64,12 @@ Still open:
   cannot judge: they lie in exactly the 52 windows whose cut holds no tap
   cell. The check stays failed until it judges that rule with a wider border.
 - `make views` builds and checks all fourteen hand-off views of this layout,
-  but the timing models' read-back (`make views-readback`) fails: the models
-  give the asynchronous resets setup and hold arcs against the clock that
-  flat timing does not have, and at SS the flush-by-key inputs' hold slack
-  reads 7.0 ps better in the model than flat (`runs/views_readback.rst`).
+  and the timing models carry no arc for the two asynchronous resets. Their
+  read-back (`make views-readback`), which compares each port with itself,
+  fails on three inputs whose port buffer stands far from the pin
+  (`scan_in[14]`, `fk_ready`, `scan_in[11]`): a Liberty pin is one lumped
+  capacitance, so hold reads 5.5 to 8.1 ps better in the model than flat at
+  SS and TT (`runs/views_readback.rst`).
 - Mutant draws other than sign-off's own may find survivors;
   `runs/mutant_review.rst` lists the testbench's known gaps and the eleven
   survivors of two review draws with their reasons.
