@@ -3,6 +3,7 @@
 # drc_windows.py  The flow's DRC deck on every window of a GDS
 # ---------------------------------------------------------------------------
 import argparse
+import html
 import json
 import os
 import re
@@ -20,6 +21,21 @@ except ImportError:
 
 WINDOW_UM = 10.0
 BORDER_UM = 2.0
+
+# ACTIVE.LUP.1 asks for a tap within 30 um of every device, further than the
+# border reaches, so it is judged over the whole die in a run of its own. The
+# deck's form merges the 30 um surround of every device into one region, which
+# had not ended after 45 minutes on this die. The form below judges each device
+# against the taps within 30 um of it. It is the stricter, since a device that
+# has a tap within reach lies in a merged region that holds one.
+WIDE_RULES = {"ACTIVE.LUP.1": """
+reach_n = (active & pselect - nwell).sized(30.um)
+reach_p = (active & nselect & nwell).sized(30.um)
+devices_n = active.interacting(gate) & nselect
+devices_p = active.interacting(gate) & pselect
+devices_n.interacting(extent - reach_n).not_interacting(reach_n).output("ACTIVE.LUP.1", "ACTIVE.LUP.1 : n device with no substrate tap within 30 um")
+devices_p.interacting(extent - reach_p).not_interacting(reach_p).output("ACTIVE.LUP.1", "ACTIVE.LUP.1 : p device with no well tap within 30 um")
+"""}
 
 
 def fail(message):
@@ -75,6 +91,24 @@ def run_deck(deck, window, cpu, timeout_s):
     if status != 0 or not report.is_file():
         return window, None, f"deck ended with exit {status}"
     return window, report, ""
+
+
+# The wide rules on the deck's layers, read flat
+def wide_deck(deck, work):
+    text = deck.read_text()
+    match = re.search(r"<text>(.*)</text>", text, re.S)
+    if match is None:
+        fail(f"{deck} holds no deck text")
+    layers = [line for line in html.unescape(match.group(1)).splitlines()
+              if re.match(r"\s*\w+\s*=\s*input\(\d+,\s*\d+\)\s*$", line)]
+    names = {line.split("=")[0].strip() for line in layers}
+    needed = {"nwell", "gate", "active", "nselect", "pselect"}
+    if not needed <= names:
+        fail(f"{deck} defines no layer {', '.join(sorted(needed - names))}")
+    path = work / "wide_rules.drc"
+    path.write_text("\n".join(["source($in_gds)", 'report("wide rules", $report_file)', "flat"] + layers
+                              + [rule.strip() for rule in WIDE_RULES.values()]) + "\n")
+    return path
 
 
 # The deck names some rules only in their description, and doubles others
@@ -164,23 +198,46 @@ def main():
         fail("no window to check")
     cpus = sorted(os.sched_getaffinity(0))
     print(f"drc_windows: {len(windows)} windows of {WINDOW_UM:.0f} um on {len(cpus)} processors")
+    gds = arguments.gds.resolve()
+    die = (0, 0, db.DBox(-1e9, -1e9, 1e9, 1e9), arguments.work / "die.gds")
     if arguments.reports:
         results = [(window, window[3].with_suffix(".lyrdb"), "") for window in windows]
+        die_result = (die, die[3].with_suffix(".lyrdb"), "")
     else:
+        deck = wide_deck(arguments.deck, arguments.work)
+        die[3].unlink(missing_ok=True)
+        die[3].symlink_to(gds)
         with ThreadPoolExecutor(max_workers=len(cpus)) as pool:
-            futures = [pool.submit(run_deck, arguments.deck, window, cpus[index % len(cpus)], arguments.timeout_s)
+            die_future = pool.submit(run_deck, deck, die, cpus[0], arguments.timeout_s)
+            window_cpus = cpus[1:] or cpus
+            futures = [pool.submit(run_deck, arguments.deck, window, window_cpus[index % len(window_cpus)],
+                                   arguments.timeout_s)
                        for index, window in enumerate(windows)]
             results = [future.result() for future in futures]
+            die_result = die_future.result()
 
     judged = {}
     stock_count = 0
     failures = []
+    die_window, die_report, die_problem = die_result
+    if die_report is None or not die_report.is_file():
+        failures.append(f"the whole die: {die_problem or 'no report'}")
+    else:
+        for rule, count in count_markers(die_window, die_report).items():
+            if rule not in WIDE_RULES:
+                fail(f"the wide rules' run reported {rule}")
+            if rule in stock:
+                stock_count += count
+            else:
+                judged.setdefault(rule, []).append(("die", "", count))
     for window, report, problem in results:
         column, row = window[0], window[1]
         if report is None or not report.is_file():
             failures.append(f"window {column},{row}: {problem or 'no report'}")
             continue
         for rule, count in count_markers(window, report).items():
+            if rule in WIDE_RULES:
+                continue
             if rule in stock:
                 stock_count += count
             else:
@@ -188,14 +245,18 @@ def main():
 
     for rule, places in sorted(judged.items()):
         total = sum(count for _, _, count in places)
-        print(f"  {rule}: {total} markers in {len(places)} windows, first at window {places[0][0]},{places[0][1]}")
+        if places[0][0] == "die":
+            print(f"  {rule}: {total} markers over the whole die")
+        else:
+            print(f"  {rule}: {total} markers in {len(places)} windows, first at window {places[0][0]},{places[0][1]}")
     print(f"drc_windows: {stock_count} markers in {len(stock)} rules that stock blocks break, not judged")
     if failures:
         fail(f"{len(failures)} of {len(windows)} windows not judged, first: {failures[0]}")
     if judged:
         fail(f"{sum(sum(c for _, _, c in p) for p in judged.values())} markers in {len(judged)} judged rules "
              f"over {len(windows)} windows")
-    print(f"drc_windows: PASS no judged marker in any of the {len(windows)} windows")
+    print(f"drc_windows: PASS no judged marker in any of the {len(windows)} windows, "
+          f"nor of {', '.join(sorted(WIDE_RULES))} over the whole die")
 
 
 if __name__ == "__main__":

@@ -61,6 +61,12 @@ expect_fail drc_windows "FAIL 1 markers in 1 judged rules over 1 windows" \
     "${PYTHON_EXE:-python3}" scripts/drc_windows.py $cases/drc_windows/m1_spacing.gds $cases/drc_windows/signoff \
     --work $work/drc_windows
 
+# A device 40 um from its nearest tap, beyond the reach of the windows' border
+"${PYTHON_EXE:-python3}" $cases/drc_windows/latchup_gds.py $work/latchup.gds
+expect_fail drc_windows_latchup "ACTIVE.LUP.1: 1 markers over the whole die" \
+    "${PYTHON_EXE:-python3}" scripts/drc_windows.py $work/latchup.gds $cases/drc_windows/signoff \
+    --work $work/drc_windows_latchup
+
 # Global route that left one gcell edge over capacity after its last repair
 expect_fail route_overflow "FAIL 1 gcell edges over capacity" \
     scripts/route_overflow.py $cases/route_overflow/grt_stage.txt
