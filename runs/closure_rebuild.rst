@@ -125,6 +125,10 @@ gives the overflow of the first route and after the last repair, in tracks.
      - 5
      - 5
      - +60 ps
+   * - The same, routability target of 0.9 at global placement
+     - 6
+     - 1
+     - +30 ps
 
 The fence left the rest of the logic too little room, since the placer keeps
 other cells out of a region, and the tracker's combinational cells, which
@@ -144,6 +148,17 @@ repair, four of them in the dense logic of the tracker band (x 41 to 50 um)
 and one at the keep-out corner. All five have free tracks, and detailed
 routing ended with no violation. The new own check ``scripts/route_overflow.py``
 fails on them, and the item stands in ``signoff/pending`` with this figure.
+
+A later trial, from the same floorplan, gave global placement a routability
+target of 0.9 in place of 1.0, so that it would swell the cells wherever the
+routes it foresees fill more than 90% of the derated capacity, since the
+placement log had put the top 1% of the die at 1.02 of its target. The
+tracker band then routed without overflow, and one edge of one track stayed
+after the last repair, at the South-West corner of the keep-out (x 47.9 um,
+y 96.3 um). The swollen cells lengthened the late paths: setup at global
+route fell from +60 to +30 ps, and the ECO read +33.6 ps against +76.7 ps on
+this layout, with hold at +11.8 ps. The trial was not kept, because it leaves
+overflow and gives up 43 ps of setup for it.
 
 4. Worst paths
 ==============
