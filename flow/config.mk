@@ -84,6 +84,7 @@ export PLAN_BUMP_PAD        = 16
 
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PORT_BUFFER_CELL     = BUFx3_ASAP7_75t_SL
 export IO_PLACER_H          = M6
 export IO_PLACER_V          = M5
