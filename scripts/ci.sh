@@ -21,8 +21,8 @@ started=$(date +%s)
 # Placement takes the flow's thread count, which is part of the layout's
 # content hash and so is read here rather than set. The function step
 # compiles the testbench once for each of bench, coverage and mutants, each
-# for about 20 minutes on one processor, and sign-off runs all three at once
-# only from -j 9 on (with -j 7 it ran two, and the third after them). So
+# for about two minutes on three processors, and sign-off runs all three at
+# once only from -j 9 on (with -j 7 it ran two, and the third after them). So
 # placement runs first, and then the function step takes all but four
 # processors, on which the checks of the placed design run. With one processor
 # those checks took 46 minutes, so below thirteen processors the steps run one
