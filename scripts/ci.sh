@@ -19,13 +19,11 @@ started=$(date +%s)
 # ---------------------------------------------------------------------------
 
 # Placement takes the flow's thread count, which is part of the layout's
-# content hash and so is read here rather than set. The function step
-# compiles the testbench once for each of bench, coverage and mutants, each
-# for about two minutes on three processors, and sign-off runs all three at
-# once only from -j 9 on (with -j 7 it ran two, and the third after them). So
-# placement runs first, and then the function step takes all but four
-# processors, on which the checks of the placed design run. With one processor
-# those checks took 46 minutes, so below thirteen processors the steps run one
+# content hash and so is read here rather than set. The function step needs
+# no layout, so on fifteen processors it starts at once on the seven that
+# placement leaves (623 s with -j 7), and once placement ends, the checks of
+# the placed design run on its processors in two lanes of four, the early
+# sign-off in one and the rest in the other. Below that the steps run one
 # after the other, each on every processor.
 cpus=($(python3 -c 'import os; print(" ".join(map(str, sorted(os.sched_getaffinity(0)))))'))
 cores=${#cpus[@]}
@@ -34,8 +32,7 @@ if [ -z "$layout_threads" ] || [ "$cores" -eq 0 ]; then
     echo "ci: FAIL cannot read NUM_CORES from the Makefile or the processors of this run"
     exit 1
 fi
-function_least_jobs=9
-check_threads=4
+function_least_jobs=7
 
 join() {
     local IFS=,
@@ -44,18 +41,21 @@ join() {
 
 all_cpus=$(join "${cpus[@]}")
 place_cpus=$(join "${cpus[@]:0:layout_threads}")
-if [ "$cores" -ge $((function_least_jobs + check_threads)) ]; then
+if [ "$cores" -ge $((layout_threads + function_least_jobs)) ]; then
     side_by_side=1
+    check_threads=$((layout_threads / 2))
     check_cpus=$(join "${cpus[@]:0:check_threads}")
-    function_cpus=$(join "${cpus[@]:check_threads}")
-    function_jobs=$((cores - check_threads))
-    echo "ci: $cores processors; placement on $place_cpus with $layout_threads threads, then the function" \
-        "step on $function_cpus with -j $function_jobs beside the placed design's checks on $check_cpus" \
-        "with SCRIPT_THREADS=$check_threads"
+    early_cpus=$(join "${cpus[@]:check_threads:check_threads}")
+    function_cpus=$(join "${cpus[@]:layout_threads}")
+    function_jobs=$((cores - layout_threads))
+    echo "ci: $cores processors; the function step on $function_cpus with -j $function_jobs beside" \
+        "placement on $place_cpus with $layout_threads threads, then the placed design's checks on" \
+        "$check_cpus and the early sign-off on $early_cpus with SCRIPT_THREADS=$check_threads"
 else
     side_by_side=0
     check_threads=$((cores < layout_threads ? cores : layout_threads))
     check_cpus=$all_cpus
+    early_cpus=$all_cpus
     function_cpus=$all_cpus
     function_jobs=$cores
     echo "ci: $cores processors; every step on $all_cpus, one after the other"
@@ -118,25 +118,31 @@ check_lane() {
 
     # Placed netlist against the RTL
     placed_step equivalence taskset -c "$check_cpus" make equivalence SCRIPT_THREADS="$check_threads"
+}
 
-    # Constraints and taps on the placed design
-    placed_step early       taskset -c "$check_cpus" make early SCRIPT_THREADS="$check_threads"
+# Constraints and taps on the placed design
+early_lane() {
+    placed_step early taskset -c "$early_cpus" make early SCRIPT_THREADS="$check_threads"
 }
 
 # Layout through detailed placement
 placed=0
-step place taskset -c "$place_cpus" make place && placed=1
-
 if [ "$side_by_side" -eq 1 ]; then
     function_lane &
     function_pid=$!
+    step place taskset -c "$place_cpus" make place && placed=1
     check_lane &
     check_pid=$!
+    early_lane &
+    early_pid=$!
     wait "$function_pid"
     wait "$check_pid"
+    wait "$early_pid"
 else
+    step place taskset -c "$place_cpus" make place && placed=1
     function_lane
     check_lane
+    early_lane
 fi
 
 # ---------------------------------------------------------------------------
