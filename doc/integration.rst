@@ -99,25 +99,28 @@ The functional constraints bound each reset by 1 ns up to those first stages,
 their setup time included, and the block and the level above share that
 bound. The block's share is the delay from its pin to a first stage plus
 that stage's setup time, the larger of the two stages. The figures below come
-from flat timing of the final netlist and parasitics of the layout built from
-commit 6e31bc7 (``make views-readback``). The level above must bring each
-reset from its source to the block's pin within the rest.
+from flat timing of the final netlist and parasitics of the release 1.0
+layout, built from commit c7c3244, in the ``make views-readback`` run on its
+views. The level above must bring each reset from its source to the block's
+pin within the rest.
 
-.. table:: Shares of the 1 ns reset bound, layout built from commit 6e31bc7
+.. table:: Shares of the 1 ns reset bound, release 1.0 layout (commit c7c3244)
 
    ================  ======  ==============  ===========  ====================
    Port              Corner  Delay in block  Block share  Left for level above
    ================  ======  ==============  ===========  ====================
-   ``core_rst_n``    SS      149.0 ps        183.7 ps     816.3 ps
-   ``core_rst_n``    TT      112.8 ps        135.2 ps     864.8 ps
-   ``core_rst_n``    FF      91.6 ps         108.7 ps     891.3 ps
-   ``fabric_rst_n``  SS      56.4 ps         99.6 ps      900.4 ps
-   ``fabric_rst_n``  TT      37.3 ps         64.5 ps      935.5 ps
-   ``fabric_rst_n``  FF      27.1 ps         47.5 ps      952.5 ps
+   ``core_rst_n``    SS      244.4 ps        260.5 ps     739.5 ps
+   ``core_rst_n``    TT      171.7 ps        180.9 ps     819.1 ps
+   ``core_rst_n``    FF      124.0 ps        139.8 ps     860.2 ps
+   ``fabric_rst_n``  SS      59.1 ps         103.4 ps     896.6 ps
+   ``fabric_rst_n``  TT      39.0 ps         66.8 ps      933.2 ps
+   ``fabric_rst_n``  FF      28.2 ps         48.8 ps      951.2 ps
    ================  ======  ==============  ===========  ====================
 
-The port buffer of ``core_rst_n`` stands about 125 um from its pin on the
-East edge, which gives that reset the larger share.
+The port buffer of ``core_rst_n`` stands at its pin on the East edge, and the
+reset synchronizers by the West edge. That reset therefore crosses the block,
+about 135 um, behind its port buffer and one repeater, which gives it the
+larger share.
 
 6. Port budgets
 ===============
@@ -150,9 +153,9 @@ and every output must see at most 10 fF of wire and pins outside the block.
 
 The block is a rectangle, 3:2 tall, whose size was fixed at RTL freeze. The
 figures below are in block coordinates, with the origin at the lower-left
-corner of the die, and are read from the DEF of the layout built from commit
-6e31bc7. The block uses every layer up to M9, so no chip wiring passes
-over it.
+corner of the die, and are read from the final DEF of the release 1.0
+layout, built from commit c7c3244. The block uses every layer up to M9, so no
+chip wiring passes over it.
 
 .. table:: Outline
 
@@ -291,28 +294,37 @@ the reset shares of section 5. The model carries no derate on its delay arcs,
 so the level above must derate the block instance as it derates its own
 cells.
 
-On the views of the layout built from commit 6e31bc7, setup is at most 3.9
-ps optimistic at any port. The earliest clock-to-output of the model lies up
-to 3.7 ps later than flat timing, so at least 4 ps of hold margin must be
-kept on paths from the block's outputs. A Liberty input pin is one lumped
-capacitance, so a driver outside the block sees the whole wire from the pin
-to the block's port buffer at once, where flat timing sees that wire's
-resistance shield part of it. The driver's delay, and with it the data, is
-then later in the model. On three inputs whose port buffer stands far from
-the pin, hold therefore reads better in the model than in flat timing by more
-than the read-back's bound, and the read-back fails. The level above must
-take the amounts below off the model's hold slack at these inputs, or time
-them with the block flat. Every other input reads within 5 ps.
+A Liberty input pin is one lumped capacitance, so a driver outside the block
+would see the whole wire from the pin to the block's port buffer at once,
+where flat timing sees that wire's resistance shield part of it. The layout
+therefore puts every input port buffer at the core point nearest its pin. In
+the final DEF of the release 1.0 layout the farthest stands 30 um from its
+pin, and the largest input pin capacitance of its slow model is 6.9 fF
+(``axi_rdata[63]``).
 
-.. table:: Hold read better in the model than flat, layout built from commit 6e31bc7
+On the views of the release 1.0 layout, built from commit c7c3244, every port
+of every model lies within 5 ps of flat timing or reads pessimistic at SS, TT
+and FF, and ``make views-readback`` passes. The table below gives, model
+minus flat, the most optimistic port of each figure in that run. A higher
+slack or a later earliest output in the model is optimistic, and so is an
+earlier latest output. The earliest clock-to-output of the model lies up to
+4.6 ps later than flat timing, so at least 5 ps of hold margin must be kept
+on paths from the block's outputs.
 
-   ===============  ===============  ======  ======  ======
-   Port             Capacitance, SS  SS      TT      FF
-   ===============  ===============  ======  ======  ======
-   ``scan_in[14]``  24.3 fF          8.1 ps  6.4 ps  4.6 ps
-   ``fk_ready``     25.8 fF          7.0 ps  5.5 ps  3.8 ps
-   ``scan_in[11]``  22.2 fF          5.6 ps  4.7 ps  3.5 ps
-   ===============  ===============  ======  ======  ======
+.. table:: Model minus flat timing at the most optimistic port, release 1.0 layout (commit c7c3244)
+
+   ==================================  ============================  ============================  ===========================
+   Figure                              SS                            TT                            FF
+   ==================================  ============================  ============================  ===========================
+   Setup slack at an input             +4.8 ps (``axi_rdata[63]``)   +4.0 ps (``axi_rdata[63]``)   +3.6 ps (``axi_rid[0]``)
+   Hold slack at an input              +0.6 ps (``scan_in[15]``)     +0.3 ps (``scan_in[15]``)     +0.1 ps (``scan_in[15]``)
+   Clock to output, earliest           +4.6 ps (``axi_awaddr[47]``)  +3.9 ps (``scan_out[13]``)    +3.5 ps (``axi_awaddr[51]``)
+   Clock to output, latest             -0.9 ps (``sd_page[28]``)     -0.6 ps (``sd_page[16]``)     -0.4 ps (``sd_page[3]``)
+   ==================================  ============================  ============================  ===========================
+
+At SS, setup at every input of the core clock reads 4.0 to 4.8 ps optimistic,
+and at every fabric input at most 1.1 ps. The cause of the larger figure in
+the core domain was not traced.
 
 9. Memory footprints
 ====================
@@ -320,8 +332,8 @@ them with the block flat. Every other input reads within 5 ps.
 The ten SRAMs of the block are the kit's fakeram abstracts. The layout was
 placed, routed and timed with their LEF and Liberty views, but they have no
 layout, so their cells in the GDS are empty. The footprints are listed below,
-from the DEF. FN is the DEF name of the orientation mirrored about the
-vertical axis (MY in LEF).
+from the DEF of the release 1.0 layout. FN is the DEF name of the orientation
+mirrored about the vertical axis (MY in LEF).
 
 .. table:: Memory footprints (lower-left corner)
 
@@ -381,22 +393,25 @@ therefore what the block assumed of each memory at every corner.
 
 A real memory comes with its own slow and fast views, and the block must be
 timed again with them. The margins that it has against the views above are
-those of section 10.1. The tightest hold path into a memory ends at the write
-enable of a tag bank (``u_tag[2]``, +20.1 ps at FF in every mode), and the
-tightest write data path at a data bank (``u_data[0]``, +20.7 ps). A memory
-that needs more than 20 ps of hold beyond the view's 50 ps at the fast corner
-therefore breaks those paths. Its power must stay within the macro power of
-the Mopti-PSE specification, section 4, on which the IR analysis rests.
+those of section 10.1. In the sign-off run of section 10, the tightest hold
+path into a memory ends at a write data input of a data bank (``u_data[3]``,
++21.0 ps at FF in func and shift). In bist the tightest ends at an address
+input of the same bank (+23.2 ps at FF), driven by the BIST controller. A
+memory that needs more than 21 ps of hold beyond the view's 50 ps at the fast
+corner therefore breaks those paths. Its power must stay within the macro
+power of the Mopti-PSE specification, section 4, on which the IR analysis
+rests.
 
 10. Timing and power
 ====================
 
-The figures of this section come from the whole sign-off run of the layout
-built from commit 6e31bc7. That run ended SIGNOFF PASS. It was not run with
-the release bars. Of the 13 own checks that ran beside it, 12 passed. The
-check of global route overflow failed on 5 gcell edges that stay over
-capacity after the last global route, an open item of the layout. A later
-sign-off run of the hand-off layout replaces these figures as a whole.
+The figures of this section come from the whole sign-off run (``make
+signoff``) of the release 1.0 layout, which a clean checkout of commit
+c7c3244 built from an empty build folder. That run ended SIGNOFF PASS. It was
+not run with the release bars. Of the 13 own checks that ran beside it, 12
+passed. The check of global route overflow failed on one gcell edge, one
+track over capacity after the last global route at the South-West corner of
+the keep-out (x 47.9 um, y 96.9 um), an open item of the layout.
 
 10.1 Timing
 -----------
@@ -409,24 +424,27 @@ the slow corner (0.63 V, 100 C), TT the typical and FF the fast one. The
 macro arcs rest on the typical-only views of section 9, so the slow and fast
 figures of paths through the macros are estimates.
 
-.. table:: Worst slack, sign-off of the layout built from commit 6e31bc7
+.. table:: Worst slack, sign-off of the release 1.0 layout (commit c7c3244)
 
    =======  ======  ==========  =========
    Mode     Corner  Setup       Hold
    =======  ======  ==========  =========
-   func     SS      +77.7 ps    +37.5 ps
-   func     TT      +237.4 ps   +22.4 ps
-   func     FF      +289.4 ps   +14.1 ps
-   shift    SS      +493.0 ps   +37.5 ps
-   shift    TT      +668.7 ps   +22.4 ps
-   shift    FF      +768.7 ps   +14.1 ps
-   bist     SS      +78.9 ps    +37.5 ps
-   bist     TT      +237.4 ps   +22.4 ps
-   bist     FF      +289.4 ps   +14.1 ps
+   func     SS      +66.5 ps    +18.1 ps
+   func     TT      +214.6 ps   +16.2 ps
+   func     FF      +272.4 ps   +10.7 ps
+   shift    SS      +515.5 ps   +18.1 ps
+   shift    TT      +678.1 ps   +16.2 ps
+   shift    FF      +766.4 ps   +10.7 ps
+   bist     SS      +69.8 ps    +18.1 ps
+   bist     TT      +214.6 ps   +17.2 ps
+   bist     FF      +272.4 ps   +13.3 ps
    =======  ======  ==========  =========
 
-The worst hold path of every mode and corner is a scan link between two
-registers of the entry cache, so it does not end at a memory.
+At SS the worst hold path of every mode runs from the input ``sd_ack[6]`` to
+its register in the flush sequencer, and so does that of bist at TT. In func
+and shift at TT and FF it is a scan link between two tracker registers, and
+in bist at FF the path from the input ``axi_rdata[78]`` to a fill buffer
+register of the AXI4 master. None of them ends at a memory.
 
 10.2 Power
 ----------
@@ -439,20 +457,20 @@ typical only. The own power check takes the macro power from those views
 alone. Sign-off adds to it the macro power of the Mopti-PSE specification,
 section 4 (18.4 mW for the ten macros), so its macro figure is the higher.
 
-.. table:: Power, typical corner, layout built from commit 6e31bc7 (estimates)
+.. table:: Power, typical corner, release 1.0 layout (commit c7c3244, estimates)
 
    ========  =========  ==============  ========  ========  ===========
    Run       Source     Standard cells  Macros    Total     Macro share
    ========  =========  ==============  ========  ========  ===========
-   workload  own check  3.79 mW         28.2 mW   32.0 mW   88.2%
-   virus     own check  8.46 mW         28.4 mW   36.8 mW   77.0%
-   virus     sign-off   8.34 mW         46.99 mW  55.33 mW  84.9%
+   workload  own check  3.85 mW         28.2 mW   32.1 mW   88.0%
+   virus     own check  8.51 mW         28.4 mW   36.9 mW   76.9%
+   virus     sign-off   8.40 mW         46.99 mW  55.39 mW  84.8%
    ========  =========  ==============  ========  ========  ===========
 
 The own check is ``scripts/activity_power.sh`` on the final netlist and
 parasitics of the same layout, and its rows come from the run of that script
 among the own checks beside the sign-off run. Its standard-cell figures give a
-virus to workload ratio of 2.23. The standard-cell figure of each source is
+virus to workload ratio of 2.21. The standard-cell figure of each source is
 the sum of its sequential, combinational and clock power. The static drop of
-sign-off at virus power, which rests on its macro power, is 1.55% on VDD and
+sign-off at virus power, which rests on its macro power, is 1.56% on VDD and
 1.91% on VSS against 2.4%.

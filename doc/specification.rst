@@ -265,8 +265,8 @@ between die and core on every side. It rounds the die width up to 0.432 um
 core ends on the last whole site and row inside the margin. The outline was
 fixed at RTL freeze from 7,531 um2 of standard cells, measured on the cells'
 layout views (run record "RTL freeze", section 2), and set in the flow as
-``PLAN_DIE_WIDTH``. The die and the core below are read from the DEF of the
-layout built from commit 6e31bc7.
+``PLAN_DIE_WIDTH``. The die and the core below are read from the final DEF of
+the release 1.0 layout, built from commit c7c3244.
 
 .. table:: Frozen outline
 
@@ -294,8 +294,8 @@ the M8 and M9 meshes pass over it.
 
 Its position is derived below. The floorplan script rounds the lower-left
 corner to the 0.048 um grid, so the frozen keep-out, the placement blockage in
-the DEF of the layout built from commit 6e31bc7, lies up to 0.012 um from the
-formula.
+the final DEF of the release 1.0 layout (commit c7c3244), lies up to 0.012 um
+from the formula.
 
 .. table:: Keep-out position
 
@@ -317,10 +317,10 @@ keep-out's edge. Buffers of later repairs may still stand in it.
 
 The ports are placed by interface on the edges below. The pin placer puts the
 West and East pins on M6 and the North and South pins on M5. The table gives
-the pin placement from the DEF of the layout built from commit 6e31bc7, with
-the span of the pin centres along the edge and the mean pitch within it.
-Neighbouring pins are at least two tracks apart, 0.128 um on M6 and 0.096 um
-on M5.
+the pin placement from the final DEF of the release 1.0 layout (commit
+c7c3244), with the span of the pin centres along the edge and the mean pitch
+within it. Neighbouring pins are at least two tracks apart, 0.128 um on M6
+and 0.096 um on M5.
 
 .. table:: Pin sides
 
@@ -351,10 +351,11 @@ South edge.
 
 Macros are R0 or MY only, with their pin edge facing the logic that they
 serve. The planned positions at 136 x 204 um are given below, with the frozen
-ones from the DEF of the layout built from commit 6e31bc7. The floorplan
-script puts every macro on a 0.432 x 2.16 um grid, the East data column flush
-with the core edge and each tag pair back to back at the South and North core
-edges, its West bank facing West and its East bank facing East.
+ones from the final DEF of the release 1.0 layout (commit c7c3244). The
+floorplan script puts every macro on a 0.432 x 2.16 um grid, the East data
+column flush with the core edge and each tag pair back to back at the South
+and North core edges, its West bank facing West and its East bank facing
+East.
 
 .. table:: Macro placement (orientation, lower-left corner)
 
@@ -442,9 +443,9 @@ lies in the outline. The count stays at six per rail while the width lies
 above 125 um and up to 175 um and the height above 175 um and up to 225 um.
 
 The frozen outline of 139.968 x 209.952 um holds 12 bumps, listed below from
-the DEF of the layout built from commit 6e31bc7. The pins of each bump are
-the pieces of its rail's 2 um M9 straps under its 16 um pad, two for a VDD
-bump and one for a VSS bump.
+the final DEF of the release 1.0 layout (commit c7c3244). The pins of each
+bump are the pieces of its rail's 2 um M9 straps under its 16 um pad, two for
+a VDD bump and one for a VSS bump.
 
 .. table:: Bumps of the frozen outline
 
@@ -557,12 +558,12 @@ the block total of 23.0 mW. The North-middle region, which holds only the
 shootdown logic and the tops of the West data column and the North tag pair,
 must therefore stay light.
 
-On the layout built from commit 6e31bc7, with the frozen outline and macro
-placement, the rule of section 6.4 holds with the worst bump at 6.31 mW at
-virus power, again the VDD bump at (75, 175), against 6.9 mW. The block total
-is 26.85 mW against 41.4 mW. These figures come from the own checks beside the
-whole sign-off run of that layout, which ended SIGNOFF PASS. They rest on the
-macro power of section 4 and are estimates.
+On the release 1.0 layout, built from commit c7c3244, with the frozen outline
+and macro placement, the rule of section 6.4 holds with the worst bump at
+6.33 mW at virus power, again the VDD bump at (75, 175), against 6.9 mW. The
+block total is 26.92 mW against 41.4 mW. These figures come from the own
+checks beside the whole sign-off run of that layout, which ended SIGNOFF
+PASS. They rest on the macro power of section 4 and are estimates.
 
 7. Test
 =======

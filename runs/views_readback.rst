@@ -210,8 +210,9 @@ The cause is a limit of the model format, which cannot carry a resistance at
 an input pin, together with the long port wire of the layout. Writing a
 smaller minimum capacitance on these pins would make hold read right for a
 BUFx4 driver alone and would misstate the pin's load, so it was not done. A
-layout that places each port buffer at its pin would remove the wire, but the
-layout is final, so the miss stays and the read-back fails on it.
+layout that places each port buffer at its pin removes the wire. This layout
+was not changed for it, so the miss stayed and its read-back failed on it.
+The release 1.0 layout places the buffers so (section 6).
 
 5.4 Ports compared one by one
 -----------------------------
@@ -340,7 +341,168 @@ abstract script began to name a hard blockage (commit d6d956c). It now
 removes the hard blockage alone, keeps the soft band and expects the present
 text. All 21 cases passed.
 
-The read-back stays failed on the five figures above, a limit of the model
-format on the three long port wires of this layout. The level above must take
-those amounts off the model's hold slack at these inputs (integration notes,
-section 8). Sign-off was not run on these views.
+On this layout the read-back stayed failed on the five figures above, a limit
+of the model format on the three long port wires. The views of the release
+1.0 layout replace these views, and their read-back passes (section 6).
+Sign-off was not run on these views.
+
+6. Release layout
+=================
+
+6.1 Cause and fix
+-----------------
+
+The misses of section 5 came from the port nets. Global placement had drawn
+the held input port buffers towards their loads, and on the layout of commit
+6e31bc7 the net from pin to port buffer ran up to 148 um (``scan_in[14]``),
+with 84 inputs over 20 um. A Liberty input pin holds that wire as one lumped
+capacitance, up to 25.8 fF at SS, while flat timing sees its resistance, so
+the model's data arrived late and hold read better than flat.
+
+For release 1.0 (commit c7c3244), ``flow/place_post.tcl`` puts each input
+port buffer at the core point nearest its pin after global placement, and
+detailed placement legalizes it there. In the final DEF of the release layout
+the first cell of every input net but the clocks stands at most 29.8 um from
+its pin (``axi_rdata[26]``), against 148.3 um before, measured from the pin
+to the cell's origin. The median fell from 5.4 to 3.0 um, and no input is
+over 50 um, against 27 before. The 32 inputs still over 20 um are AXI4 read
+data inputs whose pins lie behind the East data banks. Those banks stand
+0.34 um from the core edge, so the buffers are legalized in the gap between
+them (y 103 to 106 um). The slow model now gives the pins of ``fk_ready``,
+``scan_in[14]`` and ``scan_in[11]`` 1.0, 0.8 and 0.8 fF, against 25.8, 24.3
+and 22.2 fF.
+
+6.2 Run
+-------
+
+In the clean build of commit c7c3244, from an empty build folder, ``make``
+built the fourteen views of the release layout. Every view passed its check,
+and the abstract check passed 16 of 16. ``make views-readback`` then read the
+three models back against flat timing at SS, TT and FF. Lines of its report
+are given below.
+
+::
+
+    corner group         inputs outputs             setup slack              hold slack    clock to output, max    clock to output, min
+                                           flat   model    port    flat   model    port    flat   model    port    flat   model    port
+    ss     axi          143/143 243/243    58.2    62.8     4.8    29.4    26.3    -2.0   866.1   870.1     2.4   456.6   460.9     4.6
+    ss     flush            2/2   59/59   201.7   206.3     4.6   111.9   108.8    -3.0   796.0   799.9     2.2   467.8   472.2     4.5
+    ss     scan_core      15/15   15/15   426.0   430.6     4.7    23.3    20.0    -3.0   782.0   786.3     3.0   456.4   460.9     4.6
+
+    corner reset         arcs stages   delay   setup   share  stage
+    ss     core_rst_n       0      2   244.4    16.1   260.5  u_core_rst_sync.stage1$_SDFF_PP0_/D
+    ss     fabric_rst_n     0      2    59.1    44.3   103.4  u_fabric_rst_sync.stage1$_SDFF_PP0_/D
+
+    views_readback: PASS 3 corners, every port of every model within 5 ps of flat timing or pessimistic, no arc at the resets
+
+6.3 Before and after
+--------------------
+
+The table below sets the read-back of section 5 against that of the release
+layout, in ps. A timing figure is model minus flat at the most optimistic
+port, each port compared with itself. A reset figure is the block's share of
+the 1 ns bound.
+
+.. list-table:: Read-back of the layout of commit 6e31bc7 and of release 1.0 (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Hold, most optimistic input, before
+     - +8.1 (``scan_in[14]``)
+     - +6.4 (``scan_in[14]``)
+     - +4.6 (``scan_in[14]``)
+   * - Hold, most optimistic input, after
+     - +0.6 (``scan_in[15]``)
+     - +0.3 (``scan_in[15]``)
+     - +0.1 (``scan_in[15]``)
+   * - Hold at ``fk_ready``, before
+     - +7.0
+     - +5.5
+     - +3.8
+   * - Hold at ``fk_ready``, after
+     - -3.1
+     - -3.1
+     - -2.8
+   * - Hold at ``scan_in[11]``, before
+     - +5.6
+     - +4.7
+     - +3.5
+   * - Hold at ``scan_in[11]``, after
+     - -3.2
+     - -3.2
+     - -2.8
+   * - Setup, most optimistic input, before
+     - +3.9 (``axi_rdata[107]``)
+     - +3.1 (``axi_rdata[107]``)
+     - +2.9 (``axi_rdata[57]``)
+   * - Setup, most optimistic input, after
+     - +4.8 (``axi_rdata[63]``)
+     - +4.0 (``axi_rdata[63]``)
+     - +3.6 (``axi_rid[0]``)
+   * - Earliest clock to output, before
+     - +3.7 (``scan_out[8]``)
+     - +3.0 (``axi_wdata[95]``)
+     - +2.8 (``axi_araddr[32]``)
+   * - Earliest clock to output, after
+     - +4.6 (``axi_awaddr[47]``)
+     - +3.9 (``scan_out[13]``)
+     - +3.5 (``axi_awaddr[51]``)
+   * - Latest clock to output, before
+     - -0.9
+     - -0.5
+     - -0.2
+   * - Latest clock to output, after
+     - -0.9
+     - -0.6
+     - -0.4
+   * - Figures over the 5 ps bound, before
+     - 3
+     - 2
+     - 0
+   * - Figures over the 5 ps bound, after
+     - 0
+     - 0
+     - 0
+   * - Share of ``core_rst_n``, before
+     - 183.7
+     - 135.2
+     - 108.7
+   * - Share of ``core_rst_n``, after
+     - 260.5
+     - 180.9
+     - 139.8
+   * - Share of ``fabric_rst_n``, before
+     - 99.6
+     - 64.5
+     - 47.5
+   * - Share of ``fabric_rst_n``, after
+     - 103.4
+     - 66.8
+     - 48.8
+
+The read-back now passes at every corner, and the integration notes carry
+the figures of the release layout in place of those of section 5.
+
+6.4 What changed besides and what stays open
+--------------------------------------------
+
+Setup at the inputs of the core clock reads 4.0 to 4.8 ps optimistic at SS,
+against at most 3.9 ps before, which leaves 0.2 ps to the bound at
+``axi_rdata[63]``. The fabric inputs read at most 1.1 ps. The cause of the
+rise was not traced. The earliest clock-to-output of the model is now up to
+4.6 ps late, so the hold margin that the level above must keep on paths from
+the block's outputs rose from 4 to 5 ps (integration notes, section 8).
+
+The share of ``core_rst_n`` rose by 76.8 ps at SS. Its port buffer now stands
+at the pin on the East edge, and the reset crosses the block from there to
+its synchronizers by the West edge, about 135 um, behind that BUFx3 and a
+repeater at x 70.5 um. Before, the same wire lay between the pin and a port
+buffer near the synchronizers. The share leaves 739.5 ps of the bound to
+the level above (integration notes, section 5).
+
+``make test-views-checks`` was not run on these views, and sign-off was not
+run on them.
