@@ -166,14 +166,16 @@ WORST_PATHS_LAYOUT     ?= $(ECO_RESULTS)
 WORST_PATHS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 WORST_PATHS_OUT        ?= $(CURDIR)/build/worst_paths
 
+# In OpenROAD's timer, whose slacks on the release layout equal sign-off's.
+# The layout tool's read one bist path 42 ps slower, arc by arc.
 worst-paths:
 	LAYOUT_NETLIST=$(WORST_PATHS_LAYOUT)/6_final.v LAYOUT_DEF=$(WORST_PATHS_LAYOUT)/6_final.def \
 	    PARASITICS=$(WORST_PATHS_PARASITICS) REPORTS=$(WORST_PATHS_OUT) \
-	    $(call run_layout_script,$(CURDIR)/scripts/worst_paths.tcl)
+	    $(call run_check_script,$(CURDIR)/scripts/worst_paths.tcl)
 
 test-worst-paths:
 	tests/cases/worst_paths_bad_inputs.sh $(WORST_PATHS_LAYOUT) $(WORST_PATHS_PARASITICS) $(BUILD)/tests/worst_paths \
-	    $(call run_layout_script,)
+	    $(call run_check_script,)
 
 # ---------------------------------------------------------------------------
 # Hand-off views and sign-off
