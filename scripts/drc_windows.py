@@ -126,12 +126,11 @@ def rule_name(category):
 
 
 # Markers of one window's report by rule, those inside the window only
-def count_markers(window, report):
-    column, row, core, path = window
+def read_markers(report, core):
     database = rdb.ReportDatabase("")
     database.load(str(report))
     names = {category.rdb_id(): rule_name(category) for category in database.each_category()}
-    counts = {}
+    markers = {}
     for item in database.each_item():
         box = db.DBox()
         for value in item.each_value():
@@ -146,9 +145,65 @@ def count_markers(window, report):
         if box.empty():
             fail(f"{report}: a marker of {names[item.category_id()]} has no shape")
         if core.contains(box.center()):
-            rule = names[item.category_id()]
-            counts[rule] = counts.get(rule, 0) + 1
-    return counts
+            markers.setdefault(names[item.category_id()], []).append(box)
+    return markers
+
+
+def count_markers(window, report):
+    return {rule: len(boxes) for rule, boxes in read_markers(report, window[2]).items()}
+
+
+# A judged marker that the kit's cells under it give alone, placed as in the
+# block with no wire, belongs to the cells' own layouts and abutment and not
+# to the routing. Each group of cells in one arrangement is checked once.
+def kit_cell_markers(gds, deck, markers, work, timeout_s):
+    layout = db.Layout()
+    layout.read(str(gds))
+    top = layout.top_cell()
+    folder = work / "kit_cells"
+    folder.mkdir(exist_ok=True)
+    alone = {}
+    explained = {}
+    left = []
+    for rule, box, place in markers:
+        cells = []
+        for instance in top.each_overlapping_inst(box.enlarged(0.3, 0.3).to_itype(layout.dbu)):
+            cell = layout.cell(instance.cell_index)
+            if not cell.name.startswith("VIA"):
+                cells.append((cell, instance.dcplx_trans))
+        if not cells:
+            left.append((rule, box, place))
+            continue
+        cells.sort(key=lambda entry: (entry[1].disp.x, entry[1].disp.y, entry[0].name))
+        origin = cells[0][1].disp
+        key = tuple((cell.name, trans.angle, trans.is_mirror(), round(trans.disp.x - origin.x, 4),
+                     round(trans.disp.y - origin.y, 4)) for cell, trans in cells)
+        if key not in alone:
+            path = folder / f"group_{len(alone)}.gds"
+            single = db.Layout()
+            single.dbu = layout.dbu
+            single_top = single.create_cell("alone")
+            masters = {}
+            for cell, trans in cells:
+                if cell.name not in masters:
+                    masters[cell.name] = single.create_cell(cell.name)
+                    masters[cell.name].copy_tree(cell)
+                single_top.insert(db.DCellInstArray(masters[cell.name].cell_index(),
+                                                    db.DCplxTrans(1, trans.angle, trans.is_mirror(),
+                                                                  trans.disp.x - origin.x, trans.disp.y - origin.y)))
+            # Flat, so that the deck reports its markers in the top cell's frame
+            single_top.flatten(True)
+            single.write(str(path))
+            _, report, problem = run_deck(deck, (0, 0, None, path), sorted(os.sched_getaffinity(0))[0], timeout_s)
+            if report is None:
+                fail(f"the deck on the cells of {path.name} alone: {problem}")
+            alone[key] = read_markers(report, db.DBox(-1e9, -1e9, 1e9, 1e9))
+        shift = db.DVector(origin.x, origin.y)
+        if any(own.moved(shift).enlarged(0.002, 0.002).contains(box.center()) for own in alone[key].get(rule, [])):
+            explained.setdefault(rule, []).extend(cell.name for cell, _ in cells)
+        else:
+            left.append((rule, box, place))
+    return explained, left
 
 
 # Rules that stock blocks break too, as a passing sign-off run lists them. A
@@ -230,18 +285,30 @@ def main():
                 stock_count += count
             else:
                 judged.setdefault(rule, []).append(("die", "", count))
+    window_markers = []
     for window, report, problem in results:
         column, row = window[0], window[1]
         if report is None or not report.is_file():
             failures.append(f"window {column},{row}: {problem or 'no report'}")
             continue
-        for rule, count in count_markers(window, report).items():
+        for rule, boxes in read_markers(report, window[2]).items():
             if rule in WIDE_RULES:
                 continue
             if rule in stock:
-                stock_count += count
+                stock_count += len(boxes)
             else:
-                judged.setdefault(rule, []).append((column, row, count))
+                window_markers += [(rule, box, (column, row)) for box in boxes]
+
+    explained = {}
+    if window_markers and not failures:
+        explained, window_markers = kit_cell_markers(gds, arguments.deck, window_markers, arguments.work,
+                                                     arguments.timeout_s)
+    for rule, box, (column, row) in window_markers:
+        places = judged.setdefault(rule, [])
+        if places and places[-1][:2] == (column, row):
+            places[-1] = (column, row, places[-1][2] + 1)
+        else:
+            places.append((column, row, 1))
 
     for rule, places in sorted(judged.items()):
         total = sum(count for _, _, count in places)
@@ -249,6 +316,9 @@ def main():
             print(f"  {rule}: {total} markers over the whole die")
         else:
             print(f"  {rule}: {total} markers in {len(places)} windows, first at window {places[0][0]},{places[0][1]}")
+    for rule, cells in sorted(explained.items()):
+        print(f"  {rule}: markers that the kit's cells under them give alone, as placed, not judged "
+              f"({', '.join(sorted(set(cells))[:4])}{' and more' if len(set(cells)) > 4 else ''})")
     print(f"drc_windows: {stock_count} markers in {len(stock)} rules that stock blocks break, not judged")
     if failures:
         fail(f"{len(failures)} of {len(windows)} windows not judged, first: {failures[0]}")

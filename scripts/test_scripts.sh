@@ -67,6 +67,13 @@ expect_fail drc_windows_latchup "ACTIVE.LUP.1: 1 markers over the whole die" \
     "${PYTHON_EXE:-python3}" scripts/drc_windows.py $work/latchup.gds $cases/drc_windows/signoff \
     --work $work/drc_windows_latchup
 
+# Two M1 wires 10 nm apart next to a kit cell, which the cell alone does not explain
+"${PYTHON_EXE:-python3}" $cases/drc_windows/wire_over_cell_gds.py \
+    "${FLOW_HOME:-/nonexistent}/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds" $work/wire_over_cell.gds
+expect_fail drc_windows_wire_over_cell "M1.S.1: 1 markers in 1 windows" \
+    "${PYTHON_EXE:-python3}" scripts/drc_windows.py $work/wire_over_cell.gds $cases/drc_windows/signoff \
+    --work $work/drc_windows_wire_over_cell
+
 # Global route that left one gcell edge over capacity after its last repair
 expect_fail route_overflow "FAIL 1 gcell edges over capacity" \
     scripts/route_overflow.py $cases/route_overflow/grt_stage.txt
