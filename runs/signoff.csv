@@ -19,17 +19,17 @@ mopti_pse,bench_virus_to_ns,25358.7
 mopti_pse,bench_workload_core_cycles,54709
 mopti_pse,bench_workload_from_ns,698.1
 mopti_pse,bench_workload_to_ns,69084.4
-mopti_pse,cell_area_um2,9519.3
+mopti_pse,cell_area_um2,9546.78
 mopti_pse,core_area_um2,28613.1
 mopti_pse,die_area_um2,29386.6
 mopti_pse,excepted_endpoints,41435
 mopti_pse,exceptions,18
-mopti_pse,hold_slack_ns,0.014082
+mopti_pse,hold_slack_ns,0.010694
 mopti_pse,max_delays_ns,11
 mopti_pse,miss_interval_times_depth,159.792
 mopti_pse,period_ns,1.25
-mopti_pse,power_mw,55.332
-mopti_pse,setup_slack_ns,0.077736
+mopti_pse,power_mw,55.3874
+mopti_pse,setup_slack_ns,0.066473
 mopti_pse,synth_cells,47130
-mopti_pse,timed_endpoints,87081
-mopti_pse,wire_length_um,616225
+mopti_pse,timed_endpoints,87078
+mopti_pse,wire_length_um,619344
