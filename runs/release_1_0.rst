@@ -92,7 +92,7 @@ other figure stayed within a few percent.
 
 A trial build in a copy of the working tree, which took its netlist from an
 earlier synthesis of the same inputs, and the clean build of the release
-gave the same routed DEF (``eco/6_final.def``, SHA-256
+synthesized the same netlist (SHA-256 ``0dd73092cea5d92abad0638bf3b782dff7958b9e343966a103e3135398852049``) and gave the same routed DEF (``eco/6_final.def``, SHA-256
 ``e740489ab727786865d36d6b4e523e03c864aed5e70f6798314539f87fa01c40``). The
 ECO left the base DEF unchanged, so the two files are equal. The ECO found
 no SRAM clock pin slower than the registers and no input port without a
