@@ -286,8 +286,10 @@ from the same reports, the release layout passed.
     drc_windows: 247036 markers in 13 rules that stock blocks break, not judged
     drc_windows: PASS no judged marker in any of the 294 windows, nor of ACTIVE.LUP.1 over the whole die
 
-That second judgement used the reports of the first run (``--reports``) and
-was not repeated as a whole run of the target.
+That judgement first used the reports of the run above (``--reports``). The
+command of ``make drc-windows`` then ran again as a whole on the release build
+with the changed check, and passed with the same lines in 49 minutes on 15
+processors.
 
 6. Views and their read-back
 ============================
@@ -451,11 +453,12 @@ With each test of the testbench compiled as a function of its own, the C++
 of the bench compiles in 104 s instead of 1,074 s, and the twelve runs print
 the same lines. CI now starts the function step at once on the seven
 processors that placement leaves, and runs the checks of the placed design in
-two lanes once placement ends. In a fresh clone of commit f4232e5 with an
-empty HOME on 15 processors, ``make ci`` passed all seven steps in 903 s,
-against the aim of 20 minutes.
+two lanes once placement ends. In fresh clones with an empty HOME on 15
+processors, ``make ci`` passed all seven steps in 903 s at commit f4232e5 and
+in 838 s at commit fabc602, which holds the DRC check's new case, against the
+aim of 20 minutes. The table gives the run at fabc602.
 
-.. list-table:: CI steps, 15 processors
+.. list-table:: CI steps, 15 processors, commit fabc602
    :header-rows: 1
    :widths: 30 20 20
 
@@ -463,37 +466,33 @@ against the aim of 20 minutes.
      - Start (s)
      - Time (s)
    * - function (with coverage)
-     - 1
-     - 526
+     - 0
+     - 481
    * - place
-     - 1
-     - 229
+     - 0
+     - 216
    * - own-checks
-     - 230
-     - 509
+     - 216
+     - 524
    * - floorplan
-     - 739
-     - 25
+     - 740
+     - 26
    * - placed
-     - 764
-     - 3
+     - 766
+     - 4
    * - equivalence
-     - 767
-     - 30
+     - 770
+     - 31
    * - early
-     - 230
-     - 673
-
-The platform's CI runs ``.ci/run`` on each landing. The check of DRC windows
-gained a case after that run, which the own-checks step runs.
+     - 216
+     - 622
 
 9. Run and not run
 ==================
 
 Run on the release layout: the steps of section 1, the read-back of section
 6, ``make worst-paths`` in both timers (section 7), the distance measurement
-of section 2, and the DRC judgement again from the same reports. Not run: a
-second whole run of ``make drc-windows`` after the check changed, ``make
+of section 2, and the DRC judgement again from the same reports. Not run: ``make
 test-views-checks`` on these views, and a sign-off run with ``--seed`` draws
 other than sign-off's own. The views' hashes were not compared between two
 builds.

@@ -52,7 +52,7 @@ routed DEF, and the ECO finds nothing to repair among the SRAM clock and port
 buffers. `make views` builds and checks all fourteen hand-off views, and
 their read-back agrees with flat timing within 5 ps at every port and corner.
 The own DRC check judges all 294 windows and the latch-up rule over the whole
-die. `.ci/run`'s steps passed in a fresh clone at commit f4232e5 in 903 s on
+die. `make ci`, which `.ci/run` calls, passed in a fresh clone at commit fabc602 in 838 s on
 15 processors. The RTL is frozen (`runs/rtl_freeze.rst`) and the outline is
 fixed.
 
@@ -68,8 +68,7 @@ Still open:
   (a `tool:` row in `signoff/pending`). The own check `make drc-windows`
   stands in: on the release layout it found no marker but those that the
   kit's cells, placed alone as in the block, give themselves
-  (`runs/release_1_0.rst` section 5). That result was judged again from the
-  reports of its run after the check learned to set such markers aside.
+  (`runs/release_1_0.rst` section 5).
 - Mutant draws other than sign-off's own may find survivors;
   `runs/mutant_review.rst` lists the testbench's known gaps and the eleven
   survivors of two review draws with their reasons.
