@@ -3,16 +3,33 @@
 # ---------------------------------------------------------------------------
 
 NUM_CORES   := 8
-BUILD       := $(CURDIR)/build/flow
+
+# Speed grade: empty for release 1.0 (core_clk at 1.25 ns), 900 for the
+# 900 MHz grade. A grade has its own layout settings, constraints, sign-off
+# configuration and build folder, and starts from release 1.0's synthesized
+# netlist, so that the default build stays release 1.0's.
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_NAME   := mopti_pse$(GRADE_SUFFIX)
+GRADE_CONFIG := $(CURDIR)/flow/config$(GRADE_SUFFIX).mk
+CONSTRAINTS  := $(CURDIR)/constraints$(if $(GRADE),/grade_$(GRADE))
+LAYOUT_SDC_FILE := $(CONSTRAINTS)/flow.sdc
+GRADE_INPUTS := $(if $(GRADE),$(GRADE_CONFIG) $(wildcard $(CONSTRAINTS)/*.sdc))
+
+BUILD       := $(CURDIR)/build/flow$(GRADE_SUFFIX)
+BUILD_LINK  := build/flow$(GRADE_SUFFIX)
 STAMPS      := $(BUILD)/stamps
 RESULTS     := $(BUILD)/results/asap7/mopti_pse/base
 REPORTS     := $(BUILD)/reports/asap7/mopti_pse/base
-NETLIST     := $(BUILD)/synth/mopti_pse.v
+SYNTH_BUILD := $(CURDIR)/build/flow
+SYNTH_STAMPS := $(SYNTH_BUILD)/stamps
+NETLIST     := $(SYNTH_BUILD)/synth/mopti_pse.v
 ECO_RESULTS := $(BUILD)/results/asap7/mopti_pse/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/mopti_pse/eco
-SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mopti_pse
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(GRADE_NAME)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks
+OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks$(GRADE_SUFFIX)
 SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC    := $(CURDIR)/constraints/flow.sdc
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
@@ -22,10 +39,10 @@ include ci.mk
 include model/model.mk
 
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+        DESIGN_CONFIG=$(GRADE_CONFIG) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
         SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place cts grt route gds eco views drc-windows worst-paths test-worst-paths views-readback test-views-checks signoff own-checks picture \
+.PHONY: synth floorplan place cts grt route gds eco views drc-windows worst-paths test-worst-paths views-readback test-views-checks signoff signoff-grade own-checks picture \
         check-floorplan test-floorplan-check clean FORCE
 
 # ---------------------------------------------------------------------------
@@ -37,14 +54,14 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # .done file carries the hash that it was built from into the next stage. A
 # hash waits for the stages that it reads, so that it sees their new results.
 define content_hash
-$(STAMPS)/$(1).hash: FORCE $(filter $(STAMPS)/%.done,$(2))
-	@mkdir -p $(STAMPS)
+$(or $(3),$(STAMPS))/$(1).hash: FORCE $(filter %.done,$(2))
+	@mkdir -p $(or $(3),$(STAMPS))
 	@{ echo '$(DONT_USE) $(NUM_CORES)'; cat $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_hash,synth,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC)))
-$(eval $(call content_hash,floorplan,$(STAMPS)/synth.done $(NETLIST) flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl flow/setrc.tcl))
+$(eval $(call content_hash,synth,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(SYNTH_STAMPS)))
+$(eval $(call content_hash,floorplan,$(SYNTH_STAMPS)/synth.done $(NETLIST) flow/config.mk $(GRADE_INPUTS) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl flow/setrc.tcl))
 $(eval $(call content_hash,place,$(STAMPS)/floorplan.done flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl flow/scan_stitch.tcl))
 $(eval $(call content_hash,cts,$(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl))
 $(eval $(call content_hash,grt,$(STAMPS)/cts.done))
@@ -56,14 +73,15 @@ $(eval $(call content_hash,eco,$(STAMPS)/gds.done flow/eco.tcl flow/sram_clocks.
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synth: $(STAMPS)/synth.done
+# Every grade lays out the netlist of this one synthesis at 1.25 ns.
+synth: $(SYNTH_STAMPS)/synth.done
 
-$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+$(SYNTH_STAMPS)/synth.done: $(SYNTH_STAMPS)/synth.hash
 	@test -n "$(SOURCES)" || { echo "synth: design.json lists no sources"; exit 1; }
-	mkdir -p $(BUILD)/synth
-	$(call run_synthesis,$(NETLIST),$(BUILD)/synth,$(FLOW_SDC),$(SOURCES)) > $(BUILD)/synth/synth.log 2>&1 \
-	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E "FLOW-04[012]" $(BUILD)/synth/synth.log || true
+	mkdir -p $(SYNTH_BUILD)/synth
+	$(call run_synthesis,$(NETLIST),$(SYNTH_BUILD)/synth,$(FLOW_SDC),$(SOURCES)) > $(SYNTH_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_BUILD)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[012]" $(SYNTH_BUILD)/synth/synth.log || true
 	cp $< $@
 
 # ---------------------------------------------------------------------------
@@ -72,10 +90,12 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 
 floorplan: $(STAMPS)/floorplan.done
 
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+# A grade's constraints source release 1.0's by their own path, so its copy
+# here sources them rather than repeating them.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(SYNTH_STAMPS)/synth.done
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(if $(GRADE),echo "source $(LAYOUT_SDC_FILE)" >,cp $(FLOW_SDC)) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	cp $< $@
 
@@ -124,13 +144,13 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.hash $(STAMPS)/route.done
 # The ECO repairs what the extraction of the routed database still shows. Its
 # result is a variant of its own that the final report and the GDS merge
 # finish as they do the base, and that sign-off reads with
-# -D layout=build/flow/results/asap7/mopti_pse/eco.
+# -D layout=build/flow/results/asap7/mopti_pse/eco (a grade's in its own folder).
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/gds.done
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	PROJECT=$(CURDIR) RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	PROJECT=$(CURDIR) CONSTRAINTS=$(CONSTRAINTS) RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE='$(DONT_USE)' HOLD_MARGIN=5 ECO_REPAIR_OPTIONS='$(ECO_REPAIR_OPTIONS)' \
 	    $(call run_layout_script,$(CURDIR)/flow/eco.tcl) > $(ECO_REPORTS)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
@@ -155,21 +175,21 @@ test-floorplan-check: $(STAMPS)/place.done
 
 # The README's picture, written from the routed design at 0.7 um a pixel
 picture: $(STAMPS)/eco.done
-	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/layout.png RESOLUTION=0.7 \
+	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/layout$(GRADE_SUFFIX).png RESOLUTION=0.7 \
 	    $(call run_picture_script,$(CURDIR)/scripts/picture.tcl)
-	test $$(stat -c %s runs/layout.png) -lt 100000
+	test $$(stat -c %s runs/layout$(GRADE_SUFFIX).png) -lt 100000
 
 # The five worst setup and hold endpoints of each mode and corner, from a
 # routed layout and sign-off's parasitics of it. Nothing is built here, so
 # both must be in place.
 WORST_PATHS_LAYOUT     ?= $(ECO_RESULTS)
 WORST_PATHS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
-WORST_PATHS_OUT        ?= $(CURDIR)/build/worst_paths
+WORST_PATHS_OUT        ?= $(CURDIR)/build/worst_paths$(GRADE_SUFFIX)
 
 # In OpenROAD's timer, whose slacks on the release layout equal sign-off's.
 # The layout tool's read one bist path 42 ps slower, arc by arc.
 worst-paths:
-	LAYOUT_NETLIST=$(WORST_PATHS_LAYOUT)/6_final.v LAYOUT_DEF=$(WORST_PATHS_LAYOUT)/6_final.def \
+	CONSTRAINTS=$(CONSTRAINTS) LAYOUT_NETLIST=$(WORST_PATHS_LAYOUT)/6_final.v LAYOUT_DEF=$(WORST_PATHS_LAYOUT)/6_final.def \
 	    PARASITICS=$(WORST_PATHS_PARASITICS) REPORTS=$(WORST_PATHS_OUT) \
 	    $(call run_check_script,$(CURDIR)/scripts/worst_paths.tcl)
 
@@ -199,7 +219,7 @@ ifndef VIEWS_CPUS
 VIEWS_CPUS    := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:4])))')
 endif
 VIEWS_PINNED  := taskset -c $(VIEWS_CPUS)
-VIEWS_SETTINGS = PROJECT=$(CURDIR) RESULTS=$(ECO_RESULTS) VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) SPEF=$(VIEWS)/mopti_pse.spef \
+VIEWS_SETTINGS = PROJECT=$(CURDIR) CONSTRAINTS=$(CONSTRAINTS) RESULTS=$(ECO_RESULTS) VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) SPEF=$(VIEWS)/mopti_pse.spef \
                  THREADS=$(VIEWS_THREADS)
 VIEWS_KEEPOUT_UM := $(shell sed -n 's/^export PLAN_KEEPOUT_SIZE *= *//p' flow/config.mk)
 
@@ -248,16 +268,36 @@ test-views-checks:
 	$(VIEWS_PINNED) tests/cases/views_bad_inputs.sh $(VIEWS) $(ECO_RESULTS) $(BUILD)/tests/views \
 	    $(FLOW_HOME)/platforms/asap7 $(VIEWS_KEEPOUT_UM) $(call run_layout_script,)
 
-# The own checks run beside sign-off on three processors of their own, and
-# neither stops the other. The target fails on either verdict.
-signoff: $(STAMPS)/eco.done
+# One configuration: its own checks beside its sign-off run, on three
+# processors of their own, and neither stops the other. The target fails on
+# either verdict.
+signoff-grade: $(STAMPS)/eco.done
 	rm -f $(OWN_CHECKS_OUT)/summary.txt
 	mkdir -p $(OWN_CHECKS_OUT)
 	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_OUT)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/mopti_pse.toml -D layout=build/flow/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_LINK)/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; cat $(OWN_CHECKS_OUT)/own_checks.log; \
 	grep -q '^own_checks: PASS' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
+
+# Release 1.0 and then each grade, one sign-off run at a time. The DRC window
+# check of one configuration runs beside the sign-off of the next, on the
+# processors that the run and the own checks leave free, and the last one on
+# all of them.
+DRC_BESIDE_CPUS ?= $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[11:])))')
+
+ifeq ($(GRADE),)
+signoff: signoff-grade
+	@test -n "$(DRC_BESIDE_CPUS)" || { echo "signoff: FAIL no processors left for the DRC window check"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=900 eco
+	taskset -c $(DRC_BESIDE_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows.log 2>&1 & drc=$$!; \
+	$(MAKE) --no-print-directory GRADE=900 signoff-grade; status=$$?; \
+	wait $$drc; drc_status=$$?; tail -3 $(BUILD)/drc_windows.log; \
+	test $$drc_status -eq 0 && exit $$status
+	$(MAKE) --no-print-directory GRADE=900 drc-windows
+else
+signoff: signoff-grade
 	$(MAKE) --no-print-directory drc-windows
+endif
 
 # The kit's deck on every window of 10 um, since sign-off draws 59 of the 294
 # windows in a run. The rules that the passing sign-off run lists among the
@@ -268,7 +308,8 @@ drc-windows: $(STAMPS)/eco.done
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
 own-checks: $(STAMPS)/eco.done
-	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) CONSTRAINTS=$(CONSTRAINTS) LIMITS=signoff/$(GRADE_NAME).limits.toml GRADE=$(GRADE) \
+	    GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
 	    $(ECO_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
 
 clean:
@@ -278,8 +319,12 @@ clean:
 # Default
 # ---------------------------------------------------------------------------
 
-# A plain make rebuilds the layout, the hand-off views and the picture
+# A plain make rebuilds the layout, the hand-off views and the picture of
+# release 1.0 and then of each grade.
 .DEFAULT_GOAL := all
 
 .PHONY: all
 all: views picture
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory GRADE=900 views picture
+endif

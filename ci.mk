@@ -4,7 +4,7 @@
 
 include tools/equivalence.mk
 
-CI_BUILD    := $(CURDIR)/build/ci
+CI_BUILD    := $(CURDIR)/build/ci$(GRADE_SUFFIX)
 PLACED_DB   := $(RESULTS)/3_place.odb
 PLACED_DEF  := $(BUILD)/mopti_pse.place.def
 EQUIVALENCE := $(CI_BUILD)/equivalence
@@ -46,7 +46,7 @@ equivalence: $(STAMPS)/place.done
 # ---------------------------------------------------------------------------
 
 early: $(STAMPS)/place.done
-	signoff run signoff/mopti_pse.toml -j $(SCRIPT_THREADS) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SCRIPT_THREADS) --early $(PLACED_DEF)
 
 # The Makefile includes this file ahead of its own rules, so its first rule
 # stays the default goal.

@@ -8,7 +8,11 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name core_clk   -period 1250 [get_ports core_clk]
+# A speed grade's constraints set core_period before reading this file.
+if {![info exists core_period]} {
+    set core_period 1250
+}
+create_clock -name core_clk   -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 1000 [get_ports fabric_clk]
 
 set_clock_uncertainty -setup 35 [get_clocks core_clk]

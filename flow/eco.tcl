@@ -14,7 +14,9 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT)/constraints/flow.sdc
+# A speed grade passes its own folder of constraints.
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "$::env(PROJECT)/constraints"}]
+read_sdc $constraints/flow.sdc
 source [file join [file dirname [info script]] setrc.tcl]
 set_propagated_clock [all_clocks]
 

@@ -12,7 +12,9 @@ read_db $::env(RESULTS)/6_final.odb
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT)/constraints/$::env(MODE).sdc
+# A speed grade passes its own folder of constraints.
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "$::env(PROJECT)/constraints"}]
+read_sdc $constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 write_sdc -map_hpins $::env(VIEWS)/mopti_pse_$::env(MODE).sdc
 puts "VIEWS constraints $::env(MODE) written"

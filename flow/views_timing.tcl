@@ -17,7 +17,9 @@ read_spef $::env(SPEF)
 # would otherwise count the clock port's driver into every arc.
 set ::clock_tree_built 1
 set ports_undriven 1
-read_sdc [expr {[info exists ::env(MODEL_SDC)] ? $::env(MODEL_SDC) : "$::env(PROJECT)/constraints/func.sdc"}]
+# A speed grade passes its own folder of constraints.
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "$::env(PROJECT)/constraints"}]
+read_sdc [expr {[info exists ::env(MODEL_SDC)] ? $::env(MODEL_SDC) : "$constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Resets

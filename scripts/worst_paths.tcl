@@ -22,6 +22,8 @@ set job_timeout_s   1800
 
 set here    [file dirname [file normalize [info script]]]
 set project [file dirname $here]
+# A speed grade passes its own folder of constraints.
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "$project/constraints"}]
 set macros  {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
 
 proc fail {message} {
@@ -34,7 +36,7 @@ proc fail {message} {
 # ---------------------------------------------------------------------------
 
 proc time_session {mode corner checks result report} {
-    global project macros endpoints corner_process
+    global project constraints macros endpoints corner_process
     set process [dict get $corner_process $corner]
     set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -94,7 +96,7 @@ proc time_session {mode corner checks result report} {
 
     # Constraints as sign-off reads them on the built tree
     set ::clock_tree_built 1
-    read_sdc $project/constraints/$mode.sdc
+    read_sdc $constraints/$mode.sdc
     set_propagated_clock [all_clocks]
 
     set out [open $result w]
@@ -189,8 +191,8 @@ foreach process [dict values $corner_process] {
     }
 }
 foreach {mode corner checks} $sessions {
-    if {![file isfile $project/constraints/$mode.sdc]} {
-        fail "no constraints for mode $mode in $project/constraints"
+    if {![file isfile $constraints/$mode.sdc]} {
+        fail "no constraints for mode $mode in $constraints"
     }
 }
 set reports $::env(REPORTS)

@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------------------
+# mopti_pse_900.toml  Sign-off configuration of the 900 MHz speed grade (core_clk at 1.111 ns)
+# ---------------------------------------------------------------------------
+
+include = ["signoff/mopti_pse_900.limits.toml", "signoff/mopti_pse.common.toml"]
+
+# The layout folder can be pointed at a saved copy: -D layout=FOLDER
+[vars]
+layout = "build/flow_900/results/asap7/mopti_pse/base"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/grade_900/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grade_900/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/grade_900/bist.sdc"]
+
