@@ -226,7 +226,8 @@ VIEWS_KEEPOUT_UM := $(shell sed -n 's/^export PLAN_KEEPOUT_SIZE *= *//p' flow/co
 # From the database that the ECO left: each corner's Liberty and each mode's
 # constraints in a session of its own, the parasitics of the extraction
 # rules' only corner, and the virus run on the final netlist with the drop
-# map of its power
+# map of its power. A grade's abstract must fit release 1.0's slot, so
+# release 1.0's views are built first.
 views: $(STAMPS)/eco.done
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -252,7 +253,7 @@ views: $(STAMPS)/eco.done
 	    --map $(VIEWS)/mopti_pse_ir.png --csv $(VIEWS)/mopti_pse_ir.csv --work $(VIEWS_WORK)/ir_map
 	scripts/check_views.py $(VIEWS) $(VIEW_FILES) --platform $(FLOW_HOME)/platforms/asap7 \
 	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --keepout-um $(VIEWS_KEEPOUT_UM)
-	scripts/check_lef.py $(VIEWS)/mopti_pse.lef $(ECO_RESULTS)/6_final.def
+	scripts/check_lef.py $(VIEWS)/mopti_pse.lef $(ECO_RESULTS)/6_final.def $(if $(GRADE),--same-as $(SYNTH_BUILD)/views/mopti_pse.lef)
 
 # Each Liberty view in a wrapper at the port budgets, against flat timing of
 # the final netlist at the same corner. Run after make views.

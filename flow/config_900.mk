@@ -9,3 +9,25 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # core_clk at 1.111 ns
 export SDC_FILE = $(PROJECT_DIR)/constraints/grade_900/flow.sdc
+
+# Output ports get held buffers at their pins, as the inputs do
+export PORT_BUFFER_OUTPUTS         = 1
+export PORT_BUFFER_OUTPUTS_AT_PINS = 1
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# At 0.70 the grade's global route left crossings of the West data banks a
+# track over their room on M6, and at 0.64 the cells spread into the data
+# channel and crossed the banks more. 0.66 gave the fewest and the best
+# setup at global route.
+export PLACE_DENSITY = 0.66
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Only the root level gets the wide clock rule, since upper clock nets that
+# crossed a data bank took two of the six tracks that M6 has there.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 70 -apply_ndr root_only

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place_post.tcl  Input port buffers moved to their pins
+# place_post.tcl  Port buffers moved to their pins
 # ---------------------------------------------------------------------------
 
 # Global placement draws each held port buffer towards its loads, and left up
@@ -13,9 +13,13 @@ set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set width [$buffer_master getWidth]
 set height [$buffer_master getHeight]
 set moved 0
+set directions INPUT
+if {[info exists ::env(PORT_BUFFER_OUTPUTS_AT_PINS)] && $::env(PORT_BUFFER_OUTPUTS_AT_PINS)} {
+    lappend directions OUTPUT
+}
 
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] ni $directions || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
     set pin [$bterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
@@ -28,4 +32,4 @@ foreach bterm [$block getBTerms] {
         incr moved
     }
 }
-puts "Input port buffers moved to their pins: $moved"
+puts "Port buffers moved to their pins ([join $directions {, }]): $moved"

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place_pre.tcl  Input port buffers kept through placement
+# place_pre.tcl  Port buffers kept through placement
 # ---------------------------------------------------------------------------
 
 # The timing-driven global placement repairs the design and took the buffers
@@ -9,10 +9,19 @@
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
+# With PORT_BUFFER_OUTPUTS set, the outputs get held buffers too, since the
+# repair otherwise takes some of them out and leaves the port on a cell deep
+# in the block with no slew limit.
+set directions INPUT
+if {[info exists ::env(PORT_BUFFER_OUTPUTS)] && $::env(PORT_BUFFER_OUTPUTS)} {
+    buffer_ports -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+    lappend directions OUTPUT
+}
+
 set block [ord::get_db_block]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] ni $directions || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
     foreach iterm [[$bterm getNet] getITerms] {
         if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]} {
             lappend port_buffers [[$iterm getInst] getName]
@@ -20,4 +29,5 @@ foreach bterm [$block getBTerms] {
     }
 }
 set_dont_touch [get_cells $port_buffers]
-puts "Input port buffers held: [llength $port_buffers]"
+puts "Port buffers held ([join $directions {, }]): [llength $port_buffers]"
+

@@ -152,7 +152,9 @@ def read_pin(tokens, name):
             pin["shapes"].extend(read_geometry(tokens))
             continue
         words = tokens.statement()
-        if word in ("DIRECTION", "USE", "SHAPE", "MUSTJOIN", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY",
+        if word in ("DIRECTION", "USE"):
+            pin[word.lower()] = " ".join(words)
+        elif word in ("SHAPE", "MUSTJOIN", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY",
                       "GROUNDSENSITIVITY", "PROPERTY") or word.startswith("ANTENNA"):
             continue
         else:
@@ -521,6 +523,38 @@ class Report:
             print(f"      and {len(details) - SHOWN} more")
 
 
+# Another grade's abstract, which must give the same slot: size, origin,
+# pins with their direction, use and shapes, and obstructions
+def compare_abstracts(report, macro, reference_path):
+    references = read_lef(reference_path)
+    if macro.name not in references:
+        report.add(False, "same slot", f"{reference_path} has no macro {macro.name}")
+        return
+    reference = references[macro.name]
+    shapes = lambda items: sorted((layer, *(round(value, 3) for value in box)) for layer, *box in items)
+    report.add(macro.size == reference.size and macro.origin == reference.origin, "same outline",
+               f"size {macro.size}, origin {macro.origin}; {reference_path}: size {reference.size}, "
+               f"origin {reference.origin}")
+    differing = []
+    for name in sorted(set(macro.pins) | set(reference.pins)):
+        if name not in macro.pins or name not in reference.pins:
+            differing.append(f"{name}: only in {'this LEF' if name in macro.pins else reference_path}")
+            continue
+        pin, other = macro.pins[name], reference.pins[name]
+        for key in ("direction", "use"):
+            if pin.get(key) != other.get(key):
+                differing.append(f"{name}: {key} {pin.get(key)}, reference {other.get(key)}")
+        if shapes(pin["shapes"]) != shapes(other["shapes"]):
+            differing.append(f"{name}: shapes {shapes(pin['shapes'])}, reference {shapes(other['shapes'])}")
+    report.add(not differing, "same pins",
+               f"{len(macro.pins)} pins, {len(differing)} differ from the {len(reference.pins)} of {reference_path}",
+               differing)
+    ours, theirs = shapes(macro.obstructions), shapes(reference.obstructions)
+    report.add(ours == theirs, "same obs",
+               f"{len(ours)} obstruction shapes, {len(set(ours) ^ set(theirs))} differ from the {len(theirs)} of "
+               f"{reference_path}", sorted(set(ours) ^ set(theirs)))
+
+
 def pin_summary(shapes, frame):
     return ({layer for layer, _ in shapes}, {edge for _, box in shapes for edge in edges(box, frame)})
 
@@ -531,6 +565,7 @@ def main():
     parser.add_argument("lef", help="abstract LEF view of the block")
     parser.add_argument("def_file", help="DEF of the same layout")
     parser.add_argument("--config", default=os.path.join(root, "flow", "config.mk"), help="flow settings")
+    parser.add_argument("--same-as", help="another grade's abstract LEF, whose slot this one must fit")
     args = parser.parse_args()
 
     try:
@@ -635,6 +670,13 @@ def main():
         sides[key] = sides.get(key, 0) + 1
     for (side, layers), count in sorted(sides.items()):
         print(f"      {side:<8} {layers:<8} {count} pins")
+
+    if args.same_as:
+        try:
+            compare_abstracts(report, macro, args.same_as)
+        except InputError as error:
+            print(f"check_lef: FAIL {error}")
+            return 1
 
     failed = report.results.count(False)
     if failed:
