@@ -35,6 +35,27 @@ proc fail {message} {
 # One mode at one corner
 # ---------------------------------------------------------------------------
 
+# Delay of the SRAM arcs on a path and of the whole data path, from its
+# startpoint to its endpoint, in ps
+proc macro_delay {end} {
+    global macros
+    set points [get_property $end points]
+    set first [get_property [lindex $points 0] arrival]
+    set last [get_property [lindex $points end] arrival]
+    set macro 0.0
+    set previous $first
+    foreach point $points {
+        set arrival [get_property $point arrival]
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]
+            && [get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+            set macro [expr {$macro + $arrival - $previous}]
+        }
+        set previous $arrival
+    }
+    return [list $macro [expr {$last - $first}]]
+}
+
 proc time_session {mode corner checks result report} {
     global project constraints macros endpoints corner_process
     set process [dict get $corner_process $corner]
@@ -127,7 +148,8 @@ proc time_session {mode corner checks result report} {
         puts $text [string repeat - 100]
         puts $text "[string totitle $check], [llength $worst] worst endpoints"
         puts $text [string repeat - 100]
-        puts $text [format "%4s %9s  %-10s %-10s %-10s  %s" Rank "Slack ps" Role Launch Capture "Startpoint -> endpoint"]
+        puts $text [format "%4s %9s  %-10s %-10s %-10s %8s %8s  %s" Rank "Slack ps" Role Launch Capture "Path ps" \
+            "SRAM ps" "Startpoint -> endpoint"]
         set rank 0
         foreach row $worst {
             lassign $row slack end endpoint
@@ -139,8 +161,10 @@ proc time_session {mode corner checks result report} {
             set role [string map {{ } _} [$end check_role]]
             set start [get_full_name [get_property $end startpoint]]
             set name [get_full_name $endpoint]
-            puts $text [format "%4d %9.1f  %-10s %-10s %-10s  %s -> %s" $rank $slack $role $launch $capture $start $name]
-            puts $out [list ROW $mode $corner $check $rank $slack $role $launch $capture $start $name]
+            lassign [macro_delay $end] macro path
+            puts $text [format "%4d %9.1f  %-10s %-10s %-10s %8.1f %8.1f  %s -> %s" $rank $slack $role $launch $capture \
+                $path $macro $start $name]
+            puts $out [list ROW $mode $corner $check $rank $slack $role $launch $capture $start $name $path $macro]
         }
 
         # Each of those paths in full
@@ -292,9 +316,12 @@ foreach channel [list stdout $table] {
 set negative 0
 foreach row $rows {
     lassign $row mode corner check first last count
-    lassign $first - - - - - slack role launch capture start name
+    lassign $first - - - - - slack role launch capture start name path macro
     set line [format "%-6s %-6s %-6s %9.1f %9.1f  %-10s %-24s  %s" $mode $corner $check $slack \
         [lindex $last 5] $role "$launch -> $capture" $name]
+    if {$check eq "setup" && $path > 0} {
+        append line [format " (SRAM %.0f of %.0f ps)" $macro $path]
+    }
     if {$count < $endpoints} {
         append line " (only $count endpoints)"
     }
