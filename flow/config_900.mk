@@ -10,9 +10,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # core_clk at 1.111 ns
 export SDC_FILE = $(PROJECT_DIR)/constraints/grade_900/flow.sdc
 
-# Output ports get held buffers at their pins, as the inputs do
+# Output ports get held buffers at their pins, as the inputs do, and so does
+# an input whose loads include a held cell (fk_ready), which the stock port
+# buffering skips and the repair then buffered 98 um from its pin.
 export PORT_BUFFER_OUTPUTS         = 1
 export PORT_BUFFER_OUTPUTS_AT_PINS = 1
+export PORT_BUFFER_EVERY_INPUT     = 1
 
 # ---------------------------------------------------------------------------
 # Placement

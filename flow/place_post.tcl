@@ -13,6 +13,30 @@ set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set width [$buffer_master getWidth]
 set height [$buffer_master getHeight]
 set moved 0
+
+# With PORT_BUFFER_EVERY_INPUT set, an input that the port buffering skipped,
+# because one of its loads is held, gets its buffer here.
+if {[info exists ::env(PORT_BUFFER_EVERY_INPUT)] && $::env(PORT_BUFFER_EVERY_INPUT)} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set added {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 0
+            || ([llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $buffer_master)} continue
+        set name port_buffer_[llength $added]
+        insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name $name \
+            -net_name ${name}_net
+        lappend added $name
+    }
+    if {[llength $added]} {
+        set_dont_touch [get_cells $added]
+    }
+    puts "Port buffers added to inputs that had none: [llength $added]"
+}
+
 set directions INPUT
 if {[info exists ::env(PORT_BUFFER_OUTPUTS_AT_PINS)] && $::env(PORT_BUFFER_OUTPUTS_AT_PINS)} {
     lappend directions OUTPUT
