@@ -219,6 +219,7 @@ ifndef VIEWS_CPUS
 VIEWS_CPUS    := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:4])))')
 endif
 VIEWS_PINNED  := taskset -c $(VIEWS_CPUS)
+GRADE_LIMITS   = LIMITS=signoff/$(GRADE_NAME).limits.toml CONSTRAINTS=$(CONSTRAINTS)
 VIEWS_SETTINGS = PROJECT=$(CURDIR) CONSTRAINTS=$(CONSTRAINTS) RESULTS=$(ECO_RESULTS) VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) SPEF=$(VIEWS)/mopti_pse.spef \
                  THREADS=$(VIEWS_THREADS)
 VIEWS_KEEPOUT_UM := $(shell sed -n 's/^export PLAN_KEEPOUT_SIZE *= *//p' flow/config.mk)
@@ -244,14 +245,14 @@ views: $(STAMPS)/eco.done
 	    $(VIEWS_SETTINGS) MODE=$$mode $(VIEWS_PINNED) $(call run_layout_script,$(CURDIR)/flow/views_sdc.tcl) \
 	        > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
-	ACTIVITY_VCD=$(VIEWS)/mopti_pse_virus.vcd.gz $(VIEWS_PINNED) scripts/activity_power.sh \
+	$(GRADE_LIMITS) ACTIVITY_VCD=$(VIEWS)/mopti_pse_virus.vcd.gz $(VIEWS_PINNED) scripts/activity_power.sh \
 	    $(VIEWS)/mopti_pse.v $(VIEWS)/mopti_pse.spef virus $(VIEWS_WORK)/virus/virus
 	{ echo "stimulus mopti_pse_virus.vcd.gz"; echo "netlist mopti_pse.v"; echo "scope mopti_pse_tb/dut"; \
 	  sed -n 's/^TEST /test /p; s/^FIGURE virus_\(from\|to\)_ns /window_\1_ns /p' $(VIEWS_WORK)/virus/virus.sim.log; } \
 	    | awk '{ name = $$1; sub(/^[^ ]+ /, ""); printf "%-16s %s\n", name, $$0 }' > $(VIEWS)/mopti_pse_virus.txt
-	$(VIEWS_PINNED) scripts/ir_map.py $(ECO_RESULTS)/6_final.def $(VIEWS_WORK)/virus/virus.instances.rpt \
+	$(GRADE_LIMITS) $(VIEWS_PINNED) scripts/ir_map.py $(ECO_RESULTS)/6_final.def $(VIEWS_WORK)/virus/virus.instances.rpt \
 	    --map $(VIEWS)/mopti_pse_ir.png --csv $(VIEWS)/mopti_pse_ir.csv --work $(VIEWS_WORK)/ir_map
-	scripts/check_views.py $(VIEWS) $(VIEW_FILES) --platform $(FLOW_HOME)/platforms/asap7 \
+	$(GRADE_LIMITS) scripts/check_views.py $(VIEWS) $(VIEW_FILES) --platform $(FLOW_HOME)/platforms/asap7 \
 	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --keepout-um $(VIEWS_KEEPOUT_UM)
 	scripts/check_lef.py $(VIEWS)/mopti_pse.lef $(ECO_RESULTS)/6_final.def $(if $(GRADE),--same-as $(SYNTH_BUILD)/views/mopti_pse.lef)
 
@@ -261,12 +262,12 @@ VIEWS_READBACK := $(BUILD)/views_readback
 
 views-readback:
 	test -s $(VIEWS)/MANIFEST.txt || { echo "views_readback: FAIL no checked views in $(VIEWS)"; exit 1; }
-	$(VIEWS_PINNED) scripts/views_readback.py $(VIEWS) $(VIEWS_READBACK) --threads $(VIEWS_THREADS) -- \
+	$(GRADE_LIMITS) $(VIEWS_PINNED) scripts/views_readback.py $(VIEWS) $(VIEWS_READBACK) --threads $(VIEWS_THREADS) -- \
 	    $(call run_layout_script,)
 
 # The checks of the views on inputs that they must refuse
 test-views-checks:
-	$(VIEWS_PINNED) tests/cases/views_bad_inputs.sh $(VIEWS) $(ECO_RESULTS) $(BUILD)/tests/views \
+	$(GRADE_LIMITS) $(VIEWS_PINNED) tests/cases/views_bad_inputs.sh $(VIEWS) $(ECO_RESULTS) $(BUILD)/tests/views \
 	    $(FLOW_HOME)/platforms/asap7 $(VIEWS_KEEPOUT_UM) $(call run_layout_script,)
 
 # One configuration: its own checks beside its sign-off run, on three
@@ -309,7 +310,7 @@ drc-windows: $(STAMPS)/eco.done
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
 own-checks: $(STAMPS)/eco.done
-	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) CONSTRAINTS=$(CONSTRAINTS) LIMITS=signoff/$(GRADE_NAME).limits.toml GRADE=$(GRADE) \
+	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) GRADE=$(GRADE) \
 	    GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
 	    $(ECO_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
 

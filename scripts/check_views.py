@@ -4,25 +4,55 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import hashlib
+import math
 import os
 import re
 import struct
 import sys
+import tomllib
 import zlib
 
 TOP = "mopti_pse"
 CORNER_OF = {"ss": "SS", "tt": "TT", "ff": "FF"}
-PERIODS_PS = {"func": (1250, 1000), "shift": (10000, 10000), "bist": (1250, 1000)}
+MODES = ("func", "shift", "bist")
+CLOCKS = ("core_clk", "fabric_clk")
 VIRUS_CYCLES = 20000
-CORE_PERIOD_NS = 1.25
 MANIFEST = "MANIFEST.txt"
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
 
 
 class ViewError(Exception):
     pass
+
+
+# Period of each clock in each mode in ps, from LIMITS (relative to the
+# repository)
+def limit_periods():
+    path = os.path.join(REPOSITORY, os.environ.get("LIMITS") or "signoff/mopti_pse.limits.toml")
+    try:
+        with open(path, "rb") as handle:
+            entries = tomllib.load(handle)["timing"]["clock"]
+        periods = {}
+        for mode in MODES:
+            for clock in CLOCKS:
+                found = {entry["period_ns"] for entry in entries
+                         if mode in entry["modes"] and any(fnmatch.fnmatchcase(clock, name) for name in entry["name"])}
+                if len(found) != 1:
+                    raise ViewError(f"the limits {path} give {len(found)} periods of {clock} in the {mode} mode")
+                periods[mode, clock] = round(found.pop() * 1000, 3)
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        raise ViewError(f"cannot read the clocks of the limits {path}: {error!r}")
+    return path, periods
+
+
+# The testbench toggles core_clk every half period, rounded to its 1 ps
+# precision, so an odd number of picoseconds runs 1 ps long.
+def simulated_period_ns(period_ps):
+    return 2 * math.floor(period_ps / 2 + 0.5) / 1000
 
 
 def read_text(path, limit=None):
@@ -230,13 +260,14 @@ def check_sdc(path, context):
     mode = re.search(r"_(func|shift|bist)\.sdc$", path).group(1)
     text = read_text(path)
     found = []
-    for clock, period in zip(("core_clk", "fabric_clk"), PERIODS_PS[mode]):
+    for clock in CLOCKS:
+        period = context["periods"][mode, clock]
         match = re.search(rf"create_clock\s+-name\s+{clock}\s+-period\s+([\d.]+)", text)
         if match is None:
             raise ViewError(f"no create_clock of {clock}")
         if abs(float(match.group(1)) - period) > 1e-3:
-            raise ViewError(f"{clock} period {match.group(1)}, the {mode} mode has {period}")
-        found.append(f"{clock} {period} ps")
+            raise ViewError(f"{clock} period {match.group(1)}, the {mode} mode has {period:g}")
+        found.append(f"{clock} {period:g} ps")
     if mode == "shift" and not re.search(r"set_case_analysis\s+1\s+\[get_ports\s+\{?test_mode", text):
         raise ViewError("test_mode is not held at 1")
     if mode != "shift" and not re.search(r"set_case_analysis\s+0\s+\[get_ports\s+\{?scan_en", text):
@@ -260,11 +291,14 @@ def check_window(path, context):
         end = float(window["window_to_ns"])
     except (KeyError, ValueError):
         raise ViewError("no window_from_ns and window_to_ns")
-    cycles = (end - start) / CORE_PERIOD_NS
+    period_ps = context["periods"]["func", "core_clk"]
+    simulated = simulated_period_ns(period_ps)
+    cycles = (end - start) / simulated
     if abs(cycles - VIRUS_CYCLES) > 1:
-        raise ViewError(f"the window spans {cycles:.1f} core cycles, not {VIRUS_CYCLES}")
+        raise ViewError(f"the window spans {cycles:.1f} core cycles, not {VIRUS_CYCLES} of {simulated:g} ns")
     context["window_ns"] = (start, end)
-    return f"{start:g} to {end:g} ns, {cycles:.0f} core cycles"
+    rounded = "" if abs(simulated * 1000 - period_ps) < 1e-6 else f" of {simulated:g} ns (half periods rounded to 1 ps)"
+    return f"{start:g} to {end:g} ns, {cycles:.0f} core cycles{rounded}"
 
 
 def check_vcd(path, context):
@@ -398,6 +432,12 @@ def main():
 
     # Content, the window ahead of the dump that it bounds
     context = {"platform": args.platform, "rules": args.rules, "keepout_um": args.keepout_um}
+    try:
+        limits, context["periods"] = limit_periods()
+    except ViewError as error:
+        print(f"check_views: FAIL {error}")
+        return 1
+    print(f"check_views: limits {limits}, core_clk {context['periods']['func', 'core_clk']:g} ps in the func mode")
     try:
         context["ports"] = netlist_ports(os.path.join(args.views, f"{TOP}.v"))
     except (OSError, ViewError) as error:

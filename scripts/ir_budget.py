@@ -12,12 +12,12 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader  # noqa: E402
+from ir_map import macro_powers  # noqa: E402
 
 BUMP_BUDGET_MW = 6.9
 VIRUS_SCALE = 1.25
 BIN_UM = 0.5
 TOLERANCE_MW = 1e-6
-MACRO_MW = {"fakeram_256x128": 3.0, "fakeram7_256x34": 1.2, "fakeregfile_64x64": 0.8}
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -73,6 +73,7 @@ def main():
     args = parser.parse_args()
 
     try:
+        limits, macro_mw = macro_powers()
         layout = layout_reader.read_def(args.def_file)
         sizes = layout_reader.read_lef_sizes(args.lef or layout_reader.kit_lefs())
         table = layout_reader.read_power_table(args.cell_power) if args.cell_power else None
@@ -91,7 +92,7 @@ def main():
         # Free area for cells that have no place yet
         free = power_map.box_mask(layout.core)
         for component in layout.components:
-            if component.master in MACRO_MW:
+            if component.master in macro_mw:
                 free &= ~power_map.box_mask(layout_reader.footprint(component, sizes))
         for keepout in layout.keepouts:
             free &= ~power_map.box_mask(keepout)
@@ -100,10 +101,10 @@ def main():
         macro_watts = 0.0
         macro_count = 0
         for component in layout.components:
-            if component.master in MACRO_MW:
+            if component.master in macro_mw:
                 if not component.placed:
                     raise layout_reader.InputError(f"macro {component.name} is not placed")
-                watts = MACRO_MW[component.master] * 1e-3
+                watts = macro_mw[component.master] * 1e-3
                 power_map.spread(power_map.box_mask(layout_reader.footprint(component, sizes)), watts)
                 macro_watts += watts
                 macro_count += 1
@@ -113,14 +114,14 @@ def main():
 
         # Standard cells
         logic = [component for component in layout.components
-                 if component.master not in MACRO_MW and not component.master.startswith(PHYSICAL_PREFIXES)]
+                 if component.master not in macro_mw and not component.master.startswith(PHYSICAL_PREFIXES)]
         placed = [component for component in logic if component.placed and not args.ignore_cell_placement]
         spread_watts = 0.0
         point_watts = 0.0
         if table is not None:
             source = f"per-instance virus power from {args.cell_power}"
             by_name = {component.name: component for component in placed}
-            macro_names = {component.name for component in layout.components if component.master in MACRO_MW}
+            macro_names = {component.name for component in layout.components if component.master in macro_mw}
             for name, watts in table.items():
                 component = by_name.get(name)
                 if component is not None:
@@ -163,6 +164,7 @@ def main():
     print(f"Design {layout.design}, die {layout.die[2] - layout.die[0]:.1f} x {layout.die[3] - layout.die[1]:.1f} um, "
           f"{len(all_bumps)} bumps")
     print(f"Macros: {macro_count}, {macro_watts * 1e3:.2f} mW (estimates from abstract models)")
+    print(f"SRAM power from {limits}: " + ", ".join(f"{master} {mw:g} mW" for master, mw in macro_mw.items()))
     print(f"Standard cells: {source}; {point_watts * 1e3:.2f} mW at placed cells, "
           f"{spread_watts * 1e3:.2f} mW spread over {free.sum() * BIN_UM ** 2:.0f} um2 of free area")
     for pattern, box, watts in regions:

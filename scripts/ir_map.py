@@ -12,6 +12,7 @@ import re
 import struct
 import subprocess
 import sys
+import tomllib
 import zlib
 
 import numpy
@@ -22,8 +23,8 @@ import layout_reader  # noqa: E402
 LIMIT_PCT = 3.0
 VIRUS_SCALE = 1.25
 PAD_UM = 16.0
-MACRO_MW = {"fakeram_256x128": 3.0, "fakeram7_256x34": 1.2, "fakeregfile_64x64": 0.8}
 TIMEOUT_S = 3600
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
 
 
 # Supply of the corner, from its Liberty
@@ -41,6 +42,23 @@ def corner_supply(corner):
     if match is None:
         raise layout_reader.InputError(f"no nom_voltage in {paths[0]}")
     return float(match.group(1))
+
+
+# SRAM power of every macro master, from LIMITS (relative to the repository)
+def macro_powers():
+    path = os.path.join(REPOSITORY, os.environ.get("LIMITS") or "signoff/mopti_pse.limits.toml")
+    try:
+        with open(path, "rb") as handle:
+            table = tomllib.load(handle)["power"]["macro_mw"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        raise layout_reader.InputError(f"no [power.macro_mw] table in the limits {path}: {error!r}")
+    powers = {}
+    for master in layout_reader.MACRO_MASTERS:
+        value = table.get(master) if isinstance(table, dict) else None
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or value <= 0:
+            raise layout_reader.InputError(f"the limits {path} give no power for {master} in [power.macro_mw]")
+        powers[master] = float(value)
+    return path, powers
 
 
 # ---------------------------------------------------------------------------
@@ -148,7 +166,7 @@ def draw_map(path, layout, sizes, drops, all_bumps, scale_top, note):
             image[top + first_row:top + last_row + 1, left + last_column] = colour
 
         for component in layout.components:
-            if component.master in MACRO_MW:
+            if component.master in layout_reader.MACRO_MASTERS:
                 outline(layout_reader.footprint(component, sizes), GREY)
         for keepout in layout.keepouts:
             outline(keepout, BLACK)
@@ -197,6 +215,7 @@ def main():
     args = parser.parse_args()
 
     try:
+        limits, macro_mw = macro_powers()
         supply = corner_supply(args.corner)
         layout = layout_reader.read_def(args.def_file)
         sizes = layout_reader.read_lef_sizes(args.lef or layout_reader.kit_lefs())
@@ -207,7 +226,7 @@ def main():
 
     # Powers at 1.25 times the virus run, macros at the specification's estimates
     os.makedirs(args.work, exist_ok=True)
-    macros = {component.name: component.master for component in layout.components if component.master in MACRO_MW}
+    macros = {component.name: component.master for component in layout.components if component.master in macro_mw}
     placed = {component.name for component in layout.components}
     missing = [name for name in table if name not in placed]
     missing_watts = sum(table[name] for name in missing) * VIRUS_SCALE
@@ -225,7 +244,7 @@ def main():
             handle.write(f"{name}\t{watts * VIRUS_SCALE:.6e}\n")
             cell_watts += watts * VIRUS_SCALE
         for name, master in macros.items():
-            watts = MACRO_MW[master] * 1e-3 * VIRUS_SCALE
+            watts = macro_mw[master] * 1e-3 * VIRUS_SCALE
             handle.write(f"{name}\t{watts:.6e}\n")
             macro_watts += watts
     if not macros:
@@ -314,6 +333,7 @@ def main():
     print(f"Power at 1.25 x virus: standard cells {cell_watts * 1e3:.2f} mW from {args.power} "
           f"({powers.group(1)} instances matched), macros {macro_watts * 1e3:.2f} mW "
           f"(estimates from abstract models)")
+    print(f"SRAM power from {limits}: " + ", ".join(f"{master} {mw:g} mW" for master, mw in macro_mw.items()))
     for rail in ("VDD", "VSS"):
         x, y, pct, name, _ = worst[rail]
         print(f"{rail}: worst drop {pct:.3f}% ({pct * supply * 10:.2f} mV) at {name} ({x:.1f}, {y:.1f})")

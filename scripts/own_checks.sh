@@ -3,6 +3,7 @@
 # own_checks.sh  Every own check on one routed layout
 # ---------------------------------------------------------------------------
 # Usage: scripts/own_checks.sh DEF NETLIST SPEF PLACED_DEF [SCAN_CHAINS_REPORT]
+# LIMITS, CONSTRAINTS and GRADE select a speed grade, release 1.0's by default.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -30,6 +31,25 @@ if ! mkdir -p "$out"; then
 fi
 rm -f "$out/summary.txt"
 
+# Limits and mode constraints of the grade, found in the real repository
+# when this script runs from a tree of links
+repository=$(dirname "$(readlink -f scripts)")
+LIMITS=${LIMITS:-signoff/mopti_pse.limits.toml}
+[[ "$LIMITS" = /* ]] || LIMITS=$repository/$LIMITS
+CONSTRAINTS=${CONSTRAINTS:-$repository/constraints}
+[[ "$CONSTRAINTS" = /* ]] || CONSTRAINTS=$repository/$CONSTRAINTS
+GRADE=${GRADE:-}
+if [ ! -f "$LIMITS" ]; then
+    echo "own_checks: FAIL no limits file $LIMITS"
+    exit 1
+fi
+for mode in func shift bist; do
+    if [ ! -f "$CONSTRAINTS/$mode.sdc" ]; then
+        echo "own_checks: FAIL no $mode.sdc in the constraints folder $CONSTRAINTS"
+        exit 1
+    fi
+done
+
 # Three processors for the whole run. The clock check starts four sessions,
 # and the IR map and the power analysis ask for four threads, so the pin
 # rather than their options holds the run to three.
@@ -50,6 +70,7 @@ echo "own_checks: layout $layout_def"
 echo "own_checks: netlist $netlist, parasitics $spef"
 echo "own_checks: placed design $placed_def, scan chain report ${scan_report:-none}"
 echo "own_checks: results in $out, processors $cpus"
+echo "own_checks: limits $LIMITS, constraints $CONSTRAINTS"
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -71,7 +92,7 @@ check_slvt_share() {
 }
 
 check_clock_skew() {
-    LAYOUT_DEF=$layout_def LAYOUT_SPEF=$spef SDC_DIR=$root/constraints MODES="func shift bist" RESULT_DIR=$1 \
+    LAYOUT_DEF=$layout_def LAYOUT_SPEF=$spef SDC_DIR=$CONSTRAINTS MODES="func shift bist" RESULT_DIR=$1 \
         openroad -no_init -threads 1 -exit "$root/scripts/clock_skew.tcl"
 }
 
@@ -127,7 +148,7 @@ check_route_overflow() {
     "$root/scripts/route_overflow.py" "${GRT_LOG:-}"
 }
 
-export root out layout_def netlist spef placed_def scan_report threads GRT_LOG
+export root out layout_def netlist spef placed_def scan_report threads GRT_LOG LIMITS CONSTRAINTS GRADE
 export -f link_tree check_slvt_share check_clock_skew check_floorplan check_virus_power check_workload_power \
     check_power_ratio check_ir_map check_ir_budget check_scan_shift check_xprop_rtl check_xprop_netlist check_hit_latency \
     check_route_overflow
@@ -143,6 +164,12 @@ declare -A verdict_tag=(
     [route_overflow]="route_overflow:"
 )
 declare -A needs=([power_ratio]="virus_power workload_power" [ir_map]=virus_power [ir_budget]=virus_power)
+
+# A grade keeps the floorplan that the bump budget planned for release 1.0,
+# so its drop map decides and the budget is run for its figures only. Each
+# check that is not judged names the start of its figures' line.
+declare -A unjudged=()
+[ -n "$GRADE" ] && unjudged[ir_budget]="worst bump "
 
 # The power runs start first, since three checks wait on the virus run and
 # together they take the longest.
@@ -161,12 +188,22 @@ record() {
     local name=$1 verdict=$2 text=$3
     status[$name]=$verdict
     figure[$name]=$text
-    [ "$verdict" = PASS ] || failed+=("$name")
+    [ "$verdict" = PASS ] || [ "$verdict" = INFO ] || failed+=("$name")
     printf '%-5s %-15s %s\n' "$verdict" "$name" "$text"
 }
 
+# A check left unrun fails, unless it is not judged
+unrun_verdict() {
+    if [ -n "${unjudged[$1]:-}" ]; then
+        echo INFO
+    else
+        echo FAIL
+    fi
+}
+
 # A check passes on exit status 0 with its script's PASS line; anything else,
-# a crash or a time-out among them, is a failure.
+# a crash or a time-out among them, is a failure. A check that is not judged
+# is listed as INFO once its script has given its figures.
 judge() {
     local name=$1 code=$2
     local log=$out/$name/$name.log
@@ -183,7 +220,11 @@ judge() {
         passed=$(grep -E "^$tag PASS" "$log" | tail -1 | sed "s/^$tag PASS //")
         failure=$(grep -E "^$tag FAIL" "$log" | tail -1 | sed "s/^$tag FAIL //")
     fi
-    if [ "$code" -eq 0 ] && [ -n "$passed" ]; then
+    local figures=${passed:-$failure}
+    if [ -n "${unjudged[$name]:-}" ] && [[ "$figures" == "${unjudged[$name]}"* ]] \
+        && [ "$code" -ne 124 ] && [ "$code" -ne 137 ]; then
+        record "$name" INFO "not judged: $figures ($seconds s)"
+    elif [ "$code" -eq 0 ] && [ -n "$passed" ]; then
         record "$name" PASS "$passed ($seconds s)"
     elif [ "$code" -eq 124 ] || [ "$code" -eq 137 ]; then
         record "$name" FAIL "timed out after $seconds s, see $log"
@@ -224,7 +265,7 @@ started_at=$(date +%s)
 pending=()
 for name in "${start_order[@]}"; do
     if [ -n "${OWN_CHECKS_ONLY:-}" ] && [[ " $OWN_CHECKS_ONLY " != *" $name "* ]]; then
-        record "$name" FAIL "not run, as OWN_CHECKS_ONLY leaves it out"
+        record "$name" "$(unrun_verdict "$name")" "not run, as OWN_CHECKS_ONLY leaves it out"
     else
         pending+=("$name")
     fi
@@ -250,7 +291,7 @@ while [ ${#pending[@]} -gt 0 ] || [ ${#running[@]} -gt 0 ]; do
         done
         if [ -n "$blocked" ]; then
             began[$name]=$(date +%s)
-            record "$name" FAIL "not run, because $blocked did not pass"
+            record "$name" "$(unrun_verdict "$name")" "not run, because $blocked did not pass"
         elif [ "$ready" -eq 1 ] && [ ${#running[@]} -lt "$parallel" ]; then
             start "$name"
         else
@@ -277,10 +318,17 @@ done
 # ---------------------------------------------------------------------------
 
 seconds=$(( $(date +%s) - started_at ))
+judged=$(( ${#checks[@]} - ${#unjudged[@]} ))
+kind=checks
+note=""
+if [ ${#unjudged[@]} -gt 0 ]; then
+    kind="judged checks"
+    note="; not judged: ${!unjudged[*]}, whose figures are listed as INFO"
+fi
 if [ ${#failed[@]} -eq 0 ]; then
-    summary="own_checks: PASS all ${#checks[@]} checks on $layout_def in $seconds s"
+    summary="own_checks: PASS all $judged $kind on $layout_def in $seconds s$note"
 else
-    summary="own_checks: FAIL ${#failed[@]} of ${#checks[@]} checks (${failed[*]}) on $layout_def in $seconds s"
+    summary="own_checks: FAIL ${#failed[@]} of $judged $kind (${failed[*]}) on $layout_def in $seconds s$note"
 fi
 {
     for name in "${checks[@]}"; do

@@ -39,6 +39,27 @@ expect_fail slvt_share "FAIL SLVT 40.0%" \
 expect_fail ir_budget "FAIL worst bump VDD (75,75)" \
     scripts/ir_budget.py $cases/ir_budget_crowded.def --cell-estimate-mw 5
 
+# SRAM powers without the register file's, for the bump budget and the drop map
+expect_fail ir_budget_macro_power "give no power for fakeregfile_64x64" \
+    env LIMITS=$cases/limits_no_regfile_power.toml scripts/ir_budget.py $cases/ir_budget_crowded.def --cell-estimate-mw 5
+expect_fail ir_map_macro_power "give no power for fakeregfile_64x64" \
+    env LIMITS=$cases/limits_no_regfile_power.toml scripts/ir_map.py $cases/ir_budget_crowded.def \
+    $cases/ir_map_unknown_instance.tsv --map $work/ir_map_macro_power.png --work $work/ir_map_macro_power
+
+# The 900 MHz grade's constraints under release 1.0's limits, which the power
+# run refuses before it simulates
+expect_fail activity_power_limits "gives core_clk 1111 ps, the limits 1250 ps" \
+    env LIMITS=signoff/mopti_pse.limits.toml CONSTRAINTS="$(pwd)/constraints/grade_900" \
+    scripts/activity_power.sh $cases/scan_stuck_enable.v - virus $work/activity_power/virus
+
+# Own checks without the limits file or a mode's constraints
+expect_fail own_checks_limits "FAIL no limits file" \
+    env LIMITS=$cases/no_such.limits.toml OWN_CHECKS_OUT=$work/own_checks \
+    scripts/own_checks.sh "$layout_def" - - "$layout_def"
+expect_fail own_checks_constraints "FAIL no func.sdc in the constraints folder" \
+    env CONSTRAINTS="$(pwd)/$cases" OWN_CHECKS_OUT=$work/own_checks \
+    scripts/own_checks.sh "$layout_def" - - "$layout_def"
+
 # Virus to workload power ratio
 expect_fail power_ratio "FAIL virus / workload standard-cell power 1.097" \
     scripts/power_ratio.py $cases/power_ratio_virus.rpt $cases/power_ratio_workload.rpt

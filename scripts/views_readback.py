@@ -9,11 +9,14 @@ import fnmatch
 import os
 import subprocess
 import sys
+import tomllib
 
 CORNERS = ("ss", "tt", "ff")
 GROUPS = ("command", "completion", "shootdown", "axi", "flush", "scan_core", "scan_fabric")
 RESETS = ("core_rst_n", "fabric_rst_n")
+CLOCKS = ("core_clk", "fabric_clk")
 TIMEOUT_S = 1800
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
 
 # A model may be optimistic by less than half the 10 ps hold uncertainty,
 # which covers the rounding of its tables. More fails.
@@ -38,14 +41,32 @@ class ReadbackError(Exception):
     pass
 
 
-def run_side(command, side, corner, views, work, threads):
+# Functional period of each clock in ps, from LIMITS (relative to the
+# repository)
+def limit_periods():
+    path = os.path.join(REPOSITORY, os.environ.get("LIMITS") or "signoff/mopti_pse.limits.toml")
+    try:
+        with open(path, "rb") as handle:
+            entries = tomllib.load(handle)["timing"]["clock"]
+        periods = {}
+        for clock in CLOCKS:
+            found = {entry["period_ns"] for entry in entries
+                     if "func" in entry["modes"] and any(fnmatch.fnmatchcase(clock, name) for name in entry["name"])}
+            if len(found) != 1:
+                raise ReadbackError(f"the limits {path} give {len(found)} periods of {clock} in the func mode")
+            periods[clock] = round(found.pop() * 1000, 3)
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        raise ReadbackError(f"cannot read the clocks of the limits {path}: {error!r}")
+    return path, periods
+
+
+def run_side(command, side, corner, views, work, threads, setting):
     out = os.path.join(work, f"{side}_{corner}.csv")
     log = os.path.join(work, f"{side}_{corner}.log")
     if os.path.exists(out):
         os.remove(out)
     environment = dict(os.environ, SIDE=side, CORNER=corner, VIEWS=views, OUT=out, THREADS=str(threads),
-                       PROJECT=os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
-                       FLAT=os.path.join(work, f"flat_{corner}.csv"))
+                       PROJECT=REPOSITORY, FLAT=os.path.join(work, f"flat_{corner}.csv"), **setting)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_readback.tcl")
     try:
         with open(log, "w") as handle:
@@ -54,7 +75,11 @@ def run_side(command, side, corner, views, work, threads):
     except subprocess.TimeoutExpired:
         raise ReadbackError(f"the {side} session at {corner} ran past {TIMEOUT_S} s, see {log}")
     with open(log) as handle:
-        finished = f"READBACK {side} {corner} done" in handle.read()
+        lines = handle.read().splitlines()
+    finished = f"READBACK {side} {corner} done" in lines
+    mismatch = next((line for line in lines if line.startswith("READBACK mismatch ")), None)
+    if mismatch:
+        raise ReadbackError(f"at {corner}, {mismatch.removeprefix('READBACK mismatch ')}")
     if run.returncode != 0 or not finished or not os.path.exists(out):
         raise ReadbackError(f"the {side} session at {corner} stopped (exit {run.returncode}), see {log}")
     return read_figures(out, side)
@@ -126,6 +151,21 @@ def main():
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
 
+    # Clocks of the limits, constraints of the same grade
+    try:
+        limits, periods = limit_periods()
+    except ReadbackError as error:
+        print(f"views_readback: FAIL {error}")
+        return 1
+    constraints = os.path.join(REPOSITORY, os.environ.get("CONSTRAINTS") or "constraints")
+    if not os.path.isfile(os.path.join(constraints, "func.sdc")):
+        print(f"views_readback: FAIL no func.sdc in the constraints folder {constraints}")
+        return 1
+    setting = {"CONSTRAINTS": constraints,
+               "READBACK_CLOCKS": " ".join(f"{clock} {periods[clock]:g}" for clock in CLOCKS)}
+    print(f"views_readback: limits {limits}, constraints {constraints}, "
+          + ", ".join(f"{clock} {periods[clock]:g} ps" for clock in CLOCKS))
+
     for corner in args.corners:
         for name in (f"mopti_pse_{corner}.lib", "mopti_pse.v", "mopti_pse.spef"):
             path = os.path.join(views, name)
@@ -142,8 +182,8 @@ def main():
     faults = []
     try:
         for corner in args.corners:
-            flat = run_side(command, "flat", corner, views, work, args.threads)
-            model = run_side(command, "model", corner, views, work, args.threads)
+            flat = run_side(command, "flat", corner, views, work, args.threads, setting)
+            model = run_side(command, "model", corner, views, work, args.threads, setting)
             for group in GROUPS:
                 row = {"corner": corner, "group": group}
                 for direction in ("input", "output"):

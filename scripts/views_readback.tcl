@@ -2,8 +2,9 @@
 # views_readback.tcl  Port timing of one corner, flat or from its model
 # ---------------------------------------------------------------------------
 # Inputs from the environment: SIDE (flat or model), CORNER (ss, tt or ff),
-# VIEWS, PROJECT, THREADS, OUT (CSV to write), and for the model side FLAT
-# (the flat side's CSV of the same corner, for the clock arrivals).
+# VIEWS, PROJECT, CONSTRAINTS, READBACK_CLOCKS (each clock and its period in
+# ps), THREADS, OUT (CSV to write), and for the model side FLAT (the flat
+# side's CSV of the same corner, for the clock arrivals).
 
 set side   $::env(SIDE)
 set corner $::env(CORNER)
@@ -35,7 +36,7 @@ set groups {
     scan_fabric fabric_clk 500 500 {scan_in[15]} {scan_out[15]}
     resets      both       {}  {}  {core_rst_n fabric_rst_n} {}
 }
-set clocks {core_clk 1250 fabric_clk 1000}
+set clocks $::env(READBACK_CLOCKS)
 
 # ---------------------------------------------------------------------------
 # Flat design
@@ -46,8 +47,18 @@ if {$side eq "flat"} {
     link_design mopti_pse
     read_spef $views/mopti_pse.spef
     set ::clock_tree_built 1
-    read_sdc $::env(PROJECT)/constraints/func.sdc
+    read_sdc $::env(CONSTRAINTS)/func.sdc
     set_propagated_clock [all_clocks]
+
+    # The constraints must time the clocks of the limits.
+    foreach {clock period} $clocks {
+        set created [get_clocks -quiet $clock]
+        set found [expr {[llength $created] ? [get_property $created period] : "none"}]
+        if {$found eq "none" || abs($found - $period) > 0.001} {
+            puts "READBACK mismatch $::env(CONSTRAINTS)/func.sdc gives $clock a period of $found ps, the limits $period ps"
+            exit 1
+        }
+    }
 
     # Early and late clock arrival at the register that each clock's budgets
     # count from

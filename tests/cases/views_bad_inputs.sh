@@ -3,6 +3,7 @@
 # views_bad_inputs.sh  View checks and read-back on inputs they must refuse
 # ---------------------------------------------------------------------------
 # Usage: views_bad_inputs.sh VIEWS RESULTS WORK_FOLDER PLATFORM KEEPOUT_UM TIMER_COMMAND..
+# LIMITS and CONSTRAINTS are the grade's that the views were built for.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -34,6 +35,38 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 status=0
+
+# Functional core_clk period of a limits file in ps
+core_period_ps() {
+    python3 - "$1" << 'EOF'
+import fnmatch
+import sys
+import tomllib
+
+with open(sys.argv[1], "rb") as handle:
+    clocks = tomllib.load(handle)["timing"]["clock"]
+periods = {clock["period_ns"] for clock in clocks
+           if "func" in clock["modes"] and any(fnmatch.fnmatchcase("core_clk", name) for name in clock["name"])}
+if len(periods) != 1:
+    sys.exit(f"{sys.argv[1]} gives {len(periods)} core_clk periods for the func mode")
+print(f"{round(periods.pop() * 1000, 3):g}")
+EOF
+}
+
+# The limits of the views, and those of the other grade for the cases that
+# judge the views against the wrong ones. Both lie in the real repository,
+# also when this script runs from a tree of links.
+repository=$(dirname "$(readlink -f scripts)")
+limits=${LIMITS:-signoff/mopti_pse.limits.toml}
+[[ "$limits" = /* ]] || limits=$repository/$limits
+other_limits=$repository/signoff/mopti_pse_900.limits.toml
+if [ "$(realpath -m -- "$limits")" = "$(realpath -m -- "$other_limits")" ]; then
+    other_limits=$repository/signoff/mopti_pse.limits.toml
+fi
+if ! core_ps=$(core_period_ps "$limits") || ! other_ps=$(core_period_ps "$other_limits"); then
+    echo "FAIL  no core_clk period in $limits or $other_limits"
+    exit 1
+fi
 
 # A copy of the views, linked but for the file that a case changes
 copy_views() {
@@ -108,7 +141,11 @@ expect_fail three_corners "the extraction rules hold 3 corners" \
 folder=$(copy_views wrong_mode)
 rm "$folder/mopti_pse_func.sdc"
 ln -s "$views/mopti_pse_shift.sdc" "$folder/mopti_pse_func.sdc"
-expect_fail wrong_mode "the func mode has 1250" check "$folder"
+expect_fail wrong_mode "the func mode has $core_ps" check "$folder"
+
+# The views judged against the other grade's limits
+folder=$(copy_views wrong_limits)
+LIMITS=$other_limits expect_fail wrong_limits "core_clk period $core_ps.0000, the func mode has $other_ps" check "$folder"
 
 # Values in place of the picture
 folder=$(copy_views no_picture)
@@ -191,6 +228,11 @@ expect_fail driven_model "set_driving_cell lines" \
 # ---------------------------------------------------------------------------
 # Read-back
 # ---------------------------------------------------------------------------
+
+# The grade's constraints read back against the other grade's limits
+expect_fail readback_wrong_limits "gives core_clk a period of $core_ps.0 ps, the limits $other_ps ps" \
+    env LIMITS="$other_limits" scripts/views_readback.py "$views" "$work/readback_wrong_limits.out" --corners ss \
+    --threads 4 -- "${timer[@]}"
 
 # A Liberty view that is missing
 folder=$(copy_views readback_missing)
