@@ -12,12 +12,16 @@ draws, ``--seed 1`` and ``--seed 2``, on the RTL frozen at b61f646 and the
 testbench of commit 8f28384. Both failed their bars, as the table below
 shows.
 
-=========  ==============  ==============  ====================
-Draw       All RTL         Control logic   Proved equivalent
-=========  ==============  ==============  ====================
+=========  ==============  ==============  ==========================
+Draw       All RTL         Control logic   Set aside by sign-off
+=========  ==============  ==============  ==========================
 seed 1     26 of 30        13 of 20        1 and 1
 seed 2     21 of 30        12 of 20        0 and 2
-=========  ==============  ==============  ====================
+=========  ==============  ==============  ==========================
+
+The last column counts the mutants that the sign-off command's own check
+judged equivalent and left out of the counts. Those verdicts are the
+command's, and no formal check of this review repeated them.
 
 Each survivor was traced from its mutated line to the ports and judged
 against the Mopti-PSE interface specification. Where the change breaks a
@@ -108,31 +112,56 @@ the payload of every transition's completion, which it had left at zero.
 3. Survivors without a check
 ============================
 
-The survivors below change nothing at the ports, or only values that the
-specification leaves open. They were judged by reading the RTL and by running
-all twelve runs under each of them.
+The survivors below were judged by reading the RTL and by running all twelve
+runs under each of them, which caught none of them. None of them is proved
+equivalent to the design at the ports. Each item gives the reading, then the
+result of the formal check recorded in the run record "Formal checks of
+surviving mutants". Those checks took each mutant by number from the sign-off
+command's mutated netlist of its draw, with the macros as black boxes unless
+an item says otherwise. A "state" difference there means only that the
+mutant's registers leave the design's, not that a port changes. Steps are
+counted from the start, and the first 8 of them hold both resets.
 
 * Draw 1, 4: bit 108 of a filled entry is a reserved bit, cleared before any
-  changed entry is written, and outside the completion payload.
+  changed entry is written, and outside the completion payload. Not proved:
+  the step check found the mutant's registers different in the first reset
+  step, and no check at the ports was run.
 * Draw 1, 14: the command queue's read enable held high changes its output
-  only in cycles in which nothing samples it.
+  only in cycles in which nothing samples it. Not proved: with the command
+  queue macros modelled and every payload port compared only while its valid
+  is high, a bounded check found no difference in 19 steps (11 after reset),
+  and property-directed reachability was undecided after 240 s.
 * Draw 1, 110 and draw 2, 10: an extra write enable on a bank during BIST
   leaves every read unchanged, since the model returns the old word on a
-  write, and the invalidation after BIST clears the tags.
+  write, and the invalidation after BIST clears the tags. Not proved. For
+  number 110 the step check, which also compares the bank pins, found no
+  difference in 40 steps and was undecided after 240 s. For number 10 the
+  script could not pair the registers of the two copies, because the mutation
+  sits on a register output, so no check ran. A proof needs the banks
+  modelled, and that was not run.
 * Draw 1, 91: the time-out result follows the pending agents while the
   shootdown runs, and the core side reads it only after the done flag
-  crossed, when it no longer changes.
+  crossed, when it no longer changes. Not proved: the step check found no
+  difference in 40 steps and was undecided after 240 s.
 * Draw 1, 94: an ``AGENT_RELEASE`` write raises the BIST answer once while no
-  BIST is busy, which has no effect.
+  BIST is busy, which has no effect. Not proved: the step check found no
+  difference in 40 steps and was undecided after 240 s.
 * Draw 1, 105: the answers to a table-base write and to BIST come one core
-  cycle later. The specification sets no latency for them.
+  cycle later. By this reading the mutant changes the ports and is not
+  equivalent, and the specification sets no latency for these answers. The
+  step check found the registers different in the first reset step. No port
+  check was run.
 * Draw 2, 2: the BIST result could also load in the idle state, in which the
-  BIST done pulse cannot come.
+  BIST done pulse cannot come. Not proved: the step check found no difference
+  in 40 steps and was undecided after 240 s.
 * Draw 2, 13: ``cpl_data`` may reload while ``cpl_valid`` is low during a
-  fabric reset. Its value while valid is low is left open.
+  fabric reset. Its value while valid is low is left open. Not proved: the
+  step check, which compares every register and so the reload too, found no
+  difference in 40 steps and was undecided after 240 s.
 * Draw 2, 90 and 98: entries 28 and 18 would change their hold state only when
-  a lookup result and an operand reach one entry in one cycle, which the
-  pipeline never does. A monitor counted none over all twelve runs.
+  a lookup result and an operand reach one entry in one cycle. A monitor
+  counted none over all twelve runs. Not proved: for each of them the step
+  check found no difference in 40 steps and was undecided after 240 s.
 
 4. Results after the change
 ===========================

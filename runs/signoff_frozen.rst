@@ -79,7 +79,10 @@ on the abstract SRAM models and are estimates.
 
 Four mutants survived, two of each kind. The check passes with them. Each was
 read in the mutated netlist and run against the unmutated design with every
-port transfer logged.
+port transfer logged. None of them is proved equivalent to the design. The
+formal checks later run on three of them, with the sign-off command's own
+mutated netlist of this draw, are recorded in the run record "Formal checks
+of surviving mutants", and their results are given below.
 
 * ``pse_dispatch`` line 204 makes the configuration completion flag a
   one-cycle pulse. Where the completion queue is full in that cycle, the
@@ -92,18 +95,30 @@ port transfer logged.
   which catches this mutant. A run of the function checks after the change is
   recorded below.
 * ``pse_tracker`` line 569 holds one entry's operand match at 0 in its hold
-  set. The mutated register differs only when that entry has an operand and a
-  miss or conflict outcome in one cycle, which the pipeline cannot give, and
-  the port traces were the same to the cycle in six runs. It is equivalent.
-* ``pse_mbist`` line 117 lets the march write decode hold in the idle state.
-  The bank ports are ignored there while ``bist_active`` is low, and the one
-  extra write after the start repeats the first write of the first march
-  element. It is equivalent, and the BIST port traces were the same.
+  set (mutant 100 of the draw). The mutated register differs only when that
+  entry has an operand and a miss or conflict outcome in one cycle, and the
+  port traces were the same to the cycle in six runs. Equivalence is not
+  proved. The formal check that compares every register of the mutant with
+  the design's found no difference in the first 80 steps (72 after reset),
+  and property-directed reachability was undecided at its 1,500 s limit. A
+  first run with the resets, scan and test mode left free from the start
+  found the mutant's registers different after 58 steps.
+* ``pse_mbist`` line 117 lets the march write decode hold in the idle state
+  (mutant 5). The bank ports are ignored there while ``bist_active`` is low,
+  and the one extra write after the start repeats the first write of the
+  first march element. The BIST port traces were the same. Equivalence is not
+  proved. The formal check found the mutant's registers different from the
+  design's in the first reset step. A proof at the ports has to show that the
+  extra write leaves every later read unchanged, which needs the data and tag
+  banks modelled, and that check was not run.
 * ``pse_flush_seq`` line 84 lets the shootdown request's ready ignore the core
-  reset. Only the held request fields can load in the first reset cycle, which
-  shows as ``fk_asid``, ``fk_page`` and ``fk_size`` changing while
-  ``fk_valid`` is low. The specification leaves those values open, so no check
-  is written against them.
+  reset (mutant 0). Only the held request fields can load in the first reset
+  cycle, which shows as ``fk_asid``, ``fk_page`` and ``fk_size`` changing
+  while ``fk_valid`` is low. The specification leaves those values open, so
+  no check is written against them. This is not proved either. With those
+  three ports compared only while ``fk_valid`` is high, a bounded check found
+  no difference in the first 19 steps, 11 of them after reset, and
+  property-directed reachability was undecided after 240 s.
 
 4. Not covered
 ==============
@@ -122,5 +137,6 @@ completion queue, the sign-off command ran its function checks alone (lock,
 design, bench, coverage and mutants) on the same RTL. All passed: the twelve
 bench runs, 100% of lines (1,133) and branches (475), and 28 of 30 and 19 of
 20 mutants caught. The ``pse_dispatch`` mutant is now caught, and the three
-others above survive as equivalent or unobservable at the ports. The layout
+others above survive. None of them was seen at the ports in the twelve runs,
+and none is proved equivalent (``runs/mutant_proofs.rst``). The layout
 checks of section 2 do not depend on the testbench and were not run again.
