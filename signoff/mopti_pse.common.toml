@@ -51,14 +51,6 @@ input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 # ---------------------------------------------------------------------------
-# Power and IR
-# ---------------------------------------------------------------------------
-
-# Sign-off power and static drop are judged on the power-virus run
-[power]
-workload = "test=virus"
-
-# ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
 

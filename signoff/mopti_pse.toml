@@ -24,3 +24,10 @@ sdc  = ["constraints/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
+# ---------------------------------------------------------------------------
+# Power and IR
+# ---------------------------------------------------------------------------
+
+# Sign-off power and static drop are judged on the power-virus run
+[power]
+workload = "test=virus"

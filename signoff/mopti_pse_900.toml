@@ -24,3 +24,12 @@ sdc  = ["constraints/grade_900/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/grade_900/bist.sdc"]
 
+# ---------------------------------------------------------------------------
+# Power and IR
+# ---------------------------------------------------------------------------
+
+# Sign-off power and static drop are judged on the power-virus run, at the
+# grade's core period. The command adds design.json's period after this
+# one, and the bench takes the first that it finds.
+[power]
+workload = "test=virus +period_ns=1.111"
