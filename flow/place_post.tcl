@@ -26,10 +26,15 @@ if {[info exists ::env(PORT_BUFFER_EVERY_INPUT)] && $::env(PORT_BUFFER_EVERY_INP
         set loads [$net getITerms]
         if {[llength $loads] == 0
             || ([llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $buffer_master)} continue
+        # The new buffer takes a name of its own, so it is found on the net
         set name port_buffer_[llength $added]
         insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name $name \
             -net_name ${name}_net
-        lappend added $name
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne $buffer_master} {
+            error "place_post.tcl: no single port buffer on [$bterm getName] after insert_buffer"
+        }
+        lappend added [[[lindex $loads 0] getInst] getName]
     }
     if {[llength $added]} {
         set_dont_touch [get_cells $added]
