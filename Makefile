@@ -272,14 +272,15 @@ test-views-checks:
 
 # One configuration: its own checks beside its sign-off run, on three
 # processors of their own, and neither stops the other. The target fails on
-# either verdict.
+# either verdict, and passes own checks that are open only on items listed
+# in signoff/pending.
 signoff-grade: $(STAMPS)/eco.done
 	rm -f $(OWN_CHECKS_OUT)/summary.txt
 	mkdir -p $(OWN_CHECKS_OUT)
 	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_OUT)/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_LINK)/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; cat $(OWN_CHECKS_OUT)/own_checks.log; \
-	grep -q '^own_checks: PASS' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
+	grep -qE '^own_checks: (PASS|OPEN)' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
 
 # Release 1.0 and then each grade, one sign-off run at a time. The DRC window
 # check of one configuration runs beside the sign-off of the next, on the

@@ -6,7 +6,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-steps=(function place own-checks floorplan placed equivalence early)
+steps=(function place own-checks floorplan placed equivalence early place-900 floorplan-900 placed-900 early-900)
 rm -rf build/ci/status
 mkdir -p build/ci/status
 for name in "${steps[@]}"; do
@@ -21,10 +21,12 @@ started=$(date +%s)
 # Placement takes the flow's thread count, which is part of the layout's
 # content hash and so is read here rather than set. The function step needs
 # no layout, so on fifteen processors it starts at once on the seven that
-# placement leaves (623 s with -j 7), and once placement ends, the checks of
+# placement leaves (481 s with -j 7), and once placement ends, the checks of
 # the placed design run on its processors in two lanes of four, the early
-# sign-off in one and the rest in the other. Below that the steps run one
-# after the other, each on every processor.
+# sign-off in one and the rest in the other. The 900 MHz grade is placed on
+# the function step's processors once that step ends, and its checks follow
+# there. Below that the steps run one after the other, each on every
+# processor.
 cpus=($(python3 -c 'import os; print(" ".join(map(str, sorted(os.sched_getaffinity(0)))))'))
 cores=${#cpus[@]}
 layout_threads=$(sed -n 's/^NUM_CORES *:= *\([0-9][0-9]*\) *$/\1/p' Makefile)
@@ -125,6 +127,24 @@ early_lane() {
     placed_step early taskset -c "$early_cpus" make early SCRIPT_THREADS="$check_threads"
 }
 
+# The 900 MHz grade: its placement, floorplan and placed-design checks and
+# early sign-off, on the processors given
+grade_lane() {
+    local cpus=$1 threads=$2
+    local grade_placed=0
+    step place-900 taskset -c "$cpus" make GRADE=900 place && grade_placed=1
+    if [ "$grade_placed" -eq 1 ]; then
+        step floorplan-900 taskset -c "$cpus" make GRADE=900 check-floorplan SCRIPT_THREADS="$threads"
+        step placed-900    taskset -c "$cpus" make GRADE=900 check-placed SCRIPT_THREADS="$threads"
+        step early-900     taskset -c "$cpus" make GRADE=900 early SCRIPT_THREADS="$threads"
+    else
+        for name in floorplan-900 placed-900 early-900; do
+            echo "FAIL  $name not run, because the grade's placement failed"
+            echo "not-run 0 0" > "build/ci/status/$name"
+        done
+    fi
+}
+
 # Layout through detailed placement
 placed=0
 if [ "$side_by_side" -eq 1 ]; then
@@ -135,14 +155,21 @@ if [ "$side_by_side" -eq 1 ]; then
     check_pid=$!
     early_lane &
     early_pid=$!
+
+    # The grade shares the synthesis that placement made, so it starts only
+    # after both placement and the function step.
     wait "$function_pid"
+    grade_lane "$function_cpus" "$function_jobs" &
+    grade_pid=$!
     wait "$check_pid"
     wait "$early_pid"
+    wait "$grade_pid"
 else
     step place taskset -c "$place_cpus" make place && placed=1
     function_lane
     check_lane
     early_lane
+    grade_lane "$all_cpus" "$check_threads"
 fi
 
 # ---------------------------------------------------------------------------

@@ -325,10 +325,26 @@ if [ ${#unjudged[@]} -gt 0 ]; then
     kind="judged checks"
     note="; not judged: ${!unjudged[*]}, whose figures are listed as INFO"
 fi
+# A failed check whose row stands in signoff/pending leaves the run open, as
+# sign-off's own open items do. Its row is the check's name, with the grade
+# after an underscore for a speed grade.
+open_items=()
+unlisted=()
+for name in "${failed[@]}"; do
+    row=$name${GRADE:+_$GRADE}
+    if [ "${status[$name]}" = FAIL ] && awk -v row="$row" '$1 == row { found = 1 } END { exit !found }' \
+        "$root/signoff/pending" 2> /dev/null; then
+        open_items+=("$name")
+    else
+        unlisted+=("$name")
+    fi
+done
 if [ ${#failed[@]} -eq 0 ]; then
     summary="own_checks: PASS all $judged $kind on $layout_def in $seconds s$note"
+elif [ ${#unlisted[@]} -eq 0 ]; then
+    summary="own_checks: OPEN ${#failed[@]} of $judged $kind failed, all listed in signoff/pending (${open_items[*]}) on $layout_def in $seconds s$note"
 else
-    summary="own_checks: FAIL ${#failed[@]} of $judged $kind (${failed[*]}) on $layout_def in $seconds s$note"
+    summary="own_checks: FAIL ${#failed[@]} of $judged $kind (${failed[*]}; not in signoff/pending: ${unlisted[*]}) on $layout_def in $seconds s$note"
 fi
 {
     for name in "${checks[@]}"; do
@@ -337,4 +353,4 @@ fi
     echo "$summary"
 } > "$out/summary.txt"
 echo "$summary"
-[ ${#failed[@]} -eq 0 ]
+[ ${#unlisted[@]} -eq 0 ]

@@ -161,9 +161,11 @@ proc time_session {mode corner checks result report} {
             set role [string map {{ } _} [$end check_role]]
             set start [get_full_name [get_property $end startpoint]]
             set name [get_full_name $endpoint]
+            # The SRAM share is given for setup paths only
             lassign [macro_delay $end] macro path
-            puts $text [format "%4d %9.1f  %-10s %-10s %-10s %8.1f %8.1f  %s -> %s" $rank $slack $role $launch $capture \
-                $path $macro $start $name]
+            set shares [expr {$check eq "setup" ? [format "%8.1f %8.1f" $path $macro] : [format "%8s %8s" - -]}]
+            puts $text [format "%4d %9.1f  %-10s %-10s %-10s %s  %s -> %s" $rank $slack $role $launch $capture \
+                $shares $start $name]
             puts $out [list ROW $mode $corner $check $rank $slack $role $launch $capture $start $name $path $macro]
         }
 
