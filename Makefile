@@ -23,6 +23,8 @@ RESULTS     := $(BUILD)/results/asap7/mopti_pse/base
 REPORTS     := $(BUILD)/reports/asap7/mopti_pse/base
 SYNTH_BUILD := $(CURDIR)/build/flow
 SYNTH_STAMPS := $(SYNTH_BUILD)/stamps
+RELEASE_PINS := $(SYNTH_BUILD)/mopti_pse.place.def
+GRADE_PINS   := $(if $(GRADE),$(SYNTH_STAMPS)/place.done $(RELEASE_PINS) flow/pins_release.tcl)
 NETLIST     := $(SYNTH_BUILD)/synth/mopti_pse.v
 ECO_RESULTS := $(BUILD)/results/asap7/mopti_pse/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/mopti_pse/eco
@@ -62,7 +64,7 @@ endef
 
 $(eval $(call content_hash,synth,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(SYNTH_STAMPS)))
 $(eval $(call content_hash,floorplan,$(SYNTH_STAMPS)/synth.done $(NETLIST) flow/config.mk $(GRADE_INPUTS) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl flow/setrc.tcl))
-$(eval $(call content_hash,place,$(STAMPS)/floorplan.done flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl flow/scan_stitch.tcl))
+$(eval $(call content_hash,place,$(STAMPS)/floorplan.done flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl flow/scan_stitch.tcl $(GRADE_PINS)))
 $(eval $(call content_hash,cts,$(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl))
 $(eval $(call content_hash,grt,$(STAMPS)/cts.done))
 $(eval $(call content_hash,route,$(STAMPS)/grt.done))
@@ -89,6 +91,12 @@ $(SYNTH_STAMPS)/synth.done: $(SYNTH_STAMPS)/synth.hash
 # ---------------------------------------------------------------------------
 
 floorplan: $(STAMPS)/floorplan.done
+
+# A grade takes its pins from release 1.0's placement, which is built first.
+ifneq ($(GRADE),)
+$(SYNTH_STAMPS)/place.done: FORCE
+	$(MAKE) --no-print-directory GRADE= $@
+endif
 
 # A grade's constraints source release 1.0's by their own path, so its copy
 # here sources them rather than repeating them.

@@ -10,6 +10,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # core_clk at 1.111 ns
 export SDC_FILE = $(PROJECT_DIR)/constraints/grade_900/flow.sdc
 
+# Pins as release 1.0's placed DEF has them (flow/place_pre.tcl)
+export RELEASE_PIN_DEF = $(PROJECT_DIR)/build/flow/mopti_pse.place.def
+
 # Output ports get held buffers at their pins, as the inputs do, and so does
 # an input whose loads include a held cell (fk_ready), which the stock port
 # buffering skips and the repair then buffered 98 um from its pin.

@@ -6,6 +6,12 @@
 # of some input ports out, leaving the port to drive logic across the block.
 # The input buffers are put in here and held, so that the stock port
 # buffering that follows adds the output buffers alone.
+# A speed grade takes release 1.0's pins. The stock pin placement step writes
+# its database before its own closing hook, so they are set here.
+if {[info exists ::env(RELEASE_PIN_DEF)] && $::env(RELEASE_PIN_DEF) ne ""} {
+    source [file join [file dirname [info script]] pins_release.tcl]
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
