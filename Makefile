@@ -55,11 +55,12 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # .hash file is rewritten only when its content differs, and each stage's
 # .done file carries the hash that it was built from into the next stage. A
 # hash waits for the stages that it reads, so that it sees their new results.
+# Each make writes its own temporary file, since CI runs several at once.
 define content_hash
 $(or $(3),$(STAMPS))/$(1).hash: FORCE $(filter %.done,$(2))
 	@mkdir -p $(or $(3),$(STAMPS))
-	@{ echo '$(DONT_USE) $(NUM_CORES)'; cat $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { echo '$(DONT_USE) $(NUM_CORES)'; cat $(2); } | sha256sum > $$$$new && \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_hash,synth,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(SYNTH_STAMPS)))
