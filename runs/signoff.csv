@@ -33,3 +33,37 @@ mopti_pse,setup_slack_ns,0.066473
 mopti_pse,synth_cells,47130
 mopti_pse,timed_endpoints,87078
 mopti_pse,wire_length_um,619344
+mopti_pse_900,bench_bist_ns,4144.3
+mopti_pse_900,bench_conflict_release_cycles,6
+mopti_pse_900,bench_error_burst_counted,48
+mopti_pse_900,bench_hit_completion_latency_ns,18
+mopti_pse_900,bench_hit_interval_cycles,2
+mopti_pse_900,bench_hit_interval_port_cycles,1.999
+mopti_pse_900,bench_hit_latency_port_cycles,10.55
+mopti_pse_900,bench_hol_wait_cycles,572.8
+mopti_pse_900,bench_miss_interval_2m_cycles,3.329
+mopti_pse_900,bench_miss_interval_at_port_cycles,3.543
+mopti_pse_900,bench_miss_interval_cycles,3.329
+mopti_pse_900,bench_tracker_depth,48
+mopti_pse_900,bench_tracker_fill_reads,48
+mopti_pse_900,bench_virus_from_ns,359.4
+mopti_pse_900,bench_virus_mean_reads_outstanding,44.33
+mopti_pse_900,bench_virus_miss_interval_cycles,2.251
+mopti_pse_900,bench_virus_to_ns,25358.7
+mopti_pse_900,bench_workload_core_cycles,54709
+mopti_pse_900,bench_workload_from_ns,698.1
+mopti_pse_900,bench_workload_to_ns,69084.4
+mopti_pse_900,cell_area_um2,9641.59
+mopti_pse_900,core_area_um2,28613.1
+mopti_pse_900,die_area_um2,29386.6
+mopti_pse_900,excepted_endpoints,41435
+mopti_pse_900,exceptions,18
+mopti_pse_900,hold_slack_ns,0.012132
+mopti_pse_900,max_delays_ns,11
+mopti_pse_900,miss_interval_times_depth,159.792
+mopti_pse_900,period_ns,1.111
+mopti_pse_900,power_mw,61.3707
+mopti_pse_900,setup_slack_ns,0.026921
+mopti_pse_900,synth_cells,47130
+mopti_pse_900,timed_endpoints,87040
+mopti_pse_900,wire_length_um,654159
