@@ -11,9 +11,10 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. A second review of the
 same plan added the cases S1 to S6, and the testbench found D1 and D2 in the
 design and the mutant check D3 in the specification during the first full
-pass. The latency check of the queues found D4 in the specification. Every finding was fixed in the plan and the
-specifications, or kept with its reason. Later changes to the architecture are
-reviewed the same way.
+pass. The latency check of the queues found D4 in the specification. The review of
+the 900 MHz speed grade added R12 to R16. Every finding was fixed in the plan
+and the specifications, or kept with its reason. Later changes to the
+architecture are reviewed the same way.
 
 The recomputed figures of the plan held: macro area 7,586 um2, a core of about
 27,500 um2 (136 x 204 um), the keep-out at x 46.9 to 61.9 um and y 94.5 to
@@ -142,6 +143,53 @@ run records in ``runs/``.
        The head-of-line wait and its maximum are stated (interface 7.1).
      - ``shootdown``
      -
+   * - R12
+     - The unchanged testbench was taken to drive ``core_clk`` at 1.25 ns
+       in the 900 MHz grade, so its power, activity and drop runs would
+       be 11% low.
+     - high
+     - None in the design. The testbench takes the core period from
+       ``+period_ns``, and every run of the grade passes 1.111 ns
+       (specification 9).
+     - ``virus``, ``workload``
+     - the grade's power check, with the measured period of its virus run
+   * - R13
+     - A new synthesis at 1.111 ns adds cells, so the fixed outline no
+       longer gives 53% starting utilization and the floorplan check
+       fails.
+     - medium
+     - The grade lays out release 1.0's synthesized netlist. A new
+       synthesis would need a reason from a report and must keep 53%
+       (specification 9).
+     -
+     - the grade's floorplan check, the netlist hash in its record
+   * - R14
+     - The plan froze the grid while naming added straps as the cure for
+       hot spots, and the worst bump rises about 12% with the macros
+       fixed.
+     - medium
+     - M5 to M7 straps and vias may be added; M8, M9 and the bumps stay.
+       The drop map at 1.25 times virus power decides for the grade, and
+       the per-bump budget is not judged there (specification 9).
+     - ``virus``
+     - the grade's drop map and sign-off drop, its LEF abstract against
+       release 1.0's
+   * - R15
+     - Useful skew at the tracker's port registers cannot supply the 71 ps
+       of the ``axi_wready`` path, because port registers are bounded to
+       5% of the period (55.6 ps) around their mean arrival.
+     - medium
+     - Port paths close by sizing, Vt choice and placement. Useful skew
+       stays within 55.6 ps at port registers and 80 ps elsewhere.
+     -
+     - the grade's port skew item and worst-path record
+   * - R16
+     - The 6% speed-up ignored the fixed SRAM access time, so a bank read
+       into way select needs about 8% from its cells and wires.
+     - low
+     - The speed-up is quoted on the cells and wires of such paths.
+     -
+     - the grade's worst-path record, with the SRAM share of each path
    * - S1
      - After the 2 MiB page at frame 0x200 is assigned to guest A, an assign
        of the 4 KiB frame 0x205 to guest B reads only its own unowned entry

@@ -246,8 +246,12 @@ among the AXI4 pins. Neighbouring pins are at least 0.128 um apart on M6 and
 
 ``make views`` builds the views below from the final routed database and
 writes them to ``build/flow/views/``, with ``MANIFEST.txt`` giving the size
-and SHA-256 of each. The build fails when a view is missing, empty or
-malformed.
+and SHA-256 of each. ``make GRADE=900 views`` builds the same set for the
+900 MHz grade in ``build/flow_900/views/``, and a plain ``make`` builds both.
+The build fails when a view is missing, empty or malformed. Both grades fit
+the same slot: the grade's abstract must have the outline, pins and
+obstructions of release 1.0's (``scripts/check_lef.py --same-as``), and its
+constraints and Liberty views give ``core_clk`` at 1.111 ns.
 
 .. table:: Hand-off views
 
@@ -300,7 +304,10 @@ where flat timing sees that wire's resistance shield part of it. The layout
 therefore puts every input port buffer at the core point nearest its pin. In
 the final DEF of the release 1.0 layout the farthest stands 30 um from its
 pin, and the largest input pin capacitance of its slow model is 6.9 fF
-(``axi_rdata[63]``).
+(``axi_rdata[63]``). The 900 MHz grade also puts a held buffer at the pin of
+every output. Its farthest input buffer stands 37.4 um from its pin and its
+farthest output buffer 49.2 um, both where the pin lies behind an East data
+bank.
 
 On the views of the release 1.0 layout, built from commit c7c3244, every port
 of every model lies within 5 ps of flat timing or reads pessimistic at SS, TT
@@ -405,7 +412,8 @@ rests.
 10. Timing and power
 ====================
 
-The figures of this section come from the whole sign-off run (``make
+Sections 10.1 and 10.2 give release 1.0, and section 10.3 the 900 MHz grade.
+The figures of sections 10.1 and 10.2 come from the whole sign-off run (``make
 signoff``) of the release 1.0 layout, which a clean checkout of commit
 c7c3244 built from an empty build folder. That run ended SIGNOFF PASS. It was
 not run with the release bars. Of the 13 own checks that ran beside it, 12
@@ -474,3 +482,56 @@ virus to workload ratio of 2.21. The standard-cell figure of each source is
 the sum of its sequential, combinational and clock power. The static drop of
 sign-off at virus power, which rests on its macro power, is 1.56% on VDD and
 1.91% on VSS against 2.4%.
+
+10.3 The 900 MHz grade
+----------------------
+
+The grade's figures come from the whole sign-off run of its layout with
+``signoff/mopti_pse_900.toml`` (``runs/release_1_1.rst``), which ended SIGNOFF
+PASS. The table gives the worst slack of every mode and corner in the same
+form as section 10.1.
+
+.. table:: Worst slack, sign-off of the 900 MHz grade
+
+   =======  ======  ==========  =========
+   Mode     Corner  Setup       Hold
+   =======  ======  ==========  =========
+   func     SS      +26.9 ps    +17.3 ps
+   func     TT      +199.0 ps   +14.2 ps
+   func     FF      +270.4 ps   +12.1 ps
+   shift    SS      +580.2 ps   +17.3 ps
+   shift    TT      +718.7 ps   +14.2 ps
+   shift    FF      +795.5 ps   +12.1 ps
+   bist     SS      +26.9 ps    +17.3 ps
+   bist     TT      +197.7 ps   +14.2 ps
+   bist     FF      +270.4 ps   +12.1 ps
+   =======  ======  ==========  =========
+
+The skew at the core port registers is 40.7 ps at SS, against 5% of the
+1.111 ns period (55.6 ps). The power of the grade's virus run, at the
+grade's core clock (1.112 ns in the testbench, whose clock steps are 1 ps),
+is given below in the form of section 10.2.
+
+.. table:: Power, typical corner, 900 MHz grade (estimates)
+
+   ========  =========  ==============  ========  ========  ===========
+   Run       Source     Standard cells  Macros    Total     Macro share
+   ========  =========  ==============  ========  ========  ===========
+   workload  own check  4.14 mW         30.9 mW   35.1 mW   88.2%
+   virus     own check  9.50 mW         31.1 mW   40.6 mW   76.6%
+   virus     sign-off   9.36 mW         52.01 mW  61.37 mW  84.7%
+   ========  =========  ==============  ========  ========  ===========
+
+The virus to workload ratio of the standard cells is 2.30. The static drop
+of sign-off at virus power is 1.66% on VDD and 2.03% on VSS against 2.4%,
+and the project's map at 1.25 times the virus power gives 1.13% and 1.17%
+against 3%.
+
+The two grades differ as follows. The grade's outputs each have a held port
+buffer at the pin, where release 1.0 leaves five outputs driven by cells deep
+in the block, and its clock tree gives the wide clock rule to the root level
+only. The grade has more LVT and SLVT cells (5.5% SLVT against 2.3%), so its
+leakage is higher, and its skew within the core domain is 78.3 ps against
+53.5 ps, close to the 80 ps limit. The grade's views read back within 2.2 ps
+of flat timing at every port, and release 1.0's within 4.8 ps.
+

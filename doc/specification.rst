@@ -667,3 +667,85 @@ levels is needed.
 Figures that rest on the fakeram views, which are the macro power, the macro
 timing and the IR drop, are estimates. Measured figures are kept in the run
 records, and unmet checks stand in the pending list with their figures.
+
+9. Speed grades
+===============
+
+9.1 Configurations
+------------------
+
+Mopti-PSE is built in two speed grades from one checkout. Both lay out the
+same synthesized netlist in the same floorplan, so outline, keep-out, macro
+places, pins, the M8 and M9 grid and the bumps are those of sections 5 and 6
+in both, and the integrator can place either grade in the same slot. Only the
+core clock period and what follows from it differ, as the table below shows.
+
+.. table:: Speed grades
+
+   ===============================  ===================================  =======================================
+   Item                             Release 1.0                          900 MHz grade
+   ===============================  ===================================  =======================================
+   ``core_clk`` period at SS        1.25 ns                              1.111 ns
+   Sign-off configuration           ``signoff/mopti_pse.toml``           ``signoff/mopti_pse_900.toml``
+   Locked limits                    ``signoff/mopti_pse.limits.toml``    ``signoff/mopti_pse_900.limits.toml``
+   Constraints                      ``constraints/``                     ``constraints/grade_900/``
+   Layout settings                  ``flow/config.mk``                   ``flow/config_900.mk``
+   Build folder                     ``build/flow``                       ``build/flow_900``
+   SRAM power for IR analysis       3.0, 1.2 and 0.8 mW                  3.375, 1.35 and 0.9 mW
+   (256x128, 256x34, 64x64)
+   ===============================  ===================================  =======================================
+
+The grade's constraints set the core period and read release 1.0's, so
+``fabric_clk`` at 1.0 ns, the uncertainties, derates, port budgets in ps,
+driver, load and every exception with its reason are the same. The crossing
+bound stays one period of the faster clock, which is still ``fabric_clk``.
+The modes and clock names are those of section 2. The testbench takes the core
+period from ``+period_ns``, and every power, activity and drop run of the
+grade passes 1.111 ns. The testbench toggles each clock every half period at
+a step of 1 ps, so the grade's core clock runs at 1.112 ns in simulation.
+
+9.2 Timing budget
+-----------------
+
+The grade loses 139 ps of each core cycle. With 35 ps of uncertainty a path
+between registers has 1,076 ps instead of 1,215 ps. A core port path keeps
+the scheduler's 500 ps outside the block, so 576 ps are left inside instead
+of 715 ps. An SRAM read keeps its access time of about 218 ps (240 ps with
+the 10% derate), so only the cells and wires of such a path can gain. Useful
+skew is bounded by the 80 ps skew limit, and at port registers by 5% of the
+period around their mean arrival (55.6 ps). Hold and scan shift do not
+depend on the core period.
+
+9.3 Layout of the grade
+-----------------------
+
+The grade differs from release 1.0 only in placement, clock tree, repair and
+Vt choice. Its settings are listed below, and ``scripts/check_lef.py
+--same-as`` holds its abstract to release 1.0's outline, pins and
+obstructions.
+
+.. table:: Layout settings of the 900 MHz grade
+
+   ==============================  ===============  =======================================================
+   Setting                         Value            Reason
+   ==============================  ===============  =======================================================
+   Pins                            release 1.0's    copied from release 1.0's placed DEF, since the stock
+                                                    pin placement follows each grade's own placement
+   Output port buffers             held, at pins    every output has a buffer at its pin, as every input
+   Input port buffers              every input      ``fk_ready``, whose loads include a held cell, gets one too
+   Placement density               0.66             the fewest bank crossings over capacity at global route
+   Wide clock rule                 root level only  upper clock nets that crossed a data bank took two of
+                                                    the six M6 tracks there
+   ==============================  ===============  =======================================================
+
+9.4 Power and IR drop
+---------------------
+
+Standard-cell dynamic power rises with the clock and SRAM power for IR
+analysis scales with it. For the grade the drop map at 1.25 times the virus
+power decides, against 3% at every instance. The per-bump budget of section
+6.4 fixed the outline and macro places before any layout existed, and the
+grade keeps them by rule, so its own checks print the bump loads but do not
+judge them. The sign-off drop at the virus power is held to 2.4%, as for
+release 1.0. A hot spot would be cleared with added M5 to M7 straps and vias
+inside the block's routing obstruction.
