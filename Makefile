@@ -287,25 +287,30 @@ signoff-grade: $(STAMPS)/eco.done
 	rm -f $(OWN_CHECKS_OUT)/summary.txt
 	mkdir -p $(OWN_CHECKS_OUT)
 	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_OUT)/own_checks.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_LINK)/results/asap7/mopti_pse/eco $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_LINK)/results/asap7/mopti_pse/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; cat $(OWN_CHECKS_OUT)/own_checks.log; \
 	grep -qE '^own_checks: (PASS|OPEN)' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
 
-# Release 1.0 and then each grade, one sign-off run at a time. The DRC window
-# check of one configuration runs beside the sign-off of the next, on the
-# processors that the run and the own checks leave free, and the last one on
-# all of them.
+# Release 1.0 and then the grade, one sign-off run at a time, after both
+# layouts are built. Release 1.0's DRC window check needs its passing run, so
+# it starts after it, beside the grade's run on the processors that the run
+# and the own checks leave free. The grade's check then takes the others. A
+# failing step stops none of the later ones.
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_CPUS    := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:11])))')
 DRC_BESIDE_CPUS ?= $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[11:])))')
 
 ifeq ($(GRADE),)
-signoff: signoff-grade
+signoff: $(STAMPS)/eco.done
 	@test -n "$(DRC_BESIDE_CPUS)" || { echo "signoff: FAIL no processors left for the DRC window check"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=900 eco
+	$(MAKE) --no-print-directory signoff-grade; release=$$?; \
 	taskset -c $(DRC_BESIDE_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows.log 2>&1 & drc=$$!; \
-	$(MAKE) --no-print-directory GRADE=900 signoff-grade; status=$$?; \
-	wait $$drc; drc_status=$$?; tail -3 $(BUILD)/drc_windows.log; \
-	test $$drc_status -eq 0 && exit $$status
-	$(MAKE) --no-print-directory GRADE=900 drc-windows
+	$(MAKE) --no-print-directory GRADE=900 signoff-grade; grade=$$?; \
+	taskset -c $(SIGNOFF_CPUS) $(MAKE) --no-print-directory GRADE=900 drc-windows; grade_drc=$$?; \
+	wait $$drc; release_drc=$$?; tail -3 $(BUILD)/drc_windows.log; \
+	echo "signoff: exit status of release 1.0 $$release, its DRC windows $$release_drc, grade 900 $$grade, its DRC windows $$grade_drc"; \
+	test $$release -eq 0 && test $$release_drc -eq 0 && test $$grade -eq 0 && test $$grade_drc -eq 0
 else
 signoff: signoff-grade
 	$(MAKE) --no-print-directory drc-windows

@@ -101,7 +101,7 @@ with a read-back within 5 ps, and the release runs.
 | `make views` | hand-off views and their manifest in `build/flow/views/` |
 | `make views-readback` | each Liberty view against flat timing at its corner |
 | `make own-checks` | the project's own checks on the layout after the ECO |
-| `make signoff` | both grades, one after the other: the own checks beside each sign-off run, then the DRC window check of each |
+| `make signoff` | both layouts, then each grade's sign-off run (8 jobs, `SIGNOFF_JOBS`) with its own checks beside it, and the DRC window check of each beside the next step |
 | `make signoff-grade` | the own checks beside the sign-off run of one grade |
 | `make drc-windows` | the kit's DRC deck on every 10 um window of the GDS |
 | `make worst-paths` | the five worst setup and hold endpoints of each mode and corner, with the SRAM share of each setup path |
