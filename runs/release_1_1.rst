@@ -43,11 +43,10 @@ folder as a clean build would. The steps below ran on it.
    * - ``signoff run signoff/mopti_pse_900.toml --release``
      - SIGNOFF PASS with the release bars, 29 checks, record 36 of 36
      - 52 min
-   * - ``make GRADE=900 drc-windows``, and two more runs of its script on
-       the last columns beside it
-     - stopped at the session's end: 239 of 294 windows and the whole die
-       judged, no judged marker; 55 windows not checked
-     - 96 min
+   * - ``make GRADE=900 drc-windows``, and three more runs of its script
+       on the last columns
+     - all 294 windows and the whole die judged, no judged marker
+     - 96 and 7 min
 
 ``make signoff`` runs the two ``signoff-grade`` steps and the DRC window
 checks in that order. They were started one by one here, so that the grade's
@@ -139,12 +138,21 @@ release runs, on five processors at first. Two more runs of
 runs left (``--windows``); the one started before the grade's release run
 had finished took the stock rules of release 1.0's run, which lack
 ``GATE.S.1``, and was judged again with the grade's. All three were stopped
-when this work had to land, and each was judged on the windows it had
-finished (``--reports``): 239 of the 294 windows, and the latch-up rule over
-the whole die, with no judged marker. The set-aside markers were those of
-``GATE.ACTIVE.S.4`` that the kit's cells under them give alone. The 55
-windows of columns 9 (rows 5 to 20), 12 (rows 3 to 20) and 13 were not
-checked, so the check does not pass for the grade, and it stays open.
+when the previous session had to land, and each was judged on the windows it
+had finished (``--reports``): 239 of the 294 windows, and the latch-up rule
+over the whole die, with no judged marker. The set-aside markers were those
+of ``GATE.ACTIVE.S.4`` that the kit's cells under them give alone. A fourth
+run then took the other 55 windows, those of columns 9 (rows 5 to 20), 12
+(rows 3 to 20) and 13, with the whole die again, on twelve processors in 7
+minutes, and ended as below. Every window of the grade is judged, with no
+judged marker.
+
+.. code-block:: text
+
+   drc_windows: 55 windows of 10 um on 12 processors
+   drc_windows: 35048 markers in 14 rules that stock blocks break, not judged
+   drc_windows: PASS no judged marker in any of the 55 windows, nor of ACTIVE.LUP.1 over the whole die
+
 Release 1.0's layout is unchanged, and its check ran in full on it for
 release 1.0 (``runs/release_1_0.rst``, section 5); it was not run again.
 
@@ -221,7 +229,7 @@ and a second build of the views to compare their hashes.
   track over the derated capacity, in ``signoff/pending``. Detailed routing
   ends with no violation in both.
 * DRC windows: sign-off's draws cannot judge every window, a ``tool:`` row;
-  the own check stands in.
+  the own check stands in, and passed on every window of both grades.
 * The grade's skew within the core domain is 78.3 ps against 80 ps.
 * Power, drop and macro timing rest on the abstract SRAM models and are
   estimates.

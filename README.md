@@ -44,7 +44,7 @@ models and are estimates.
 | Miss interval times tracker depth | 160 core cycles | 159.8 | 159.8 | bench `misses` |
 | Validate hit latency, queue read to queue write | 8 core cycles | 8 | 8 | own checks |
 | Memory BIST, scan shift | all macros, all 16 chains | pass | pass | bench, own checks |
-| DRC and LVS | clean | clean (stock markers aside); all 294 windows | clean (stock markers aside); 239 of 294 windows | sign-off, own check |
+| DRC and LVS | clean | clean (stock markers aside); all 294 windows | clean (stock markers aside); all 294 windows, in four runs | sign-off, own check |
 | Timing models against flat timing | within 5 ps | within 5 ps | within 2.2 ps | views read-back |
 | Abstract against release 1.0's | same slot | | same outline, pins, obstructions | views |
 | Global route overflow | none | 1 edge of one track | 4 edges of one track | own checks |
@@ -61,9 +61,8 @@ Two builds of the grade from an empty folder gave the same routed DEF. Each
 grade's own checks end OPEN, failing only on global route overflow, which is
 listed in `signoff/pending`. The grade's views read back within 2.2 ps of
 flat timing, and its abstract has release 1.0's outline, pins and
-obstructions. The grade's own DRC window check judged 239 of the 294 windows
-and the whole die with no judged marker before this work had to land; the
-other 55 windows were not checked.
+obstructions. The grade's own DRC window check judged all 294 windows and
+the whole die with no judged marker, in four runs of its script.
 
 Still open:
 
@@ -75,7 +74,7 @@ Still open:
 - DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run, so
   its draws cannot judge every window (a `tool:` row in `signoff/pending`).
   The own check `make drc-windows` stands in. It passed on release 1.0's
-  layout, and on the grade it has judged 239 of 294 windows so far.
+  layout, and on the grade's in four runs that together took every window.
 - The grade's skew within the core domain is 78.3 ps against 80 ps.
 - No surviving mutant is proved equivalent (`runs/mutant_proofs.rst`), and
   draws other than sign-off's own may find more (`runs/mutant_review.rst`).
