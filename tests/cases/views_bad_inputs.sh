@@ -287,13 +287,15 @@ expect_fail readback_one_port "at cmd_data[80], optimistic" \
     scripts/views_readback.py "$folder" "$work/readback_one_port.out" --corners ss --threads 4 -- "${timer[@]}"
 
 # A netlist whose core reset also drives the port buffer of fk_ready, so that
-# it reaches registers beyond the synchronizers
+# it reaches registers beyond the synchronizers. Each layout names that
+# buffer differently, so it is found by its input.
 folder=$(copy_views readback_reset_reach)
 rm "$folder/mopti_pse.v"
-sed 's/^ BUFx3_ASAP7_75t_SL input587 (\.A(fk_ready),$/ BUFx3_ASAP7_75t_SL input587 (.A(core_rst_n),/' \
+buffers=$(grep -c '^ BUF[A-Za-z0-9_]* [A-Za-z0-9_]* (\.A(fk_ready),$' "$views/mopti_pse.v")
+sed 's/^\( BUF[A-Za-z0-9_]* [A-Za-z0-9_]* (\.A(\)fk_ready),$/\1core_rst_n),/' \
     "$views/mopti_pse.v" > "$folder/mopti_pse.v"
-if ! grep -q '^ BUFx3_ASAP7_75t_SL input587 (\.A(core_rst_n),$' "$folder/mopti_pse.v"; then
-    echo "FAIL  readback_reset_reach: the port buffer of fk_ready is not in $views/mopti_pse.v as expected"
+if [ "$buffers" != 1 ] || ! grep -q '^ BUF[A-Za-z0-9_]* [A-Za-z0-9_]* (\.A(core_rst_n),$' "$folder/mopti_pse.v"; then
+    echo "FAIL  readback_reset_reach: $buffers port buffers of fk_ready in $views/mopti_pse.v, one expected"
     status=1
 else
     expect_fail readback_reset_reach "which is not the first stage of a reset synchronizer" \
