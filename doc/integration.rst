@@ -420,6 +420,9 @@ not run with the release bars. Of the 13 own checks that ran beside it, 12
 passed. The check of global route overflow failed on one gcell edge, one
 track over capacity after the last global route at the South-West corner of
 the keep-out (x 47.9 um, y 96.9 um), an open item of the layout.
+The run of release 1.1 (commit 9692949) on the same routed layout gave the
+same figures. The setup slack at TT and FF in section 10.1 comes from it,
+since the figures first given there were those of an earlier layout.
 
 10.1 Timing
 -----------
@@ -438,14 +441,14 @@ figures of paths through the macros are estimates.
    Mode     Corner  Setup       Hold
    =======  ======  ==========  =========
    func     SS      +66.5 ps    +18.1 ps
-   func     TT      +214.6 ps   +16.2 ps
-   func     FF      +272.4 ps   +10.7 ps
+   func     TT      +260.2 ps   +16.2 ps
+   func     FF      +353.1 ps   +10.7 ps
    shift    SS      +515.5 ps   +18.1 ps
    shift    TT      +678.1 ps   +16.2 ps
    shift    FF      +766.4 ps   +10.7 ps
    bist     SS      +69.8 ps    +18.1 ps
-   bist     TT      +214.6 ps   +17.2 ps
-   bist     FF      +272.4 ps   +13.3 ps
+   bist     TT      +261.4 ps   +17.2 ps
+   bist     FF      +353.1 ps   +13.3 ps
    =======  ======  ==========  =========
 
 At SS the worst hold path of every mode runs from the input ``sd_ack[6]`` to
@@ -486,8 +489,9 @@ sign-off at virus power, which rests on its macro power, is 1.56% on VDD and
 10.3 The 900 MHz grade
 ----------------------
 
-The grade's figures come from the whole sign-off run of its layout with
-``signoff/mopti_pse_900.toml`` (``runs/release_1_1.rst``), which ended SIGNOFF
+The grade's figures come from the sign-off run of its layout with
+``signoff/mopti_pse_900.toml`` and the release bars, in a fresh clone of
+release 1.1 (commit 9692949, ``runs/release_1_1.rst``), which ended SIGNOFF
 PASS. The table gives the worst slack of every mode and corner in the same
 form as section 10.1.
 
@@ -498,13 +502,13 @@ form as section 10.1.
    =======  ======  ==========  =========
    func     SS      +26.9 ps    +17.3 ps
    func     TT      +199.0 ps   +14.2 ps
-   func     FF      +270.4 ps   +12.1 ps
+   func     FF      +280.1 ps   +12.1 ps
    shift    SS      +580.2 ps   +17.3 ps
    shift    TT      +718.7 ps   +14.2 ps
    shift    FF      +795.5 ps   +12.1 ps
    bist     SS      +26.9 ps    +17.3 ps
    bist     TT      +197.7 ps   +14.2 ps
-   bist     FF      +270.4 ps   +12.1 ps
+   bist     FF      +279.3 ps   +12.1 ps
    =======  ======  ==========  =========
 
 The skew at the core port registers is 40.7 ps at SS, against 5% of the

@@ -7,13 +7,71 @@ Release 1.1
 
 Release 1.1 carries two speed grades of one block from one checkout: release
 1.0 with ``core_clk`` at 1.25 ns, and the 900 MHz grade with ``core_clk`` at
-1.111 ns (Mopti-PSE specification, section 9). Its figures come from commit
-72e497d and from one ``build/`` folder that was empty at the start of this
-work. Every stage of that folder is checked by content against the committed
-inputs, so the stages that ran again after a change of their inputs left the
-folder as a clean build would. The steps below ran on it.
+1.111 ns (Mopti-PSE specification, section 9). Release 1.1 is commit
+9692949. A fresh clone of that commit, with an empty ``build/``, ran the
+steps below, ``make`` beside ``make signoff``, and the figures of this record
+come from them. Commits after 9692949 change records, documents and one case of the
+views checks (section 10).
 
-.. list-table:: Steps of the release
+.. list-table:: Steps of the release, commit 9692949
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff SIGNOFF_FLAGS=--release``: synthesis and both layouts
+     - release 1.0's routed DEF, SHA-256 ``e740489ab727...``, equal to
+       release 1.0's; the grade's, ``5a402d054...``, equal to that of its
+       two earlier clean builds; neither ECO found anything to repair
+     - 15 min
+   * - then release 1.0's sign-off run with its own checks beside it
+     - SIGNOFF PASS with the release bars, 28 checks, record 36 of 36; own
+       checks OPEN on ``route_overflow`` alone
+     - 47 min
+   * - then the grade's sign-off run with its own checks, and release
+       1.0's DRC window check beside it on four processors
+     - SIGNOFF PASS with the release bars, 28 checks, record 36 of 36; own
+       checks OPEN on ``route_overflow`` alone
+     - 41 min
+   * - then the grade's DRC window check on eleven processors, beside the
+       rest of release 1.0's
+     - PASS on both, every window of 294 and the latch-up rule over the
+       whole die, no judged marker; ``make signoff`` ended with status 0
+       after 223 minutes in all
+     - 57 min, and 161 for release 1.0's
+   * - ``make`` on four processors, once both layouts were built
+     - fourteen views of each grade built and checked, the grade's abstract
+       with release 1.0's outline, 814 pins and 54 obstruction shapes; both
+       pictures equal to the committed ones
+     - 46 min
+   * - ``make views-readback``, ``make GRADE=900 views-readback``
+     - PASS at SS, TT and FF in both, every port within 5 ps of flat
+       timing or pessimistic; the grade's table equal to that of section 6
+     - 1 min
+
+The sign-off command of the clone had no locked limits beside it, so both
+runs' lock check read N/A and each counted 28 checks. The lock check then ran
+alone on each configuration in the working checkout, whose locked files are
+those of commit 9692949, and passed 3 of 3 items on each. Every figure that
+``runs/signoff.csv`` records came out equal in both runs, but for the die
+area, which the record rounds.
+
+``make`` ran beside ``make signoff`` once both layouts were built, since it
+then rebuilds no stage. Its views equal those of the working build below
+byte for byte, but for the GDS, whose records differ only in the stream
+writer's time stamps, the gzipped virus dump, whose content is equal, and
+the drop map's picture, whose table is equal.
+
+1.1 Earlier runs
+----------------
+
+The same layouts were first built and signed off on one working ``build/``
+folder, empty at the start of this work, from commit 72e497d, whose build
+inputs commit 9692949 leaves unchanged but for the order of the steps of
+``make signoff``.
+
+.. list-table:: Steps on the working build, commit 72e497d
    :header-rows: 1
    :widths: 38 46 16
 
@@ -48,11 +106,11 @@ folder as a clean build would. The steps below ran on it.
      - all 294 windows and the whole die judged, no judged marker
      - 96 and 7 min
 
-``make signoff`` runs the two ``signoff-grade`` steps and the DRC window
-checks in that order. They were started one by one here, so that the grade's
-DRC window check could run beside release 1.0's sign-off. The grade's
-release run used sign-off's command directly, since its own checks had run
-beside the recorded run of the same layout.
+These steps were started one by one, so that the grade's DRC window check
+could run beside release 1.0's sign-off. The grade's release run used
+sign-off's command directly, since its own checks had run beside the
+recorded run of the same layout. Its recorded run wrote the grade's rows of
+``runs/signoff.csv``, which every later run's record check compares.
 
 2. The 900 MHz grade
 ====================
@@ -83,14 +141,17 @@ figures, the drop map's table and every other view, are equal.
 3. Sign-off
 ===========
 
-Both configurations passed the sign-off command.
+Both configurations passed the sign-off command with the release bars in
+``make signoff`` of the release clone. The table gives that run's figures,
+which equal those of the earlier runs.
 
-.. table:: Sign-off runs
+.. table:: Sign-off runs, commit 9692949
 
    ====================  ================================  ================================
    Figure                Release 1.0                       900 MHz grade
    ====================  ================================  ================================
-   Release run           SIGNOFF PASS, 29 checks           SIGNOFF PASS, 29 checks
+   Release run           SIGNOFF PASS, 28 checks           SIGNOFF PASS, 28 checks
+   Lock, run alone       PASS, 3 of 3                      PASS, 3 of 3
    Recorded figures      36 of 36 within 2%                36 of 36 within 2%
    Setup, worst (SS)     +66.5 ps (func)                   +26.9 ps (func, bist)
    Hold, worst (FF)      +10.7 ps                          +12.1 ps
@@ -102,59 +163,78 @@ Both configurations passed the sign-off command.
    Mutants               28 of 30, 19 of 20                28 of 30, 19 of 20
    ====================  ================================  ================================
 
-The grade's recorded run printed the lines below, among others. Its record
-check had nothing to compare until that run wrote the grade's rows.
+The grade's run in the release clone printed the lines below, among others.
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 524 s
-   PASS  bench        16 of 16 items passed, 1190 s
-   PASS  slack        54 of 54 items passed, 1240 s
-   PASS  coverage     5 of 5 items passed, 1329 s
-   PASS  power        4 of 4 items passed, 1817 s
-   PASS  ir           2 of 2 items passed, 2081 s
-   PASS  drc          3 of 3 items passed, 2241 s
-   PASS  mutants      2 of 2 items passed, 2504 s
-   PASS  clocks       24 of 24 items passed, 3280 s
-   SIGNOFF PASS mopti_pse_900: 28 passed; not applicable: frozen, antenna,
-   rebuilt, levels, faults, record
+   PASS  lvs          7 of 7 items passed, 543 s
+   PASS  slack        54 of 54 items passed, 993 s
+   PASS  bench        16 of 16 items passed, 1411 s
+   PASS  power        4 of 4 items passed, 1502 s
+   PASS  ir           2 of 2 items passed, 1830 s
+   PASS  drc          3 of 3 items passed, 2153 s
+   PASS  mutants      2 of 2 items passed, 2343 s
+   PASS  clocks       24 of 24 items passed, 2426 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS mopti_pse_900: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+
+The grade's recorded run on the working build, which wrote its rows of
+``runs/signoff.csv``, had passed 28 checks as well, with the lock among them
+and the record check not applicable.
 
 4. Own checks
 =============
 
-The grade's own checks ran beside its recorded sign-off run and ended
-``own_checks: OPEN 1 of 12 judged checks failed, all listed in
-signoff/pending (route_overflow)``. The per-bump loads were printed and not
-judged: the worst bump carries 7.08 mW at virus power against the 800 MHz
-budget of 6.9 mW, and the drop map decides for the grade. Release 1.0's own
-checks ran beside its release run. They ended OPEN as well, 12 of 13 passed and ``route_overflow`` failed on its one edge, with the figures of release 1.0: skew 53.5 ps, drop at 1.25 times virus power 0.98% and 1.40%, and a ratio of 2.21.
+Each configuration's own checks ran beside its sign-off run in the release
+clone, on three processors. The grade's ended ``own_checks: OPEN 1 of 12
+judged checks failed, all listed in signoff/pending (route_overflow)``, with
+skew 78.3 ps against 80 ps, drop at 1.25 times virus power of 1.13% and
+1.17%, and a ratio of 2.30. The per-bump loads were printed and not judged:
+the worst bump carries 7.08 mW at virus power against the 800 MHz budget of
+6.9 mW, and the drop map decides for the grade. Release 1.0's own checks
+ended OPEN as well, 12 of 13 passed and ``route_overflow`` failed on its one
+edge, with the figures of release 1.0: skew 53.5 ps, drop at 1.25 times
+virus power 0.98% and 1.40%, and a ratio of 2.21. Both summaries equal those
+of the working build.
 
 5. DRC windows
 ==============
 
-The grade's DRC window check ran the kit's deck on its own GDS beside the
-release runs, on five processors at first. Two more runs of
-``scripts/drc_windows.py`` took the last columns on the processors that the
-runs left (``--windows``); the one started before the grade's release run
-had finished took the stock rules of release 1.0's run, which lack
-``GATE.S.1``, and was judged again with the grade's. All three were stopped
-when the previous session had to land, and each was judged on the windows it
-had finished (``--reports``): 239 of the 294 windows, and the latch-up rule
-over the whole die, with no judged marker. The set-aside markers were those
-of ``GATE.ACTIVE.S.4`` that the kit's cells under them give alone. A fourth
-run then took the other 55 windows, those of columns 9 (rows 5 to 20), 12
-(rows 3 to 20) and 13, with the whole die again, on twelve processors in 7
-minutes, and ended as below. Every window of the grade is judged, with no
-judged marker.
+In the release clone, ``make signoff`` ran the DRC window check of each
+configuration on its own GDS, with the stock rules of that configuration's
+passing run. Both ended as below. The set-aside markers are those of
+``GATE.ACTIVE.S.4`` and, in release 1.0, ``GATE.S.1`` that the kit's cells
+under them give alone. Release 1.0's check comes first.
 
 .. code-block:: text
 
-   drc_windows: 55 windows of 10 um on 12 processors
-   drc_windows: 35048 markers in 14 rules that stock blocks break, not judged
-   drc_windows: PASS no judged marker in any of the 55 windows, nor of ACTIVE.LUP.1 over the whole die
+   drc_windows: 294 windows of 10 um on 4 processors
+     GATE.ACTIVE.S.4: markers that the kit's cells under them give alone, as placed, not judged
+     (AO211x2_ASAP7_75t_SL, AO21x1_ASAP7_75t_L, DECAPx2_ASAP7_75t_R, INVx1_ASAP7_75t_R and more)
+     GATE.S.1: markers that the kit's cells under them give alone, as placed, not judged
+     (AND2x2_ASAP7_75t_R, AND4x1_ASAP7_75t_R, AO21x1_ASAP7_75t_R, AO21x2_ASAP7_75t_L and more)
+   drc_windows: 247036 markers in 13 rules that stock blocks break, not judged
+   drc_windows: PASS no judged marker in any of the 294 windows, nor of ACTIVE.LUP.1 over the whole die
+   drc_windows: 294 windows of 10 um on 11 processors
+     GATE.ACTIVE.S.4: markers that the kit's cells under them give alone, as placed, not judged
+     (AND2x2_ASAP7_75t_L, AND3x1_ASAP7_75t_SL, AO211x2_ASAP7_75t_SL, AO331x2_ASAP7_75t_SL and more)
+   drc_windows: 247755 markers in 14 rules that stock blocks break, not judged
+   drc_windows: PASS no judged marker in any of the 294 windows, nor of ACTIVE.LUP.1 over the whole die
 
-Release 1.0's layout is unchanged, and its check ran in full on it for
-release 1.0 (``runs/release_1_0.rst``, section 5); it was not run again.
+Release 1.0's check ran on four processors beside the grade's sign-off run,
+so its windows shared three of them and it took 161 minutes, ending
+``make signoff`` 223 minutes after it started. The grade's took 57 minutes
+on eleven. ``scripts/drc_windows.py`` gives each window a fixed processor,
+so a fourth processor that the whole-die run frees is left idle; a pool
+that hands out free processors would end the command sooner.
+
+On the working build, the grade's check had first run in four pieces: the
+make target and two more runs of ``scripts/drc_windows.py`` on the last
+columns (``--windows``), stopped when that work had to land and
+judged on the windows they had finished (``--reports``), 239 windows, and a
+fourth run on the 55 windows left, in 7 minutes on twelve processors. None
+gave a judged marker.
 
 6. Views and read-back
 ======================
@@ -190,14 +270,25 @@ with its limit and next step, are in ``runs/grade_900.rst``, section 5.
 
 CI places the grade on the function step's processors once that step ends,
 and runs the grade's floorplan check, placed-design check and early sign-off
-there. Each of these passed on the grade's placed design here: the floorplan
-and placed checks in under a minute each, and the early sign-off (lock,
-placement, exceptions, constraints and SDC) in 11 minutes on four
-processors. CI as a whole was not run at this commit before it landed. Its
-function step, own-check cases and release 1.0's placed-design steps are
-those that passed at commit fabc602, but for the new cases of the own checks
-(``scripts/test_scripts.sh``, 7 minutes on three processors here) and the
-temporary hash files of the stages.
+there. CI passed in 977 s (16 min) at commit 87670b5, whose CI and build
+inputs commit 9692949 keeps, but for the order of the steps of
+``make signoff``, which CI does not run. ``make ci`` then ran in a fresh
+clone of commit 90a1b87 with an empty ``HOME``, on the eleven processors
+that the release's DRC window check left free, and passed all 11 steps in
+1,637 s. With fewer than fifteen processors the steps run one after the
+other, so that figure does not measure the 20-minute aim.
+
+.. code-block:: text
+
+   step         result   start s   time s
+   function     ok           127      234
+   place        ok             1      126
+   own-checks   ok           361      376
+   early        ok           789      383
+   place-900    ok          1172       84
+   early-900    ok          1270      367
+   total        1637 s
+   ci: 11 passed, 0 failed
 
 9. Review items
 ===============
@@ -218,9 +309,16 @@ temporary hash files of the stages.
 10. Run and not run
 ===================
 
-Not run: ``make test-views-checks`` on these views, a full ``make ci`` in a
-fresh clone at this commit (its parts, section 8), a sign-off run with ``--seed`` draws,
-and a second build of the views to compare their hashes.
+Run beyond the steps of section 1: ``make test-views-checks`` on release
+1.0's views in the release clone, 23 of 23 bad inputs refused. On the
+grade's views, its reset read-back case could not build its bad netlist,
+since it named release 1.0's instance of the ``fk_ready`` port buffer, and
+the run failed. The case now finds that buffer by its input (commit
+90a1b87), and ``make GRADE=900 test-views-checks`` then refused 23 of 23 on
+the grade's views of the working build, which equal the clone's.
+
+Not run: a sign-off run with ``--seed`` draws, and CI at commit 9692949
+itself (section 8).
 
 11. Open items
 ==============

@@ -34,3 +34,5 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 18,release_1_0.rst,b61f646,sign-off (release 1.0 at c7c3244; port buffers at their pins),66.5,0,10.7 (FF),1 on 1 edge,0,17278,57806
 19,grade_900.rst,b61f646,sign-off timing only (900 MHz grade with release 1.0's settings),26.1,0,10.5 (FF),1 on 1 edge,not run,17398,not counted
 20,grade_900.rst,b61f646,sign-off (900 MHz grade; held output buffers and release 1.0's pins),26.9,0,12.1 (FF),4 on 4 edges,0,17373,58495
+21,release_1_1.rst,b61f646,sign-off with the release bars (release 1.0 in a fresh clone of release 1.1 at 9692949),66.5,0,10.7 (FF),1 on 1 edge,0,17278,57806
+22,release_1_1.rst,b61f646,sign-off with the release bars (900 MHz grade in a fresh clone of release 1.1 at 9692949),26.9,0,12.1 (FF),4 on 4 edges,0,17373,58495

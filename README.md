@@ -21,12 +21,12 @@ keep-out, macros, grid and bumps, so either fits the same slot
 
 ## Targets
 
-Release 1.1 is commit 72e497d, whose build inputs later commits leave unchanged. The figures below come from one `build/`
-folder that was empty at the start of that work, whose stages are checked by
-content against the committed inputs: release 1.0's layout rebuilt to its
-routed DEF bit for bit, and the grade's from two empty folders to one routed
-DEF (`runs/release_1_1.rst`). IR and power figures rest on the abstract SRAM
-models and are estimates.
+Release 1.1 is commit 9692949; later commits change records, documents and
+one test case of the views checks. The figures below come from a fresh clone of that commit with an empty
+`build/`, which ran `make signoff SIGNOFF_FLAGS=--release` and `make`
+(`runs/release_1_1.rst`). Release 1.0's layout rebuilt to its routed DEF bit
+for bit, and the grade's to the routed DEF of its two earlier clean builds.
+IR and power figures rest on the abstract SRAM models and are estimates.
 
 | Target | Limit | Release 1.0, 1.25 ns | 900 MHz grade, 1.111 ns | Run |
 |---|---|---|---|---|
@@ -44,25 +44,25 @@ models and are estimates.
 | Miss interval times tracker depth | 160 core cycles | 159.8 | 159.8 | bench `misses` |
 | Validate hit latency, queue read to queue write | 8 core cycles | 8 | 8 | own checks |
 | Memory BIST, scan shift | all macros, all 16 chains | pass | pass | bench, own checks |
-| DRC and LVS | clean | clean (stock markers aside); all 294 windows | clean (stock markers aside); all 294 windows, in four runs | sign-off, own check |
+| DRC and LVS | clean | clean (stock markers aside); all 294 windows | clean (stock markers aside); all 294 windows | sign-off, own check |
 | Timing models against flat timing | within 5 ps | within 5 ps | within 2.2 ps | views read-back |
 | Abstract against release 1.0's | same slot | | same outline, pins, obstructions | views |
 | Global route overflow | none | 1 edge of one track | 4 edges of one track | own checks |
 
 ## Status
 
-Both grades pass the sign-off command. Release 1.0's layout rebuilt to its
-routed DEF bit for bit, and its run with the release bars ended SIGNOFF PASS
-with 29 checks and all 36 recorded figures matching. The 900 MHz grade's
-whole run ended SIGNOFF PASS with 28 checks and recorded its figures, and its
-run with the release bars then ended SIGNOFF PASS with 29 checks and all 36
-figures matching.
-Two builds of the grade from an empty folder gave the same routed DEF. Each
-grade's own checks end OPEN, failing only on global route overflow, which is
-listed in `signoff/pending`. The grade's views read back within 2.2 ps of
-flat timing, and its abstract has release 1.0's outline, pins and
-obstructions. The grade's own DRC window check judged all 294 windows and
-the whole die with no judged marker, in four runs of its script.
+Both grades pass the sign-off command. In a fresh clone of commit 9692949
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` built both
+layouts and ran each grade's sign-off with the release bars, each ending
+SIGNOFF PASS with 28 checks and all 36 recorded figures matching; the lock
+check, which the clone could not run, passed alone on each. Release 1.0's
+routed DEF is release 1.0's bit for bit, and the grade's equals that of its
+two earlier clean builds. Each grade's own checks end OPEN, failing only on
+global route overflow, which is listed in `signoff/pending`. The DRC window
+check passed on all 294 windows of each grade. `make` built and checked the
+views of both grades, the grade's abstract has release 1.0's outline, pins
+and obstructions, and both read back within 5 ps of flat timing (the grade
+within 2.2 ps).
 
 Still open:
 
@@ -73,8 +73,8 @@ Still open:
   in both.
 - DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run, so
   its draws cannot judge every window (a `tool:` row in `signoff/pending`).
-  The own check `make drc-windows` stands in. It passed on release 1.0's
-  layout, and on the grade's in four runs that together took every window.
+  The own check `make drc-windows` stands in, and passed on every window of
+  both grades.
 - The grade's skew within the core domain is 78.3 ps against 80 ps.
 - No surviving mutant is proved equivalent (`runs/mutant_proofs.rst`), and
   draws other than sign-off's own may find more (`runs/mutant_review.rst`).
