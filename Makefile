@@ -28,10 +28,19 @@ GRADE_PINS   := $(if $(GRADE),$(SYNTH_STAMPS)/place.done $(RELEASE_PINS) flow/pi
 NETLIST     := $(SYNTH_BUILD)/synth/mopti_pse.v
 ECO_RESULTS := $(BUILD)/results/asap7/mopti_pse/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/mopti_pse/eco
-SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(GRADE_NAME)
+
+# The layout that the views, pictures, own checks and sign-off take: eco1,
+# release 1.2's with functional ECO 1, or eco, release 1.1's as the repair
+# stage left it. Each has its own sign-off configuration.
+LAYOUT         ?= eco1
+LAYOUT_RESULTS := $(BUILD)/results/asap7/mopti_pse/$(LAYOUT)
+LAYOUT_DONE    := $(STAMPS)/$(LAYOUT).done
+CONFIG_NAME    := $(GRADE_NAME)$(if $(filter eco1,$(LAYOUT)),_eco1)
+BASE_CONFIG    := signoff/$(GRADE_NAME).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(CONFIG_NAME)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks$(GRADE_SUFFIX)
+OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks$(GRADE_SUFFIX)$(if $(filter eco1,$(LAYOUT)),_eco1)
 SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC    := $(CURDIR)/constraints/flow.sdc
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
@@ -183,15 +192,15 @@ test-floorplan-check: $(STAMPS)/place.done
 	    env CONFIG=$(CURDIR)/flow/config.mk $(call run_check_script,$(CURDIR)/scripts/check_floorplan.tcl)
 
 # The README's picture, written from the routed design at 0.7 um a pixel
-picture: $(STAMPS)/eco.done
-	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/layout$(GRADE_SUFFIX).png RESOLUTION=0.7 \
+picture: $(LAYOUT_DONE)
+	DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/layout$(GRADE_SUFFIX).png RESOLUTION=0.7 \
 	    $(call run_picture_script,$(CURDIR)/scripts/picture.tcl)
 	test $$(stat -c %s runs/layout$(GRADE_SUFFIX).png) -lt 100000
 
 # The five worst setup and hold endpoints of each mode and corner, from a
 # routed layout and sign-off's parasitics of it. Nothing is built here, so
 # both must be in place.
-WORST_PATHS_LAYOUT     ?= $(ECO_RESULTS)
+WORST_PATHS_LAYOUT     ?= $(LAYOUT_RESULTS)
 WORST_PATHS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 WORST_PATHS_OUT        ?= $(CURDIR)/build/worst_paths$(GRADE_SUFFIX)
 
@@ -228,8 +237,8 @@ ifndef VIEWS_CPUS
 VIEWS_CPUS    := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:4])))')
 endif
 VIEWS_PINNED  := taskset -c $(VIEWS_CPUS)
-GRADE_LIMITS   = LIMITS=signoff/$(GRADE_NAME).limits.toml CONSTRAINTS=$(CONSTRAINTS)
-VIEWS_SETTINGS = PROJECT=$(CURDIR) CONSTRAINTS=$(CONSTRAINTS) RESULTS=$(ECO_RESULTS) VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) SPEF=$(VIEWS)/mopti_pse.spef \
+GRADE_LIMITS   = LIMITS=signoff/$(CONFIG_NAME).limits.toml CONSTRAINTS=$(CONSTRAINTS)
+VIEWS_SETTINGS = PROJECT=$(CURDIR) CONSTRAINTS=$(CONSTRAINTS) RESULTS=$(LAYOUT_RESULTS) VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) SPEF=$(VIEWS)/mopti_pse.spef \
                  THREADS=$(VIEWS_THREADS)
 VIEWS_KEEPOUT_UM := $(shell sed -n 's/^export PLAN_KEEPOUT_SIZE *= *//p' flow/config.mk)
 
@@ -238,12 +247,12 @@ VIEWS_KEEPOUT_UM := $(shell sed -n 's/^export PLAN_KEEPOUT_SIZE *= *//p' flow/co
 # rules' only corner, and the virus run on the final netlist with the drop
 # map of its power. A grade's abstract must fit release 1.0's slot, so
 # release 1.0's views are built first.
-views: $(STAMPS)/eco.done
+views: $(LAYOUT_DONE)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mopti_pse.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mopti_pse.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mopti_pse.spef
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS)/mopti_pse.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/mopti_pse.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS)/mopti_pse.spef
 	$(VIEWS_SETTINGS) $(VIEWS_PINNED) $(call run_layout_script,$(CURDIR)/flow/views_abstract.tcl) \
 	    > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
@@ -259,11 +268,11 @@ views: $(STAMPS)/eco.done
 	{ echo "stimulus mopti_pse_virus.vcd.gz"; echo "netlist mopti_pse.v"; echo "scope mopti_pse_tb/dut"; \
 	  sed -n 's/^TEST /test /p; s/^FIGURE virus_\(from\|to\)_ns /window_\1_ns /p' $(VIEWS_WORK)/virus/virus.sim.log; } \
 	    | awk '{ name = $$1; sub(/^[^ ]+ /, ""); printf "%-16s %s\n", name, $$0 }' > $(VIEWS)/mopti_pse_virus.txt
-	$(GRADE_LIMITS) $(VIEWS_PINNED) scripts/ir_map.py $(ECO_RESULTS)/6_final.def $(VIEWS_WORK)/virus/virus.instances.rpt \
+	$(GRADE_LIMITS) $(VIEWS_PINNED) scripts/ir_map.py $(LAYOUT_RESULTS)/6_final.def $(VIEWS_WORK)/virus/virus.instances.rpt \
 	    --map $(VIEWS)/mopti_pse_ir.png --csv $(VIEWS)/mopti_pse_ir.csv --work $(VIEWS_WORK)/ir_map
 	$(GRADE_LIMITS) scripts/check_views.py $(VIEWS) $(VIEW_FILES) --platform $(FLOW_HOME)/platforms/asap7 \
 	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --keepout-um $(VIEWS_KEEPOUT_UM)
-	scripts/check_lef.py $(VIEWS)/mopti_pse.lef $(ECO_RESULTS)/6_final.def $(if $(GRADE),--same-as $(SYNTH_BUILD)/views/mopti_pse.lef)
+	scripts/check_lef.py $(VIEWS)/mopti_pse.lef $(LAYOUT_RESULTS)/6_final.def $(if $(GRADE),--same-as $(SYNTH_BUILD)/views/mopti_pse.lef)
 
 # Each Liberty view in a wrapper at the port budgets, against flat timing of
 # the final netlist at the same corner. Run after make views.
@@ -276,58 +285,74 @@ views-readback:
 
 # The checks of the views on inputs that they must refuse
 test-views-checks:
-	$(GRADE_LIMITS) $(VIEWS_PINNED) tests/cases/views_bad_inputs.sh $(VIEWS) $(ECO_RESULTS) $(BUILD)/tests/views \
+	$(GRADE_LIMITS) $(VIEWS_PINNED) tests/cases/views_bad_inputs.sh $(VIEWS) $(LAYOUT_RESULTS) $(BUILD)/tests/views \
 	    $(FLOW_HOME)/platforms/asap7 $(VIEWS_KEEPOUT_UM) $(call run_layout_script,)
 
 # One configuration: its own checks beside its sign-off run, on three
 # processors of their own, and neither stops the other. The target fails on
 # either verdict, and passes own checks that are open only on items listed
 # in signoff/pending.
-signoff-grade: $(STAMPS)/eco.done
+signoff-grade: $(LAYOUT_DONE)
 	rm -f $(OWN_CHECKS_OUT)/summary.txt
 	mkdir -p $(OWN_CHECKS_OUT)
 	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_OUT)/own_checks.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_LINK)/results/asap7/mopti_pse/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_LINK)/results/asap7/mopti_pse/$(LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; cat $(OWN_CHECKS_OUT)/own_checks.log; \
 	grep -qE '^own_checks: (PASS|OPEN)' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
 
 # Release 1.0 and then the grade, one sign-off run at a time, after both
-# layouts are built. Release 1.0's DRC window check needs its passing run, so
-# it starts after it, beside the grade's run on the processors that the run
-# and the own checks leave free. The grade's check then takes the others. A
-# failing step stops none of the later ones.
+# layouts are built, with ECO 1 unless LAYOUT=eco. Release 1.0's DRC window
+# check needs its passing run, so it starts after it, beside the grade's run
+# on the processors that the run and the own checks leave free. The grade's
+# check then takes the others. A failing step stops none of the later ones.
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_CPUS    := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:11])))')
 DRC_BESIDE_CPUS ?= $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[11:])))')
+ECO1_STAGES      = $(if $(filter eco1,$(LAYOUT)),$(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory GRADE=900 eco1,true)
 
 ifeq ($(GRADE),)
 signoff: $(STAMPS)/eco.done
 	@test -n "$(DRC_BESIDE_CPUS)" || { echo "signoff: FAIL no processors left for the DRC window check"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=900 eco
+	sha256sum --check eco/release_1_1.sha256; base=$$?; \
+	$(ECO1_STAGES); stages=$$?; \
 	$(MAKE) --no-print-directory signoff-grade; release=$$?; \
-	taskset -c $(DRC_BESIDE_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows.log 2>&1 & drc=$$!; \
+	taskset -c $(DRC_BESIDE_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows_$(LAYOUT).log 2>&1 & drc=$$!; \
 	$(MAKE) --no-print-directory GRADE=900 signoff-grade; grade=$$?; \
 	taskset -c $(SIGNOFF_CPUS) $(MAKE) --no-print-directory GRADE=900 drc-windows; grade_drc=$$?; \
-	wait $$drc; release_drc=$$?; tail -3 $(BUILD)/drc_windows.log; \
-	echo "signoff: exit status of release 1.0 $$release, its DRC windows $$release_drc, grade 900 $$grade, its DRC windows $$grade_drc"; \
-	test $$release -eq 0 && test $$release_drc -eq 0 && test $$grade -eq 0 && test $$grade_drc -eq 0
+	wait $$drc; release_drc=$$?; tail -3 $(BUILD)/drc_windows_$(LAYOUT).log; \
+	echo "signoff: exit status of the base check $$base, the ECO stages $$stages, release 1.0 $$release," \
+	    "its DRC windows $$release_drc, grade 900 $$grade, its DRC windows $$grade_drc ($(LAYOUT) layouts)"; \
+	test $$base -eq 0 && test $$stages -eq 0 && test $$release -eq 0 && test $$release_drc -eq 0 && \
+	    test $$grade -eq 0 && test $$grade_drc -eq 0
 else
 signoff: signoff-grade
 	$(MAKE) --no-print-directory drc-windows
 endif
 
+# Release 1.1's sign-off of both bases, which the release record holds as
+# long as their routed DEFs equal release 1.1's
+.PHONY: signoff-base check-base
+signoff-base:
+	$(MAKE) --no-print-directory LAYOUT=eco signoff
+
+# Both bases against release 1.1's routed DEFs
+check-base: $(STAMPS)/eco.done
+	$(MAKE) --no-print-directory GRADE=900 eco
+	sha256sum --check eco/release_1_1.sha256
+
 # The kit's deck on every window of 10 um, since sign-off draws 59 of the 294
 # windows in a run. The rules that the passing sign-off run lists among the
 # stock blocks' markers are not judged.
-drc-windows: $(STAMPS)/eco.done
-	python3 scripts/drc_windows.py $(ECO_RESULTS)/6_final.gds $(SIGNOFF_OUT) --work $(BUILD)/drc_windows
+drc-windows: $(LAYOUT_DONE)
+	python3 scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds $(SIGNOFF_OUT) --work $(BUILD)/drc_windows_$(LAYOUT)
 
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
-own-checks: $(STAMPS)/eco.done
+own-checks: $(LAYOUT_DONE)
 	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) GRADE=$(GRADE) \
-	    GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
-	    $(ECO_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
+	    GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v \
+	    $(LAYOUT_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
 
 clean:
 	rm -rf $(BUILD)
@@ -345,3 +370,9 @@ all: views picture
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory GRADE=900 views picture
 endif
+
+# ---------------------------------------------------------------------------
+# Functional ECO 1
+# ---------------------------------------------------------------------------
+
+include eco/eco1.mk

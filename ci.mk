@@ -46,7 +46,7 @@ equivalence: $(STAMPS)/place.done
 # ---------------------------------------------------------------------------
 
 early: $(STAMPS)/place.done
-	signoff run $(SIGNOFF_CONFIG) -j $(SCRIPT_THREADS) --early $(PLACED_DEF)
+	signoff run $(BASE_CONFIG) -j $(SCRIPT_THREADS) --early $(PLACED_DEF)
 
 # The Makefile includes this file ahead of its own rules, so its first rule
 # stays the default goal.
