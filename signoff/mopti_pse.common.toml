@@ -3,9 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # Each grade's configuration includes its locked limits and this file, and
-# gives its own modes and layout folder.
+# gives its own design, modes and layout folder.
 
-design  = "design.json"
 patience = 3
 
 [files]

@@ -4,6 +4,8 @@
 
 include = ["signoff/mopti_pse.limits.toml", "signoff/mopti_pse.common.toml"]
 
+design = "design.json"
+
 # The layout folder can be pointed at a saved copy: -D layout=FOLDER
 [vars]
 layout = "build/flow/results/asap7/mopti_pse/base"
