@@ -11,10 +11,11 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. A second review of the
 same plan added the cases S1 to S6, and the testbench found D1 and D2 in the
 design and the mutant check D3 in the specification during the first full
-pass. The latency check of the queues found D4 in the specification. The review of
-the 900 MHz speed grade added R12 to R16. Every finding was fixed in the plan
-and the specifications, or kept with its reason. Later changes to the
-architecture are reviewed the same way.
+pass. The latency check of the queues found D4 in the specification. The
+review of the 900 MHz speed grade added R12 to R16, and that of functional
+ECO 1 added R17 to R20. Every finding was fixed in the plan and the
+specifications, or kept with its reason. Later changes to the architecture
+are reviewed the same way.
 
 The recomputed figures of the plan held: macro area 7,586 um2, a core of about
 27,500 um2 (136 x 204 um), the keep-out at x 46.9 to 61.9 um and y 94.5 to
@@ -190,6 +191,58 @@ run records in ``runs/``.
      - The speed-up is quoted on the cells and wires of such paths.
      -
      - the grade's worst-path record, with the SRAM share of each path
+   * - R17
+     - The first rule of ECO 1 moved ``IMMUTABLE`` in the validate alone. A
+       reclaim of an immutable page with the wrong size still failed
+       ``WRONG_SIZE`` and so gave the size away, and a reclaim or assign that
+       failed on an immutable page still returned bits 21:0 of the entry, so
+       its fields stayed readable.
+     - high
+     - A reclaim checks ``IMMUTABLE`` directly after ``NOT_ASSIGNED`` and a
+       validate directly after ``BUSY``, and every command that fails at the
+       page step of an assigned, immutable entry completes with a zero
+       payload (interface 4.2 and 5).
+     - ``immutable``, ``rules``
+     - the same test on release 1.1's RTL, where it must fail
+       (``scripts/eco1_release_bench.sh``), and the two fault entries of
+       each ECO configuration
+   * - R18
+     - The plan copied into the layout the fan-in cones of the registers
+       that the change feeds, about 5,000 cells, many of which feed
+       registers that do not change. A tenth of the block would have been
+       rebuilt beside the keep-out.
+     - high
+     - The ECO patches the roots of the result status and payload buses
+       with 33 cells in each grade, and no gate is left without loads.
+       Equivalence with the synthesized patched copy judges the patch
+       (specification 10.3).
+     -
+     - the dry run of the ECO stage, from which the frozen bounds are
+       written, the equivalence and RTL checks of both ECO sign-off runs,
+       and the timing of both grades
+   * - R19
+     - The plan routed only the touched nets again. The router also moves
+       neighbouring wires and clock wires and can stop on nets that were not
+       touched, so a bound on rerouted nets taken from the patch alone
+       fails, and the skew can move with the clock wires.
+     - medium
+     - Other wires are held where the router allows it, and the count of
+       rerouted nets and the skew are judged again on the ECO layout
+       (specification 10.4).
+     -
+     - the frozen figures of both ECO sign-off runs, and the skew check
+       among the own checks of both grades
+   * - R20
+     - The ECO configurations were to include the locked limits of their
+       base grade, but sign-off requires a configuration to include the
+       locked limits of its own name, so their lock check would have
+       failed.
+     - medium
+     - Locked limits ``mopti_pse_eco1`` and ``mopti_pse_900_eco1``, each
+       equal to its grade's (specification 10.2).
+     -
+     - the lock check of both ECO configurations in the working checkout
+       and in CI
    * - S1
      - After the 2 MiB page at frame 0x200 is assigned to guest A, an assign
        of the 4 KiB frame 0x205 to guest B reads only its own unowned entry

@@ -17,6 +17,14 @@ interface specification, and the clocks, floorplan and power grid in the
 Mopti-PSE specification. These notes give what the logic around the block,
 the chip floorplan and software must do for the block to work as specified.
 
+Release 1.2 ships both speed grades with functional ECO 1 (Mopti-PSE
+specification, section 10). ECO 1 changes what software learns from a failed
+command to an immutable page (section 4), and the hand-off views are rebuilt
+from the ECO layouts (section 8). The ports, pins, outline, abstract, clocks,
+modes and port budgets are those of release 1.1. The figures in these notes
+were measured on the release 1.1 layouts, on which the ECO is made (section
+10).
+
 2. Scheduler and cache
 ======================
 
@@ -68,6 +76,18 @@ never initializes the table. It sets ``AGENT_MASK`` to the agents present and
 ``SD_TIMEOUT`` to a time-out that the slowest agent meets. A reclaim that
 completes with ``SD_TIMEOUT``, ``AGENT_OWED`` or ``SD_ABORTED`` leaves the page
 busy, and the page can be used again only after a repeated reclaim succeeds.
+
+In release 1.2 a validate or reclaim of an immutable page fails with
+``IMMUTABLE`` before the owner, size or guest page is compared, and a command
+that fails at the page step of an assigned, immutable entry returns a zero
+payload, an assign that fails with ``ALREADY_ASSIGNED`` included (Mopti-PSE
+interface specification, sections 4.2 and 5). A driver written for releases
+1.0 and 1.1 that read the validated bit, size or owner of an immutable page
+from the payload of a failed validate, or of any other failed command, now
+gets zero. A driver that took ``WRONG_OWNER``, ``WRONG_SIZE`` or
+``WRONG_GUEST_PAGE`` to name the wrong field of an immutable page gets
+``IMMUTABLE`` instead. Every other status and payload, the configuration
+packets and the timing of the completions are unchanged.
 
 5. Clocks and resets
 ====================
@@ -244,14 +264,14 @@ among the AXI4 pins. Neighbouring pins are at least 0.128 um apart on M6 and
 8. Hand-off views
 =================
 
-``make views`` builds the views below from the final routed database and
-writes them to ``build/flow/views/``, with ``MANIFEST.txt`` giving the size
-and SHA-256 of each. ``make GRADE=900 views`` builds the same set for the
-900 MHz grade in ``build/flow_900/views/``, and a plain ``make`` builds both.
-The build fails when a view is missing, empty or malformed. Both grades fit
-the same slot: the grade's abstract must have the outline, pins and
-obstructions of release 1.0's (``scripts/check_lef.py --same-as``), and its
-constraints and Liberty views give ``core_clk`` at 1.111 ns.
+A plain ``make`` builds the views below from the ECO 1 layout of each grade
+and writes them to ``build/flow/views/`` for the 800 MHz layout and to
+``build/flow_900/views/`` for the 900 MHz grade, the folders of release 1.1,
+with ``MANIFEST.txt`` giving the size and SHA-256 of each. The build fails
+when a view is missing, empty or malformed. Both grades fit the same slot:
+the grade's abstract must have the outline, pins and obstructions of release
+1.0's (``scripts/check_lef.py --same-as``), and its constraints and Liberty
+views give ``core_clk`` at 1.111 ns.
 
 .. table:: Hand-off views
 
@@ -276,6 +296,11 @@ constraints and Liberty views give ``core_clk`` at 1.111 ns.
    IR map                  ``mopti_pse_ir.csv``,           static drop of both rails at 1.25 times
                            ``mopti_pse_ir.png``            virus power
    ======================  ==============================  ==========================================
+
+The ECO keeps the abstract, pins, clocks, modes and constraints of release
+1.1, so the views of release 1.2 fit the slot of release 1.1. The other
+views change with the ECO cells, so the views of release 1.2 must be taken
+as one set.
 
 Each Liberty view is written in a session of its own corner, from the
 functional constraints without port drivers and with the two reset ports cut
@@ -412,6 +437,9 @@ rests.
 10. Timing and power
 ====================
 
+The figures of this section are those of the release 1.1 layouts, on which
+ECO 1 is made. The ECO layouts of release 1.2 are held to the same limits,
+and their timing, power and drop figures stand in the record of release 1.2.
 Sections 10.1 and 10.2 give release 1.0, and section 10.3 the 900 MHz grade.
 The figures of sections 10.1 and 10.2 come from the whole sign-off run (``make
 signoff``) of the release 1.0 layout, which a clean checkout of commit

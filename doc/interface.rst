@@ -16,7 +16,12 @@ every agent's translations (TLB shootdown) and from the caches (flush-by-key)
 before it completes.
 
 This document specifies what is seen at the ports. It is the reference for the
-testbench and for the reference model. Sizes and parameters:
+testbench and for the reference model. It gives the rules of release 1.2, which
+carries functional ECO 1 on both speed grades (Mopti-PSE specification,
+section 10). ECO 1 changes only the order of the page checks of a validate and
+a reclaim (section 4.2) and the payload of a command that fails on an
+immutable page (section 5). Releases 1.0 and 1.1 keep the earlier rules, which
+are given beside the new ones. Sizes and parameters:
 
 .. table:: Parameters
 
@@ -176,9 +181,12 @@ then holds the page's own fields and the counts of its regions.
 
 A transition reads and rewrites one or more entries, one step after another.
 Every step reads the entry from the entry cache or from memory and, when the
-entry changes, writes it to the cache and to memory. The checks are made in the
-order listed, and the first that fails gives the status. A command that fails a
-check changes nothing, except a reclaim that has already written ``busy``.
+entry changes, writes it to the cache and to memory. The step that reads the
+command's own page ``P`` and makes its checks is the page step, and a step
+that reads the 2 MiB or 1 GiB head of ``P`` is a head step. The checks are
+made in the order listed, and the first that fails gives the status. A command
+that fails a check changes nothing, except a reclaim that has already written
+``busy``.
 
 Assign (opcode 1), page ``P`` of size ``S``:
 
@@ -194,18 +202,39 @@ Assign (opcode 1), page ``P`` of size ``S``:
 4. If ``S`` is 4 KiB, increment ``count_2m`` of ``M``.
 5. If ``S`` is below 1 GiB, increment ``count_1g`` of ``G``.
 
-Validate (opcode 2), page ``P``: read ``P``. ``NOT_ASSIGNED`` if not assigned,
-``BUSY`` if busy, ``WRONG_OWNER`` if ``owner`` differs from ``asid``,
-``WRONG_SIZE`` if ``size`` differs, ``WRONG_GUEST_PAGE`` if ``guest_page``
-differs, ``IMMUTABLE`` if immutable. Otherwise set ``validated`` to the
-command's ``validated`` bit. A validate that leaves the entry unchanged writes
-nothing and still completes with ``OK``.
+Validate and reclaim make their page checks in the order below. A page check
+fails with ``NOT_ASSIGNED`` if the entry is not assigned, ``BUSY`` if it is
+busy, ``IMMUTABLE`` if it is immutable, ``WRONG_OWNER`` if ``owner`` differs
+from ``asid``, and ``WRONG_SIZE`` or ``WRONG_GUEST_PAGE`` if ``size`` or
+``guest_page`` differs from the command's. Release 1.2 checks immutability
+before it compares owner, size or guest page, so that a command that fails on
+an immutable page learns none of them. Releases 1.0 and 1.1 check it last.
+
+.. table:: Order of the page checks
+
+   ========  ========================================  ========================================
+   Command   Release 1.2 (ECO 1)                       Releases 1.0 and 1.1
+   ========  ========================================  ========================================
+   Validate  ``NOT_ASSIGNED``, ``BUSY``,                ``NOT_ASSIGNED``, ``BUSY``,
+             ``IMMUTABLE``, ``WRONG_OWNER``,            ``WRONG_OWNER``, ``WRONG_SIZE``,
+             ``WRONG_SIZE``, ``WRONG_GUEST_PAGE``       ``WRONG_GUEST_PAGE``, ``IMMUTABLE``
+   Reclaim   ``NOT_ASSIGNED``, ``IMMUTABLE``,           ``NOT_ASSIGNED``, ``WRONG_SIZE``,
+             ``WRONG_SIZE``                             ``IMMUTABLE``
+   ========  ========================================  ========================================
+
+Assign keeps its checks in every release, and an assign of an immutable page
+fails with ``ALREADY_ASSIGNED``. A reclaim refuses an immutable page before it
+writes ``busy``, so no entry is both busy and immutable, and the place of
+``BUSY`` among the checks of a validate makes no difference.
+
+Validate (opcode 2), page ``P``: read ``P`` and make the page checks. If they
+pass, set ``validated`` to the command's ``validated`` bit. A validate that
+leaves the entry unchanged writes nothing and still completes with ``OK``.
 
 Reclaim (opcode 3), page ``P`` of size ``S``:
 
-1. Read ``P``. ``NOT_ASSIGNED`` if not assigned, ``WRONG_SIZE`` if ``size``
-   differs, ``IMMUTABLE`` if immutable. Otherwise write ``P`` with busy 1 and
-   validated 0 (section 8 gives the order of what follows).
+1. Read ``P`` and make the page checks. If they pass, write ``P`` with busy 1
+   and validated 0 (section 8 gives the order of what follows).
 2. Once the scheduler has accepted that write, shoot down the translation and
    then flush the key (section 8). If the shootdown fails, complete with its
    status and leave ``P`` busy.
@@ -246,6 +275,12 @@ The status field of the completion takes these values.
    0x0F    ``BIST_FAIL``         memory BIST found a fault
    ======  ====================  ================================================
 
+In release 1.2 a validate or reclaim of an immutable page completes with
+``IMMUTABLE`` whatever its fields, unless the read of the entry fails with
+``MEMORY_ERROR``. ``WRONG_OWNER``, ``WRONG_SIZE`` and ``WRONG_GUEST_PAGE``
+therefore name only mutable pages. In releases 1.0 and 1.1 they are also
+given for an immutable page whose fields differ from the command's.
+
 5. Completions
 ==============
 
@@ -263,7 +298,8 @@ Every command returns exactly one completion, unless a reset drops it (section
    63:24        ``payload``     40 bits, below
    ===========  ==============  ===================================================
 
-The payload depends on the command.
+The payload depends on the command, and for a command that fails on an
+immutable page also on the release.
 
 .. table:: Completion payload
 
@@ -273,6 +309,11 @@ The payload depends on the command.
    assign, validate, reclaim             bits 21:0 of the page's own entry after the
                                          command (as read, when a check fails at the
                                          page; zero when it fails at a head)
+   failure on an immutable page          zero in release 1.2, for an assign,
+                                         validate or reclaim that fails at the page
+                                         step of an assigned, immutable entry.
+                                         Releases 1.0 and 1.1 return bits 21:0 of
+                                         the entry as read
    reclaim with ``SD_TIMEOUT``           agents that did not acknowledge, bits 15:0
    reclaim with ``AGENT_OWED``           agents that still owe, bits 15:0
    reclaim with ``SD_ABORTED``           agents that had not acknowledged, bits 15:0
