@@ -13,7 +13,9 @@ export PLATFORM        = asap7
 # Libraries and corners
 # ---------------------------------------------------------------------------
 
-# LVT is the main flavour: it gives the flops, taps, fillers and clock cells.
+# The first flavour listed gives the flow's tap, tie and hold-buffer cells.
+# Fill comes in all three, and every other cell keeps the flavour that
+# synthesis or a repair chose.
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export MACRO_MASTERS   = fakeram_256x128 fakeram7_256x34 fakeregfile_64x64
