@@ -100,3 +100,8 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco1.hash $(STAMPS)/eco1_plan.done $(ECO1_STAMPS)
 	$(FLOW) FLOW_VARIANT=eco1 do-gds
 	test -s $(ECO1_RESULTS)/6_final.def && test -s $(ECO1_RESULTS)/6_final.gds
 	cp $< $@
+
+# The plan on netlists that it must refuse
+.PHONY: test-eco1-plan
+test-eco1-plan: $(STAMPS)/eco.done
+	tests/cases/eco1_plan_bad_inputs.sh $(ECO_RESULTS) $(BUILD)/tests/eco1_plan $(ECO1_LIBERTY)
