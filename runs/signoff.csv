@@ -67,3 +67,71 @@ mopti_pse_900,setup_slack_ns,0.026921
 mopti_pse_900,synth_cells,47130
 mopti_pse_900,timed_endpoints,87040
 mopti_pse_900,wire_length_um,654159
+mopti_pse_900_eco1,bench_bist_ns,4144.3
+mopti_pse_900_eco1,bench_conflict_release_cycles,6
+mopti_pse_900_eco1,bench_error_burst_counted,48
+mopti_pse_900_eco1,bench_hit_completion_latency_ns,18
+mopti_pse_900_eco1,bench_hit_interval_cycles,2
+mopti_pse_900_eco1,bench_hit_interval_port_cycles,1.999
+mopti_pse_900_eco1,bench_hit_latency_port_cycles,10.55
+mopti_pse_900_eco1,bench_hol_wait_cycles,572.8
+mopti_pse_900_eco1,bench_miss_interval_2m_cycles,3.329
+mopti_pse_900_eco1,bench_miss_interval_at_port_cycles,3.543
+mopti_pse_900_eco1,bench_miss_interval_cycles,3.329
+mopti_pse_900_eco1,bench_tracker_depth,48
+mopti_pse_900_eco1,bench_tracker_fill_reads,48
+mopti_pse_900_eco1,bench_virus_from_ns,359.4
+mopti_pse_900_eco1,bench_virus_mean_reads_outstanding,44.33
+mopti_pse_900_eco1,bench_virus_miss_interval_cycles,2.251
+mopti_pse_900_eco1,bench_virus_to_ns,25358.7
+mopti_pse_900_eco1,bench_workload_core_cycles,54709
+mopti_pse_900_eco1,bench_workload_from_ns,698.1
+mopti_pse_900_eco1,bench_workload_to_ns,69084.4
+mopti_pse_900_eco1,cell_area_um2,9645.12
+mopti_pse_900_eco1,core_area_um2,28613.1
+mopti_pse_900_eco1,die_area_um2,29386.6
+mopti_pse_900_eco1,excepted_endpoints,41435
+mopti_pse_900_eco1,exceptions,18
+mopti_pse_900_eco1,hold_slack_ns,0.012132
+mopti_pse_900_eco1,max_delays_ns,11
+mopti_pse_900_eco1,miss_interval_times_depth,159.792
+mopti_pse_900_eco1,period_ns,1.111
+mopti_pse_900_eco1,power_mw,61.3808
+mopti_pse_900_eco1,setup_slack_ns,0.02692
+mopti_pse_900_eco1,synth_cells,48166
+mopti_pse_900_eco1,timed_endpoints,87040
+mopti_pse_900_eco1,wire_length_um,654691
+mopti_pse_eco1,bench_bist_ns,4144.3
+mopti_pse_eco1,bench_conflict_release_cycles,6
+mopti_pse_eco1,bench_error_burst_counted,48
+mopti_pse_eco1,bench_hit_completion_latency_ns,18
+mopti_pse_eco1,bench_hit_interval_cycles,2
+mopti_pse_eco1,bench_hit_interval_port_cycles,1.999
+mopti_pse_eco1,bench_hit_latency_port_cycles,10.55
+mopti_pse_eco1,bench_hol_wait_cycles,572.8
+mopti_pse_eco1,bench_miss_interval_2m_cycles,3.329
+mopti_pse_eco1,bench_miss_interval_at_port_cycles,3.543
+mopti_pse_eco1,bench_miss_interval_cycles,3.329
+mopti_pse_eco1,bench_tracker_depth,48
+mopti_pse_eco1,bench_tracker_fill_reads,48
+mopti_pse_eco1,bench_virus_from_ns,359.4
+mopti_pse_eco1,bench_virus_mean_reads_outstanding,44.33
+mopti_pse_eco1,bench_virus_miss_interval_cycles,2.251
+mopti_pse_eco1,bench_virus_to_ns,25358.7
+mopti_pse_eco1,bench_workload_core_cycles,54709
+mopti_pse_eco1,bench_workload_from_ns,698.1
+mopti_pse_eco1,bench_workload_to_ns,69084.4
+mopti_pse_eco1,cell_area_um2,9550.6
+mopti_pse_eco1,core_area_um2,28613.1
+mopti_pse_eco1,die_area_um2,29386.6
+mopti_pse_eco1,excepted_endpoints,41435
+mopti_pse_eco1,exceptions,18
+mopti_pse_eco1,hold_slack_ns,0.010694
+mopti_pse_eco1,max_delays_ns,11
+mopti_pse_eco1,miss_interval_times_depth,159.792
+mopti_pse_eco1,period_ns,1.25
+mopti_pse_eco1,power_mw,55.3957
+mopti_pse_eco1,setup_slack_ns,0.066409
+mopti_pse_eco1,synth_cells,48166
+mopti_pse_eco1,timed_endpoints,87078
+mopti_pse_eco1,wire_length_um,619809
