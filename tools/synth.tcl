@@ -47,8 +47,11 @@ if {[llength $gates]} {
 }
 
 # The inner stages guide eqcheck and leave the netlist as it is
+# A build after a small change of the text takes its operators from the
+# choices of an earlier one (SYNTH_LIKE), so that the two can be proved equal.
 file delete -force $reports/stages
-synthesize -effort high -stages $reports/stages
+set like [expr {[info exists env(SYNTH_LIKE)] ? [list -like $env(SYNTH_LIKE)] : {}}]
+synthesize -effort high -stages $reports/stages {*}$like
 
 # Results
 file mkdir $reports
@@ -56,4 +59,5 @@ report_results > $reports/synth_results.rpt
 report_cell_usage -flat > $reports/synth_cells.rpt
 report_design_area > $reports/synth_area.rpt
 report_checks -path_count 20 > $reports/synth_paths.rpt
+report_choices > $reports/synth_choices.txt
 write_netlist $netlist
