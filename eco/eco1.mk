@@ -39,16 +39,24 @@ $(ECO1_DESIGN): FORCE
 # ---------------------------------------------------------------------------
 
 # With release 1.0's script, settings and constraints. Its netlist is what
-# sign-off compares each ECO layout with.
+# sign-off compares each ECO layout with. Without release 1.0's choices of
+# how to build each operator, the small change of the text drew a build of
+# another effort and 1,036 more cells, and the equivalence check left 276
+# registers of the AXI master undecided.
+ECO1_LIKE := $(SYNTH_BUILD)/synth/synth_choices.txt
+
 eco1-synth: $(ECO1_STAMPS)/synth.done
 
-$(eval $(call content_hash,synth,$(ECO1_DESIGN) $(ECO1_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(ECO1_STAMPS)))
+$(eval $(call content_hash,synth,$(ECO1_DESIGN) $(ECO1_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) $(SYNTH_STAMPS)/synth.done $(ECO1_LIKE),$(ECO1_STAMPS)))
 
-$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.hash
+# The copy is written before its content is hashed.
+$(ECO1_STAMPS)/synth.hash: $(ECO1_DESIGN)
+
+$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.hash $(SYNTH_STAMPS)/synth.done
 	mkdir -p $(ECO1_BUILD)/synth
-	$(call run_synthesis,$(ECO1_NETLIST),$(ECO1_BUILD)/synth,$(FLOW_SDC),$(ECO1_FILES)) > $(ECO1_BUILD)/synth/synth.log 2>&1 \
+	SYNTH_LIKE=$(ECO1_LIKE) $(call run_synthesis,$(ECO1_NETLIST),$(ECO1_BUILD)/synth,$(FLOW_SDC),$(ECO1_FILES)) > $(ECO1_BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(ECO1_BUILD)/synth/synth.log; exit 1; }
-	grep -E "FLOW-04[012]" $(ECO1_BUILD)/synth/synth.log || true
+	grep -E "FLOW-04[0127]|FLOW-063" $(ECO1_BUILD)/synth/synth.log || true
 	cp $< $@
 
 # ---------------------------------------------------------------------------

@@ -4,12 +4,12 @@ while the check order stays new.
 
 --- a/build/eco1/source/rtl/pse_update.sv
 +++ b/build/eco1/source/rtl/pse_update.sv
-@@ -227,8 +227,6 @@
-     if (operand_error) begin
-       result_status = ST_MEMORY_ERROR;
-       result_payload = '0;
--    end else if (hidden_page) begin
+@@ -235,7 +235,7 @@
+       if (refused_page) begin
+         result_status = ST_IMMUTABLE;
+       end
 -      result_payload = '0;
++      result_payload = result_entry[21:0];
      end else if (own_page_step) begin
        result_payload = result_entry[21:0];
      end else if (!check_passed) begin
