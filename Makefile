@@ -301,25 +301,27 @@ signoff-grade: $(LAYOUT_DONE)
 	grep -qE '^own_checks: (PASS|OPEN)' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
 
 # Release 1.0 and then the grade, one sign-off run at a time, after both
-# layouts are built, with ECO 1 unless LAYOUT=eco. Release 1.0's DRC window
-# check needs its passing run, so it starts after it, beside the grade's run
-# on the processors that the run and the own checks leave free. The grade's
-# check then takes the others. A failing step stops none of the later ones.
+# layouts are built, with ECO 1 unless LAYOUT=eco. Each DRC window check
+# needs its grade's passing run. Both then run side by side on their own
+# processors, since the check gives each processor a fixed share of the
+# windows, and one started beside the grade's run on four processors ran for
+# two hours after all else had ended. A failing step stops none of the later
+# ones.
 SIGNOFF_JOBS    ?= 8
-SIGNOFF_CPUS    := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:11])))')
-DRC_BESIDE_CPUS ?= $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[11:])))')
+DRC_CPUS        := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:7])))')
+DRC_GRADE_CPUS  := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[7:])))')
 ECO1_STAGES      = $(if $(filter eco1,$(LAYOUT)),$(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory GRADE=900 eco1,true)
 
 ifeq ($(GRADE),)
 signoff: $(STAMPS)/eco.done
-	@test -n "$(DRC_BESIDE_CPUS)" || { echo "signoff: FAIL no processors left for the DRC window check"; exit 1; }
+	@test -n "$(DRC_GRADE_CPUS)" || { echo "signoff: FAIL fewer than eight processors for the DRC window checks"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=900 eco
 	sha256sum --check eco/release_1_1.sha256; base=$$?; \
 	$(ECO1_STAGES); stages=$$?; \
 	$(MAKE) --no-print-directory signoff-grade; release=$$?; \
-	taskset -c $(DRC_BESIDE_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows_$(LAYOUT).log 2>&1 & drc=$$!; \
 	$(MAKE) --no-print-directory GRADE=900 signoff-grade; grade=$$?; \
-	taskset -c $(SIGNOFF_CPUS) $(MAKE) --no-print-directory GRADE=900 drc-windows; grade_drc=$$?; \
+	taskset -c $(DRC_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows_$(LAYOUT).log 2>&1 & drc=$$!; \
+	taskset -c $(DRC_GRADE_CPUS) $(MAKE) --no-print-directory GRADE=900 drc-windows; grade_drc=$$?; \
 	wait $$drc; release_drc=$$?; tail -3 $(BUILD)/drc_windows_$(LAYOUT).log; \
 	echo "signoff: exit status of the base check $$base, the ECO stages $$stages, release 1.0 $$release," \
 	    "its DRC windows $$release_drc, grade 900 $$grade, its DRC windows $$grade_drc ($(LAYOUT) layouts)"; \
