@@ -98,7 +98,7 @@ mopti_pse_900_eco1,miss_interval_times_depth,159.792
 mopti_pse_900_eco1,period_ns,1.111
 mopti_pse_900_eco1,power_mw,61.3808
 mopti_pse_900_eco1,setup_slack_ns,0.02692
-mopti_pse_900_eco1,synth_cells,48166
+mopti_pse_900_eco1,synth_cells,47031
 mopti_pse_900_eco1,timed_endpoints,87040
 mopti_pse_900_eco1,wire_length_um,654691
 mopti_pse_eco1,bench_bist_ns,4144.3
@@ -132,6 +132,6 @@ mopti_pse_eco1,miss_interval_times_depth,159.792
 mopti_pse_eco1,period_ns,1.25
 mopti_pse_eco1,power_mw,55.3957
 mopti_pse_eco1,setup_slack_ns,0.066409
-mopti_pse_eco1,synth_cells,48166
+mopti_pse_eco1,synth_cells,47031
 mopti_pse_eco1,timed_endpoints,87078
 mopti_pse_eco1,wire_length_um,619809
