@@ -349,6 +349,14 @@ check-base: $(STAMPS)/eco.done
 drc-windows: $(LAYOUT_DONE)
 	python3 scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds $(SIGNOFF_OUT) --work $(BUILD)/drc_windows_$(LAYOUT)
 
+# The same check on the windows where the ECO 1 layout differs from release
+# 1.1's, whose every window passed. It takes a tenth of the time of the whole.
+.PHONY: drc-windows-changed
+drc-windows-changed: $(LAYOUT_DONE)
+	windows=$$(python3 scripts/changed_windows.py $(ECO_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.def | tail -1) && \
+	python3 scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds $(SIGNOFF_OUT) --work $(BUILD)/drc_windows_changed \
+	    --windows $$windows
+
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
 own-checks: $(LAYOUT_DONE)
