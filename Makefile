@@ -41,6 +41,7 @@ SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(CONFIG_NAME)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks$(GRADE_SUFFIX)$(if $(filter eco1,$(LAYOUT)),_eco1)
+LAYOUT_BENCH   := BENCH=$(if $(filter eco1,$(LAYOUT)),$(CURDIR)/build/eco1/source/tb,tb)
 SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC    := $(CURDIR)/constraints/flow.sdc
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
@@ -263,7 +264,7 @@ views: $(LAYOUT_DONE)
 	    $(VIEWS_SETTINGS) MODE=$$mode $(VIEWS_PINNED) $(call run_layout_script,$(CURDIR)/flow/views_sdc.tcl) \
 	        > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
-	$(GRADE_LIMITS) ACTIVITY_VCD=$(VIEWS)/mopti_pse_virus.vcd.gz $(VIEWS_PINNED) scripts/activity_power.sh \
+	$(GRADE_LIMITS) $(LAYOUT_BENCH) ACTIVITY_VCD=$(VIEWS)/mopti_pse_virus.vcd.gz $(VIEWS_PINNED) scripts/activity_power.sh \
 	    $(VIEWS)/mopti_pse.v $(VIEWS)/mopti_pse.spef virus $(VIEWS_WORK)/virus/virus
 	{ echo "stimulus mopti_pse_virus.vcd.gz"; echo "netlist mopti_pse.v"; echo "scope mopti_pse_tb/dut"; \
 	  sed -n 's/^TEST /test /p; s/^FIGURE virus_\(from\|to\)_ns /window_\1_ns /p' $(VIEWS_WORK)/virus/virus.sim.log; } \
@@ -360,7 +361,7 @@ drc-windows-changed: $(LAYOUT_DONE)
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
 own-checks: $(LAYOUT_DONE)
-	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) GRADE=$(GRADE) \
+	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) $(LAYOUT_BENCH) GRADE=$(GRADE) \
 	    GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v \
 	    $(LAYOUT_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
 

@@ -68,13 +68,19 @@ fi
 read -r period_ns period_ps simulated_ns <<< "$clock"
 echo "activity_power: core_clk at $period_ns ns from $limits, power with $sdc"
 
-# Testbench run on the netlist, with every net dumped
+# Testbench run on the netlist, with every net dumped. A layout with ECO 1
+# runs the patched testbench (BENCH), whose rules are the ECO's.
+bench=${BENCH:-tb}
+if ! ls "$bench"/*_pkg.sv > /dev/null 2>&1; then
+    echo "activity_power: FAIL no testbench in $bench"
+    exit 1
+fi
 {
     echo "$netlist"
     ls models/*.sv
     scripts/cell_models.sh build/scripts/cells || exit 1
-    ls tb/*_pkg.sv
-    ls tb/*.sv | grep -v '_pkg\.sv$'
+    ls "$bench"/*_pkg.sv
+    ls "$bench"/*.sv | grep -v '_pkg\.sv$'
 } > "$prefix.files.f" || { echo "activity_power: FAIL cannot build the file list"; exit 1; }
 
 # The constraints must give the period of the limits before the long run
