@@ -19,95 +19,128 @@ keep-out, macros, grid and bumps, so either fits the same slot
 (specification, section 9). The grade's layout is in
 `runs/layout_900.png`.
 
+Release 1.2 carries functional ECO 1 on both grades: a command that fails on
+an immutable page learns nothing of it (specification, section 10). The
+change is a patch in `eco/` to a copy of the RTL and testbench, and 33 gates
+that the scripted stage `make eco1` inserts at the roots of the update
+unit's status and payload buses in each grade's routed release 1.1 layout.
+`rtl/`, `tb/`, the constraints and the layout scripts still rebuild release
+1.1's routed DEFs bit for bit.
+
 ## Targets
 
-Release 1.1 is commit 9692949; later commits change records, documents and
-one test case of the views checks. The figures below come from a fresh clone of that commit with an empty
-`build/`, which ran `make signoff SIGNOFF_FLAGS=--release` and `make`
-(`runs/release_1_1.rst`). Release 1.0's layout rebuilt to its routed DEF bit
-for bit, and the grade's to the routed DEF of its two earlier clean builds.
-IR and power figures rest on the abstract SRAM models and are estimates.
+Release 1.2 is commit 540b039, with ECO 1 on both grades; later commits
+change records, documents, the power runs' testbench for ECO layouts and
+the DRC check of changed windows. The figures below come from a fresh clone
+of that commit with an empty `build/`, which ran `make signoff
+SIGNOFF_FLAGS=--release` and the views of both ECO layouts
+(`runs/release_1_2.rst`), unless the Run column names another. Both bases
+rebuilt to release 1.1's routed DEFs bit for bit, and both ECO layouts to
+the routed DEFs of their earlier build. IR and power figures rest on the
+abstract SRAM models and are estimates.
 
-| Target | Limit | Release 1.0, 1.25 ns | 900 MHz grade, 1.111 ns | Run |
+| Target | Limit | Release 1.0 layout with ECO 1 | 900 MHz grade with ECO 1 | Run |
 |---|---|---|---|---|
-| Setup at SS, every mode | met | +66.5 ps (func) | +26.9 ps (func, bist) | sign-off |
+| Equivalence with the synthesized patched copy | proved | 275 registers undecided (open) | 275 registers undecided (open) | sign-off |
+| RTL match with the patched RTL | proved or simulated | 7 of 7 | 7 of 7 | sign-off |
+| Directed test of ECO 1 | passes, fails on release 1.1's RTL | 96 of 96; 57 of 96 missed on release 1.1 | the same bench | bench, script |
+| Faults of the patched copy | caught | 2 of 2 | 2 of 2 | sign-off |
+| Frozen ports, pins, outline, clock tree, placement | no change | none changed | none changed | sign-off |
+| Cells added, removed, moved; nets rerouted | at most 62, 35, 0; 134 | 33, 0, 0; 70 | 33, 0, 0; 73 (at most 72, 34, 0; 134) | sign-off |
+| Setup at SS, every mode | met | +66.4 ps (func) | +26.9 ps (func, bist) | sign-off |
 | Hold at SS and FF, every mode | met | +10.7 ps (FF) | +12.1 ps (FF) | sign-off |
-| Skew at port registers | 5% of the period | 17.5 ps | 40.7 ps (limit 55.6) | sign-off |
-| Skew within each domain | 80 ps | 53.5 ps (core, slow) | 78.3 ps (core, slow) | own checks |
+| Skew at port registers | 5% of the period | 17.5 ps | 42.5 ps (limit 55.6) | sign-off |
+| Skew within each domain | 80 ps | 53.5 ps (core, slow) | 78.2 ps (core, slow) | own checks |
 | SLVT share of cells | 35% | 2.3% | 5.5% | own checks |
-| Starting utilization | 53% | 52.8% (die 139.968 x 209.952 um) | the same netlist and die | layout |
 | Static IR drop at virus power | 2.4% | VDD 1.56%, VSS 1.91% | VDD 1.66%, VSS 2.03% | sign-off |
 | Static IR drop at 1.25 times virus power | 3% | VDD 0.98%, VSS 1.40% | VDD 1.13%, VSS 1.17% | own checks |
 | Power, virus run at the grade's clock | recorded | 55.4 mW (macros 47.0) | 61.4 mW (macros 52.0) | sign-off |
-| Virus to workload standard-cell power | at least 1.2 | 2.21 | 2.30 | own checks |
-| Validate hit interval | 2 core cycles | 2.000 | 2.000 | bench `hits` |
-| Miss interval times tracker depth | 160 core cycles | 159.8 | 159.8 | bench `misses` |
-| Validate hit latency, queue read to queue write | 8 core cycles | 8 | 8 | own checks |
-| Memory BIST, scan shift | all macros, all 16 chains | pass | pass | bench, own checks |
-| DRC and LVS | clean | clean (stock markers aside); all 294 windows | clean (stock markers aside); all 294 windows | sign-off, own check |
-| Timing models against flat timing | within 5 ps | within 5 ps | within 2.2 ps | views read-back |
-| Abstract against release 1.0's | same slot | | same outline, pins, obstructions | views |
-| Global route overflow | none | 1 edge of one track | 4 edges of one track | own checks |
+| Virus to workload standard-cell power | at least 1.2 | 2.21 | 2.30 | own checks, run again with the patched testbench |
+| Validate hit interval; miss interval times depth | 2; 160 core cycles | 2.000; 159.8 | 2.000; 159.8 | bench |
+| DRC and LVS | clean | clean (stock markers aside); the 64 windows that the ECO changed | clean (stock markers aside); the 61 changed windows still running at this commit | sign-off, own check |
+| Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back |
+| Abstract against release 1.1's | same slot | same outline, 814 pins, 54 obstructions | same outline, pins, obstructions as release 1.0's | views |
+| Global route overflow | none | 1 edge of one track (base, unchanged) | 4 edges of one track (base, unchanged) | own checks |
 
 ## Status
 
-Both grades pass the sign-off command. In a fresh clone of commit 9692949
-with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` built both
-layouts and ran each grade's sign-off with the release bars, each ending
-SIGNOFF PASS with 28 checks and all 36 recorded figures matching; the lock
-check, which the clone could not run, passed alone on each. Release 1.0's
-routed DEF is release 1.0's bit for bit, and the grade's equals that of its
-two earlier clean builds. Each grade's own checks end OPEN, failing only on
-global route overflow, which is listed in `signoff/pending`. The DRC window
-check passed on all 294 windows of each grade. `make` built and checked the
-views of both grades, the grade's abstract has release 1.0's outline, pins
-and obstructions, and both read back within 5 ps of flat timing (the grade
-within 2.2 ps).
+Release 1.2 is not signed off. In a fresh clone of commit 540b039 with an
+empty `build/`, `make signoff SIGNOFF_FLAGS=--release` rebuilt both bases to
+release 1.1's routed DEFs bit for bit, ran both ECO 1 stages, whose routed
+DEFs equal those of the earlier builds, and ran each ECO layout's sign-off
+with the release bars: each ended SIGNOFF FAIL on the equivalence check
+alone, with 29 checks passing in release 1.0's layout and 29 in the
+grade's, the recorded figures matching in both. The equivalence check left
+275 registers of the entry cache and the AXI master undecided against the
+synthesized patched copy after three kinds of attempt and ten times its
+time-outs; the RTL check against
+the patched RTL and the gate-level runs of the bench pass on both.
+
+The ECO adds 33 gates to each layout, moves no cell and reroutes 70 and 73
+nets. The directed test of the new rules passes on the patched RTL and on
+both ECO netlists and fails on release 1.1's RTL, and the bench catches both
+faults that undo half of the change. The views of both ECO layouts were
+built and checked and read back within 5 ps of flat timing, and each
+abstract has its base's outline, pins and obstructions.
 
 Still open:
 
+- Equivalence of both ECO layouts with the synthesized patched copy:
+  275 registers undecided (`signoff/pending`, `runs/release_1_2.rst`
+  section 5).
+- DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run (a
+  `tool:` row in `signoff/pending`). The own check passed on every window of
+  release 1.1's layouts; on the ECO layouts it ran on the windows that the
+  ECO changed, and passed on release 1.0's 64 windows; the grade's 61 were still running at this commit.
 - Global route overflow: one gcell edge of one track in release 1.0, at the
   South-West corner of the keep-out, and four in the grade, on the M6 rows
   over two banks and below the keep-out (`signoff/pending`,
-  `runs/grade_900.rst` section 2). Detailed routing ends with no violation
-  in both.
-- DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run, so
-  its draws cannot judge every window (a `tool:` row in `signoff/pending`).
-  The own check `make drc-windows` stands in, and passed on every window of
-  both grades.
-- The grade's skew within the core domain is 78.3 ps against 80 ps.
+  `runs/grade_900.rst` section 2), unchanged by the ECO. Detailed routing
+  ends with no violation in both.
+- The grade's skew within the core domain is 78.2 ps against 80 ps.
+- The own checks' hit latency and RTL X-propagation runs take the released
+  RTL, not the patched copy.
 - No surviving mutant is proved equivalent (`runs/mutant_proofs.rst`), and
   draws other than sign-off's own may find more (`runs/mutant_review.rst`).
 - The sign-off power check charges the macros the fakeram Liberty power plus
   the configured macro powers, so its macro figure is the higher. The drop
   passes with that margin in both grades.
 
-Closed: function, coverage, mutants in sign-off's draw, gate-level
-simulation, equivalence and RTL match, crossings, placement, grid, routing,
-static drop, LVS, timing in every mode and corner of both grades, clocks,
-electrical, constraints, the throughput goals, the validate hit latency,
-routed layouts that clean builds reproduce exactly, port buffers at the pins
-of every input and, in the grade, every output, hand-off views of both grades
-with a read-back within 5 ps, and the release runs.
+Closed: release 1.1's layouts rebuilt exactly from the released sources,
+the ECO 1 rules in the specification, interface and testbench, the ECO
+stage and its dry run, the frozen layout and its goals, function, coverage,
+mutants in sign-off's draw, gate-level simulation, the RTL match, crossings,
+placement, grid, routing, static drop, DRC and LVS of sign-off, timing in
+every mode and corner of both grades, clocks, electrical, constraints, the
+throughput goals and the hand-off views of both ECO layouts.
 
 ## Building
 
 | Command | Result |
 |---|---|
-| `make` | layout to GDS, hand-off views and the picture of release 1.0 and of the 900 MHz grade |
+| `make` | both grades' layouts with ECO 1, their hand-off views and pictures |
 | `make synth`, `make place`, `make grt`, `make gds` | one stage and those before it |
-| `make eco` | repairs on the routed database |
+| `make eco` | repairs on the routed database, which give release 1.1's layout |
+| `make eco1-source`, `make eco1-synth` | the patched copy of the sources in `build/eco1/`, and its synthesis |
+| `make eco1-plan` | the dry run of ECO 1: the gates, driver moves, nets and displaced fill cells that the stage will change |
+| `make eco1` | ECO 1 on release 1.1's routed database, in the layout variant `eco1` |
 | `make views` | hand-off views and their manifest in `build/flow/views/` |
 | `make views-readback` | each Liberty view against flat timing at its corner |
-| `make own-checks` | the project's own checks on the layout after the ECO |
-| `make signoff` | both layouts, then each grade's sign-off run (8 jobs, `SIGNOFF_JOBS`) with its own checks beside it, and the DRC window check of each beside the next step |
+| `make own-checks` | the project's own checks on the ECO 1 layout |
+| `make check-base` | both bases against release 1.1's routed DEFs |
+| `make signoff` | both bases and their check, both ECO 1 stages, each grade's ECO 1 sign-off run (8 jobs, `SIGNOFF_JOBS`) with its own checks beside it, then both DRC window checks side by side |
+| `make signoff-base` | the same on release 1.1's layouts, with release 1.1's configurations |
 | `make signoff-grade` | the own checks beside the sign-off run of one grade |
 | `make drc-windows` | the kit's DRC deck on every 10 um window of the GDS |
+| `make drc-windows-changed` | the same on the windows where the ECO 1 layout differs from release 1.1's |
 | `make worst-paths` | the five worst setup and hold endpoints of each mode and corner, with the SRAM share of each setup path |
 | `make model` | the protocol models (outside CI) |
 
 Each target takes `GRADE=900` for the 900 MHz grade, which builds in
-`build/flow_900/` and signs off with `signoff/mopti_pse_900.toml`.
+`build/flow_900/`. Views, pictures, own checks and sign-off take the ECO 1
+layout with `signoff/mopti_pse_eco1.toml` and `signoff/mopti_pse_900_eco1.toml`,
+or with `LAYOUT=eco` release 1.1's with `signoff/mopti_pse.toml` and
+`signoff/mopti_pse_900.toml`.
 
 The test command is `make ci`, which `.ci/run` calls.
 
