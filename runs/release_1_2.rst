@@ -367,7 +367,7 @@ skew judged again.
      - 4 edges, the listed row
    * - DRC windows that the ECO changed (``make drc-windows-changed``)
      - PASS: no judged marker in any of the 64 windows, nor of the latch-up rule over the whole die (72 min on four processors beside the grade's run)
-     - running: 42 of the 61 windows had their reports when this record was written, on seven processors after the grade's run
+     - PASS: no judged marker in any of the 61 windows, nor of the latch-up rule over the whole die (29 min on seven processors after the grade's run)
 
 The changed windows are those that hold a component or a wire that differs
 from release 1.1's routed DEF, with the check's 2 um border: 91 components

@@ -57,7 +57,7 @@ abstract SRAM models and are estimates.
 | Power, virus run at the grade's clock | recorded | 55.4 mW (macros 47.0) | 61.4 mW (macros 52.0) | sign-off |
 | Virus to workload standard-cell power | at least 1.2 | 2.21 | 2.30 | own checks, run again with the patched testbench |
 | Validate hit interval; miss interval times depth | 2; 160 core cycles | 2.000; 159.8 | 2.000; 159.8 | bench |
-| DRC and LVS | clean | clean (stock markers aside); the 64 windows that the ECO changed | clean (stock markers aside); the 61 changed windows still running at this commit | sign-off, own check |
+| DRC and LVS | clean | clean (stock markers aside); the 64 windows that the ECO changed | clean (stock markers aside); the 61 windows that the ECO changed | sign-off, own check |
 | Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back |
 | Abstract against release 1.1's | same slot | same outline, 814 pins, 54 obstructions | same outline, pins, obstructions as release 1.0's | views |
 | Global route overflow | none | 1 edge of one track (base, unchanged) | 4 edges of one track (base, unchanged) | own checks |
@@ -91,7 +91,7 @@ Still open:
 - DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run (a
   `tool:` row in `signoff/pending`). The own check passed on every window of
   release 1.1's layouts; on the ECO layouts it ran on the windows that the
-  ECO changed, and passed on release 1.0's 64 windows; the grade's 61 were still running at this commit.
+  ECO changed, and passed on all of them (64 and 61), with the latch-up rule over the whole die; the check of all 294 windows was stopped unfinished.
 - Global route overflow: one gcell edge of one track in release 1.0, at the
   South-West corner of the keep-out, and four in the grade, on the M6 rows
   over two banks and below the keep-out (`signoff/pending`,
