@@ -312,6 +312,9 @@ SIGNOFF_JOBS    ?= 8
 DRC_CPUS        := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:7])))')
 DRC_GRADE_CPUS  := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[7:])))')
 ECO1_STAGES      = $(if $(filter eco1,$(LAYOUT)),$(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory GRADE=900 eco1,true)
+ECO1_PROOFS      = $(if $(filter eco1,$(LAYOUT)),{ $(MAKE) --no-print-directory eco1-equivalence; first=$$?; \
+                   $(MAKE) --no-print-directory GRADE=900 eco1-equivalence; second=$$?; \
+                   test $$first -eq 0 && test $$second -eq 0; },true)
 
 ifeq ($(GRADE),)
 signoff: $(STAMPS)/eco.done
@@ -321,13 +324,15 @@ signoff: $(STAMPS)/eco.done
 	$(ECO1_STAGES); stages=$$?; \
 	$(MAKE) --no-print-directory signoff-grade; release=$$?; \
 	$(MAKE) --no-print-directory GRADE=900 signoff-grade; grade=$$?; \
+	$(ECO1_PROOFS); proofs=$$?; \
 	taskset -c $(DRC_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows_$(LAYOUT).log 2>&1 & drc=$$!; \
 	taskset -c $(DRC_GRADE_CPUS) $(MAKE) --no-print-directory GRADE=900 drc-windows; grade_drc=$$?; \
 	wait $$drc; release_drc=$$?; tail -3 $(BUILD)/drc_windows_$(LAYOUT).log; \
 	echo "signoff: exit status of the base check $$base, the ECO stages $$stages, release 1.0 $$release," \
-	    "its DRC windows $$release_drc, grade 900 $$grade, its DRC windows $$grade_drc ($(LAYOUT) layouts)"; \
+	    "its DRC windows $$release_drc, grade 900 $$grade, its DRC windows $$grade_drc," \
+	    "the own equivalence proofs $$proofs ($(LAYOUT) layouts)"; \
 	test $$base -eq 0 && test $$stages -eq 0 && test $$release -eq 0 && test $$release_drc -eq 0 && \
-	    test $$grade -eq 0 && test $$grade_drc -eq 0
+	    test $$grade -eq 0 && test $$grade_drc -eq 0 && test $$proofs -eq 0
 else
 signoff: signoff-grade
 	$(MAKE) --no-print-directory drc-windows

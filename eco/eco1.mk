@@ -113,3 +113,41 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco1.hash $(STAMPS)/eco1_plan.done $(ECO1_STAMPS)
 .PHONY: test-eco1-plan
 test-eco1-plan: $(STAMPS)/eco.done
 	tests/cases/eco1_plan_bad_inputs.sh $(ECO_RESULTS) $(BUILD)/tests/eco1_plan $(ECO1_LIBERTY)
+
+# ---------------------------------------------------------------------------
+# Own equivalence proof of the ECO 1 layout
+# ---------------------------------------------------------------------------
+
+# Sign-off's equiv check leaves the next states behind the entry cache's tag
+# parity undecided, and its rtl check leaves the same points to random runs
+# (signoff/pending, mopti_pse*_eco1:equiv:registers). This proof stands in:
+# the routed netlist of the ECO 1 layout against the patched RTL, with the
+# stages of the patched synthesis as hints. Only an exit status of 0 passes.
+ECO1_EQUIVALENCE := $(BUILD)/eco1_equivalence
+
+.PHONY: eco1-equivalence test-eco1-equivalence
+
+eco1-equivalence: $(STAMPS)/eco1.done $(ECO1_STAMPS)/synth.done
+	$(call eco1_prove,$(ECO1_EQUIVALENCE),$(ECO1_FILES))
+
+# The same proof against release 1.1's RTL, which the ECO changes, must end
+# with a difference (exit status 1), not with no answer (2) or a failed step
+test-eco1-equivalence: $(STAMPS)/eco1.done $(ECO1_STAMPS)/synth.done
+	$(call eco1_prove,$(ECO1_EQUIVALENCE)_release_rtl,$(SOURCES)); status=$$?; \
+	if [ $$status -eq 1 ] && [ -f $(ECO1_EQUIVALENCE)_release_rtl/result.txt ]; then \
+	    echo "test-eco1-equivalence: PASS the proof against release 1.1's RTL found a difference"; \
+	else \
+	    echo "test-eco1-equivalence: FAIL the proof against release 1.1's RTL ended with status $$status, not with a difference"; exit 1; \
+	fi
+
+# Working folder, sources of the reference. The proof's exit status is the
+# macro's; a failed step before it fails with no result.txt.
+eco1_prove = rm -rf $(1) && mkdir -p $(1)/in && \
+	DATABASE=$(ECO1_RESULTS)/6_final.odb NETLIST=$(1)/in/mopti_pse.place.v \
+	    $(call run_layout_script,$(CURDIR)/scripts/write_netlist.tcl) > $(1)/netlist.log 2>&1 && \
+	$(call write_reference,$(1)/in/mopti_pse.ref.v,$(2)) > $(1)/reference.log 2>&1 && \
+	$(call copy_hints,$(ECO1_BUILD)/synth/stages,$(1)/in) && \
+	start=$$(date +%s) && \
+	{ ( $(call prove_equivalence,$(1)) ) > $(1)/prove.log 2>&1; status=$$?; \
+	  echo "eco1-equivalence: exit $$status after $$(( $$(date +%s) - start )) s, $(1)" | tee $(1)/result.txt; \
+	  (exit $$status); }
