@@ -42,6 +42,7 @@ SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(CONFIG_NAME)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks$(GRADE_SUFFIX)$(if $(filter eco1,$(LAYOUT)),_eco1)
 LAYOUT_BENCH   := BENCH=$(if $(filter eco1,$(LAYOUT)),$(CURDIR)/build/eco1/source/tb,tb)
+LAYOUT_SOURCE  := $(if $(filter eco1,$(LAYOUT)),SOURCE_COPY=$(CURDIR)/build/eco1/source)
 SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC    := $(CURDIR)/constraints/flow.sdc
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
@@ -366,7 +367,7 @@ drc-windows-changed: $(LAYOUT_DONE)
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
 own-checks: $(LAYOUT_DONE)
-	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) $(LAYOUT_BENCH) GRADE=$(GRADE) \
+	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) $(LAYOUT_BENCH) $(LAYOUT_SOURCE) GRADE=$(GRADE) \
 	    GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v \
 	    $(LAYOUT_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
 

@@ -3,7 +3,8 @@
 # own_checks.sh  Every own check on one routed layout
 # ---------------------------------------------------------------------------
 # Usage: scripts/own_checks.sh DEF NETLIST SPEF PLACED_DEF [SCAN_CHAINS_REPORT]
-# LIMITS, CONSTRAINTS and GRADE select a speed grade, release 1.0's by default.
+# LIMITS, CONSTRAINTS and GRADE select a speed grade, release 1.0's by default;
+# SOURCE_COPY a patched copy of rtl/ and tb/ for the simulations.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -39,6 +40,12 @@ LIMITS=${LIMITS:-signoff/mopti_pse.limits.toml}
 CONSTRAINTS=${CONSTRAINTS:-$repository/constraints}
 [[ "$CONSTRAINTS" = /* ]] || CONSTRAINTS=$repository/$CONSTRAINTS
 GRADE=${GRADE:-}
+SOURCE_COPY=${SOURCE_COPY:-}
+if [ -n "$SOURCE_COPY" ] && { [ ! -d "$SOURCE_COPY/rtl" ] || [ ! -d "$SOURCE_COPY/tb" ]; }; then
+    echo "own_checks: FAIL the source copy $SOURCE_COPY has no rtl/ or tb/"
+    exit 1
+fi
+[ -n "$SOURCE_COPY" ] && echo "own_checks: the simulations read rtl/ and tb/ of $SOURCE_COPY"
 if [ ! -f "$LIMITS" ]; then
     echo "own_checks: FAIL no limits file $LIMITS"
     exit 1
@@ -79,11 +86,16 @@ echo "own_checks: limits $LIMITS, constraints $CONSTRAINTS"
 # The shell scripts keep their work in build/scripts of the tree they run
 # from, so each of them runs from a tree of links in its own folder, which
 # keeps runs and checks side by side apart.
+# For a layout with ECO 1, SOURCE_COPY names the patched copy: the checks
+# that simulate then read its rtl/ and tb/ in place of the released ones.
 link_tree() {
     local tree=$1
     mkdir -p "$tree/build"
-    for item in constraints design.json flow models rtl scripts tb tests tools; do
+    for item in constraints design.json flow models scripts tests tools; do
         ln -s "$root/$item" "$tree/$item"
+    done
+    for item in rtl tb; do
+        ln -s "${SOURCE_COPY:-$root}/$item" "$tree/$item"
     done
 }
 
@@ -148,7 +160,7 @@ check_route_overflow() {
     "$root/scripts/route_overflow.py" "${GRT_LOG:-}"
 }
 
-export root out layout_def netlist spef placed_def scan_report threads GRT_LOG LIMITS CONSTRAINTS GRADE
+export root out layout_def netlist spef placed_def scan_report threads GRT_LOG LIMITS CONSTRAINTS GRADE SOURCE_COPY
 export -f link_tree check_slvt_share check_clock_skew check_floorplan check_virus_power check_workload_power \
     check_power_ratio check_ir_map check_ir_budget check_scan_shift check_xprop_rtl check_xprop_netlist check_hit_latency \
     check_route_overflow
