@@ -244,8 +244,8 @@ stages, which the gates do not reach.
        kept the effort 2 build (release 1.0's kept effort 3)
      - 48,166
      - 58 registers undecided after 2,244 s (276 in the grade's)
-   * - the same RTL built like release 1.0 (``synthesize -like`` its
-       choices), effort 3 and every operator as in release 1.0
+   * - the same RTL built like release 1.0 (release 1.0's record of
+       choices given to synthesis), effort 3 and every operator as in release 1.0
      - 47,168
      - 276 undecided after 2,095 s, the second search cut off by the
        time-out
