@@ -54,17 +54,30 @@ EOF
 }
 
 # The limits of the views, and those of the other grade for the cases that
-# judge the views against the wrong ones. Both lie in the real repository,
-# also when this script runs from a tree of links.
+# judge the views against the wrong ones: the grade whose core clock
+# differs, since an ECO configuration's limits are its grade's under
+# another name. Both lie in the real repository, also when this script runs
+# from a tree of links.
 repository=$(dirname "$(readlink -f scripts)")
 limits=${LIMITS:-signoff/mopti_pse.limits.toml}
 [[ "$limits" = /* ]] || limits=$repository/$limits
-other_limits=$repository/signoff/mopti_pse_900.limits.toml
-if [ "$(realpath -m -- "$limits")" = "$(realpath -m -- "$other_limits")" ]; then
-    other_limits=$repository/signoff/mopti_pse.limits.toml
+if ! core_ps=$(core_period_ps "$limits"); then
+    echo "FAIL  no core_clk period in $limits"
+    exit 1
 fi
-if ! core_ps=$(core_period_ps "$limits") || ! other_ps=$(core_period_ps "$other_limits"); then
-    echo "FAIL  no core_clk period in $limits or $other_limits"
+other_limits=""
+for candidate in signoff/mopti_pse.limits.toml signoff/mopti_pse_900.limits.toml; do
+    if ! period=$(core_period_ps "$repository/$candidate"); then
+        echo "FAIL  no core_clk period in $repository/$candidate"
+        exit 1
+    fi
+    if [ "$period" != "$core_ps" ]; then
+        other_limits=$repository/$candidate
+        other_ps=$period
+    fi
+done
+if [ -z "$other_limits" ]; then
+    echo "FAIL  no grade's limits give core_clk another period than the $core_ps ps of $limits"
     exit 1
 fi
 
