@@ -264,7 +264,11 @@ patched copies its last search ran at 50,000 conflicts a point on the
 undecided registers alone and was cut off by the time-out. The rtl check, which compares each ECO netlist with the patched
 RTL by proof and, where the proof is incomplete, by random runs, passed 7 of
 7 on both layouts, and the bench passed on both ECO netlists (section 6).
-The check stays open in ``signoff/pending``.
+The check stays open in ``signoff/pending``. Later runs found the cause, the
+entry cache's tag parity trees, which the patched synthesis draws anew; the
+row became a ``tool:`` row, and the project's own proof of each routed ECO
+netlist against the patched RTL stands in (``make eco1-equivalence``,
+commit f769d33, ``runs/eco1_equivalence.rst``).
 
 6. Verification
 ===============
@@ -368,6 +372,10 @@ skew judged again.
    * - DRC windows that the ECO changed (``make drc-windows-changed``)
      - PASS: no judged marker in any of the 64 windows, nor of the latch-up rule over the whole die (72 min on four processors beside the grade's run)
      - PASS: no judged marker in any of the 61 windows, nor of the latch-up rule over the whole die (29 min on seven processors after the grade's run)
+   * - All 294 DRC windows (the check of ``make drc-windows``, run later in
+       the clone's build, section 8)
+     - PASS: no judged marker in any of the 294 windows, nor of the latch-up rule over the whole die; 247,071 markers of 13 rules that stock blocks break not judged (101 min on eight processors)
+     - PASS: no judged marker in any of the 294 windows, nor of the latch-up rule over the whole die; 247,845 markers of 14 such rules not judged (97 min on seven processors)
 
 The changed windows are those that hold a component or a wire that differs
 from release 1.1's routed DEF, with the check's 2 um border: 91 components
@@ -395,15 +403,22 @@ as follows.
   grades after both sign-off runs, and the session ended before it could
   finish, so it was stopped. ``make drc-windows-changed`` ran in its place
   on the windows where each ECO layout differs from release 1.1's, whose
-  every window passed in release 1.1 (section 7).
+  every window passed in release 1.1 (section 7). The check of all 294
+  windows ran later in the clone's build, on each ECO layout's GDS and its
+  sign-off run of section 1, release 1.0's on eight processors and then the
+  grade's beside it on seven: both passed (section 7). These GDS files hold
+  the same records as those of the working build, the dates in their
+  headers aside.
 - The own checks' workload run took the released testbench, whose model
   expects release 1.1's payloads, and failed on both ECO netlists; it and
   the power ratio after it were run again with the patched testbench
   (commit d6b467f, section 7). The views' virus run also took the released
   testbench; its stimulus is the same in both, and it passed.
-- The own checks' hit latency and RTL X-propagation runs take the released
+- The own checks' hit latency and RTL X-propagation runs took the released
   RTL, not the patched copy. ECO 1 changes no timing of a completion and no
-  reset.
+  reset. Both ran again on the patched copy at commit f3518b5 on the
+  working build and passed on both ECO layouts (worst lone hit 8 core
+  cycles, limit 8).
 - Global route overflow: the own check reads the base's global route, and
   the ECO's incremental global route stored no congestion marker, so the
   listed rows of 1 and 4 edges stand unchanged. Detailed routing of both
@@ -412,10 +427,15 @@ as follows.
   frozen check finds no change in the clock tree's cells, places and sinks,
   but the router rerouted one clock leaf net of the grade,
   ``clknet_leaf_1__014061_``, beside the new gates.
-- Not run: the views checks' bad-input cases on the ECO views, the lock
-  check in the clone (no locked files beside it; it passed on both ECO
-  configurations in the working checkout), mutant draws other than
-  sign-off's, and CI at commit 540b039 itself.
+- The views checks' bad-input cases ran later on both ECO layouts' views
+  of the clone: release 1.0's refused 23 of 23; on the grade's, two cases
+  that judge the views against the other grade's limits could not fail, as
+  the script took the grade's own limits under the ECO configuration's
+  name. Fixed at commit aa1a8f0, the script refused 23 of 23 on both.
+- Not run: the lock check in the clone (no locked files beside it; it
+  passed on both ECO configurations in the working checkout and in a clone
+  of aa1a8f0 beside the locked files), mutant draws other than sign-off's,
+  and CI at commit 540b039 itself.
 
 8.1 Earlier runs
 ----------------

@@ -30,18 +30,23 @@ unit's status and payload buses in each grade's routed release 1.1 layout.
 ## Targets
 
 Release 1.2 is commit 540b039, with ECO 1 on both grades; later commits
-change records, documents, the power runs' testbench for ECO layouts and
-the DRC check of changed windows. The figures below come from a fresh clone
-of that commit with an empty `build/`, which ran `make signoff
-SIGNOFF_FLAGS=--release` and the views of both ECO layouts
-(`runs/release_1_2.rst`), unless the Run column names another. Both bases
+change records, documents, the power runs' testbench for ECO layouts, the
+DRC check of changed windows, and add the own equivalence proof of the ECO
+layouts (f769d33) and the own checks' simulations of the patched copy
+(f3518b5). The figures below come from a fresh clone of commit 540b039 with
+an empty `build/`, which ran `make signoff SIGNOFF_FLAGS=--release` and the
+views of both ECO layouts (`runs/release_1_2.rst`), unless the Run column
+names another: the own proof and the rerun simulations ran on the working
+build at f3518b5, whose routed ECO DEFs equal the clone's, and the DRC check
+of every window in the clone's build (`runs/eco1_equivalence.rst`). Both bases
 rebuilt to release 1.1's routed DEFs bit for bit, and both ECO layouts to
 the routed DEFs of their earlier build. IR and power figures rest on the
 abstract SRAM models and are estimates.
 
 | Target | Limit | Release 1.0 layout with ECO 1 | 900 MHz grade with ECO 1 | Run |
 |---|---|---|---|---|
-| Equivalence with the synthesized patched copy | proved | 275 registers undecided (open) | 275 registers undecided (open) | sign-off |
+| Equivalence with the synthesized patched copy | proved | 275 registers undecided (tool row) | 275 registers undecided (tool row) | sign-off |
+| Routed netlist equal to the patched RTL | proved | equivalent, 66 s | equivalent, 63 s | own proof (f3518b5) |
 | RTL match with the patched RTL | proved or simulated | 7 of 7 | 7 of 7 | sign-off |
 | Directed test of ECO 1 | passes, fails on release 1.1's RTL | 96 of 96; 57 of 96 missed on release 1.1 | the same bench | bench, script |
 | Faults of the patched copy | caught | 2 of 2 | 2 of 2 | sign-off |
@@ -57,7 +62,7 @@ abstract SRAM models and are estimates.
 | Power, virus run at the grade's clock | recorded | 55.4 mW (macros 47.0) | 61.4 mW (macros 52.0) | sign-off |
 | Virus to workload standard-cell power | at least 1.2 | 2.21 | 2.30 | own checks, run again with the patched testbench |
 | Validate hit interval; miss interval times depth | 2; 160 core cycles | 2.000; 159.8 | 2.000; 159.8 | bench |
-| DRC and LVS | clean | clean (stock markers aside); the 64 windows that the ECO changed | clean (stock markers aside); the 61 windows that the ECO changed | sign-off, own check |
+| DRC and LVS | clean | clean (stock markers aside); all 294 windows and latch-up over the die | clean (stock markers aside); all 294 windows and latch-up over the die | sign-off, own check (clone's build, later) |
 | Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back |
 | Abstract against release 1.1's | same slot | same outline, 814 pins, 54 obstructions | same outline, pins, obstructions as release 1.0's | views |
 | Global route overflow | none | 1 edge of one track (base, unchanged) | 4 edges of one track (base, unchanged) | own checks |
@@ -74,7 +79,13 @@ grade's, the recorded figures matching in both. The equivalence check left
 275 registers of the entry cache and the AXI master undecided against the
 synthesized patched copy after three kinds of attempt and ten times its
 time-outs; the RTL check against
-the patched RTL and the gate-level runs of the bench pass on both.
+the patched RTL and the gate-level runs of the bench pass on both. All 275
+read the entry cache's four tag parity trees, which the patched synthesis
+builds in another order than release 1.0's synthesis, whose trees the
+layout keeps; no synthesis of a changed text keeps them, so the row is a
+`tool:` row. The project's own equivalence proof stands in: it proves each
+routed ECO netlist equal to the patched RTL, and finds the difference when
+the reference is release 1.1's RTL (`runs/eco1_equivalence.rst`).
 
 The ECO adds 33 gates to each layout, moves no cell and reroutes 70 and 73
 nets. The directed test of the new rules passes on the patched RTL and on
@@ -86,20 +97,25 @@ abstract has its base's outline, pins and obstructions.
 Still open:
 
 - Equivalence of both ECO layouts with the synthesized patched copy:
-  275 registers undecided (`signoff/pending`, `runs/release_1_2.rst`
-  section 5).
+  275 registers undecided, a `tool:` row in `signoff/pending`: sign-off's
+  check can't decide the tag parity trees that the patched synthesis draws
+  anew (`runs/eco1_equivalence.rst`). `make eco1-equivalence` stands in and
+  proves both routed ECO netlists equal to the patched RTL.
 - DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run (a
-  `tool:` row in `signoff/pending`). The own check passed on every window of
-  release 1.1's layouts; on the ECO layouts it ran on the windows that the
-  ECO changed, and passed on all of them (64 and 61), with the latch-up rule over the whole die; the check of all 294 windows was stopped unfinished.
+  `tool:` row in `signoff/pending`). The own check stands in: it passed on
+  every window of release 1.1's layouts and of both ECO layouts, with the
+  latch-up rule over the whole die (`runs/release_1_2.rst`, section 7).
 - Global route overflow: one gcell edge of one track in release 1.0, at the
   South-West corner of the keep-out, and four in the grade, on the M6 rows
   over two banks and below the keep-out (`signoff/pending`,
   `runs/grade_900.rst` section 2), unchanged by the ECO. Detailed routing
   ends with no violation in both.
 - The grade's skew within the core domain is 78.2 ps against 80 ps.
-- The own checks' hit latency and RTL X-propagation runs take the released
-  RTL, not the patched copy.
+- The hit latency check judges the lone validate hits of the bench's hits
+  run, and that run has one (8 core cycles, limit 8); the rules run has two,
+  the misses and ordering runs none. The latency of the other hits is not
+  judged. Since f3518b5 the check and the RTL X-propagation run simulate the
+  patched copy for ECO layouts; both pass on it.
 - No surviving mutant is proved equivalent (`runs/mutant_proofs.rst`), and
   draws other than sign-off's own may find more (`runs/mutant_review.rst`).
 - The sign-off power check charges the macros the fakeram Liberty power plus
@@ -127,8 +143,10 @@ throughput goals and the hand-off views of both ECO layouts.
 | `make views` | hand-off views and their manifest in `build/flow/views/` |
 | `make views-readback` | each Liberty view against flat timing at its corner |
 | `make own-checks` | the project's own checks on the ECO 1 layout |
+| `make eco1-equivalence` | the proof of the routed ECO 1 netlist against the patched RTL |
+| `make test-eco1-equivalence` | the same proof against release 1.1's RTL, which must find a difference |
 | `make check-base` | both bases against release 1.1's routed DEFs |
-| `make signoff` | both bases and their check, both ECO 1 stages, each grade's ECO 1 sign-off run (8 jobs, `SIGNOFF_JOBS`) with its own checks beside it, then both DRC window checks side by side |
+| `make signoff` | both bases and their check, both ECO 1 stages, each grade's ECO 1 sign-off run (8 jobs, `SIGNOFF_JOBS`) with its own checks beside it, both own equivalence proofs, then both DRC window checks side by side |
 | `make signoff-base` | the same on release 1.1's layouts, with release 1.1's configurations |
 | `make signoff-grade` | the own checks beside the sign-off run of one grade |
 | `make drc-windows` | the kit's DRC deck on every 10 um window of the GDS |
