@@ -181,6 +181,13 @@ On the unmutated RTL the twelve runs pass in the four-state simulator and in
 the bench check of the whole sign-off run of the same commit
 (``runs/signoff_reorder.rst``, section 7).
 
+Both draws ran once more on the patched copy of release 1.2 (ECO 1 RTL and
+testbench, ``signoff/mopti_pse_eco1.toml``, working build at commit
+64d2696, three jobs each, 667 s and 653 s). They gave the same counts and
+the same survivors as the table above: draw 1 caught 28 of 30 and 16 of
+20, draw 2 27 of 30 and 18 of 20, both passing their bars. ECO 1's rules
+add no survivor to these draws.
+
 5. Weaknesses still open
 ========================
 

@@ -432,10 +432,12 @@ as follows.
   that judge the views against the other grade's limits could not fail, as
   the script took the grade's own limits under the ECO configuration's
   name. Fixed at commit aa1a8f0, the script refused 23 of 23 on both.
+- The review draws of mutants (``--seed 1`` and ``--seed 2``) ran later on
+  the patched copy and gave the counts and survivors of release 1.1's
+  (``runs/mutant_review.rst``, section 4).
 - Not run: the lock check in the clone (no locked files beside it; it
   passed on both ECO configurations in the working checkout and in a clone
-  of aa1a8f0 beside the locked files), mutant draws other than sign-off's,
-  and CI at commit 540b039 itself.
+  of aa1a8f0 beside the locked files), and CI at commit 540b039 itself.
 
 8.1 Earlier runs
 ----------------
@@ -488,3 +490,48 @@ the recorded figures of ``runs/signoff.csv`` for both ECO configurations.
      - the same routed DEF each time: release 1.0 ``d01addfd...``, the
        grade ``a2f9fdb6...``
      - 497b39a, 540b039
+
+9. Run at commit 64d2696
+========================
+
+A fresh clone of commit 64d2696, which adds the own equivalence proof of
+the ECO layouts and the own checks' simulations of the patched copy, ran
+``make signoff SIGNOFF_FLAGS=--release`` with an empty ``build/`` and the
+locked files beside it, on fifteen processors with nothing else running
+but two mutant draws of three jobs, 11 minutes each, in its first hour. It
+took 113 minutes to the end of the proofs.
+
+.. list-table:: Steps of the run at commit 64d2696
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Step
+     - Result
+     - Time
+   * - synthesis, both bases and the check of their routed DEFs, the patched
+       copy, its synthesis and both ECO stages
+     - both bases ``OK`` against release 1.1; ECO DEFs ``d01addfd...`` and
+       ``a2f9fdb6...``, as in section 1
+     - 14 min
+   * - release 1.0's ECO sign-off run with its own checks beside it
+     - SIGNOFF FAIL on equiv alone (275 registers undecided), 30 checks
+       passed, the lock check (3 of 3) among them, record 36 of 36; setup
+       +66.4 ps, hold +10.7 ps, port skew 17.5 ps, IR 1.91%, 55.4 mW; own
+       checks OPEN on the listed overflow alone, hit latency and RTL
+       X-propagation on the patched copy
+     - 47 min
+   * - the grade's ECO sign-off run with its own checks beside it
+     - SIGNOFF FAIL on equiv alone, 30 checks passed, record 36 of 36; setup
+       +26.9 ps, hold +12.1 ps, port skew 42.5 ps, IR 2.03%, 61.4 mW; own
+       checks OPEN on the listed overflow alone, skew 78.2 ps
+     - 50 min
+   * - ``make eco1-equivalence`` on both grades
+     - equivalent to the patched RTL: 54 s and 57 s on eight threads
+     - 3 min
+   * - both DRC window checks on all windows
+     - stopped after 5 minutes, since they had passed on the same layouts
+       in the release clone of 540b039 (section 7)
+     - 5 min
+
+Every figure equals that of section 1; the lock check, which read N/A in
+the clone of 540b039, passed here.

@@ -38,3 +38,5 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 22,release_1_1.rst,b61f646,sign-off with the release bars (900 MHz grade in a fresh clone of release 1.1 at 9692949),26.9,0,12.1 (FF),4 on 4 edges,0,17373,58495
 23,release_1_2.rst,4f69299,sign-off with the release bars (release 1.0 with ECO 1 in a fresh clone of release 1.2 at 540b039; equiv open),66.4,0,10.7 (FF),1 on 1 edge,0,17282,57839
 24,release_1_2.rst,4f69299,sign-off with the release bars (900 MHz grade with ECO 1 in a fresh clone of release 1.2 at 540b039; equiv open),26.9,0,12.1 (FF),4 on 4 edges,0,17377,58528
+25,release_1_2.rst,4f69299,sign-off with the release bars (release 1.0 with ECO 1 in a fresh clone at 64d2696; equiv a tool row; own proof equivalent; all DRC windows in the clone of 540b039),66.4,0,10.7 (FF),1 on 1 edge,0,17282,57839
+26,release_1_2.rst,4f69299,sign-off with the release bars (900 MHz grade with ECO 1 in a fresh clone at 64d2696; equiv a tool row; own proof equivalent; all DRC windows in the clone of 540b039),26.9,0,12.1 (FF),4 on 4 edges,0,17377,58528

@@ -33,12 +33,14 @@ Release 1.2 is commit 540b039, with ECO 1 on both grades; later commits
 change records, documents, the power runs' testbench for ECO layouts, the
 DRC check of changed windows, and add the own equivalence proof of the ECO
 layouts (f769d33) and the own checks' simulations of the patched copy
-(f3518b5). The figures below come from a fresh clone of commit 540b039 with
-an empty `build/`, which ran `make signoff SIGNOFF_FLAGS=--release` and the
-views of both ECO layouts (`runs/release_1_2.rst`), unless the Run column
-names another: the own proof and the rerun simulations ran on the working
-build at f3518b5, whose routed ECO DEFs equal the clone's, and the DRC check
-of every window in the clone's build (`runs/eco1_equivalence.rst`). Both bases
+(f3518b5). The figures below come from a fresh clone of commit 64d2696
+with an empty `build/`, beside the locked files, which ran `make signoff
+SIGNOFF_FLAGS=--release`: sign-off, own checks and own equivalence proofs
+of both ECO layouts (`runs/release_1_2.rst`, section 9). Its routed DEFs
+equal those of the release clone of 540b039, whose build gave the views
+and, later, the DRC check of every window, as the Run column says; the
+DRC check that `make signoff` starts after the proofs was stopped in the
+clone of 64d2696, since it had run on the same layouts. Both bases
 rebuilt to release 1.1's routed DEFs bit for bit, and both ECO layouts to
 the routed DEFs of their earlier build. IR and power figures rest on the
 abstract SRAM models and are estimates.
@@ -46,7 +48,7 @@ abstract SRAM models and are estimates.
 | Target | Limit | Release 1.0 layout with ECO 1 | 900 MHz grade with ECO 1 | Run |
 |---|---|---|---|---|
 | Equivalence with the synthesized patched copy | proved | 275 registers undecided (tool row) | 275 registers undecided (tool row) | sign-off |
-| Routed netlist equal to the patched RTL | proved | equivalent, 66 s | equivalent, 63 s | own proof (f3518b5) |
+| Routed netlist equal to the patched RTL | proved | equivalent, 54 s | equivalent, 57 s | own proof |
 | RTL match with the patched RTL | proved or simulated | 7 of 7 | 7 of 7 | sign-off |
 | Directed test of ECO 1 | passes, fails on release 1.1's RTL | 96 of 96; 57 of 96 missed on release 1.1 | the same bench | bench, script |
 | Faults of the patched copy | caught | 2 of 2 | 2 of 2 | sign-off |
@@ -60,22 +62,24 @@ abstract SRAM models and are estimates.
 | Static IR drop at virus power | 2.4% | VDD 1.56%, VSS 1.91% | VDD 1.66%, VSS 2.03% | sign-off |
 | Static IR drop at 1.25 times virus power | 3% | VDD 0.98%, VSS 1.40% | VDD 1.13%, VSS 1.17% | own checks |
 | Power, virus run at the grade's clock | recorded | 55.4 mW (macros 47.0) | 61.4 mW (macros 52.0) | sign-off |
-| Virus to workload standard-cell power | at least 1.2 | 2.21 | 2.30 | own checks, run again with the patched testbench |
+| Virus to workload standard-cell power | at least 1.2 | 2.21 | 2.30 | own checks, with the patched testbench |
 | Validate hit interval; miss interval times depth | 2; 160 core cycles | 2.000; 159.8 | 2.000; 159.8 | bench |
-| DRC and LVS | clean | clean (stock markers aside); all 294 windows and latch-up over the die | clean (stock markers aside); all 294 windows and latch-up over the die | sign-off, own check (clone's build, later) |
-| Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back |
-| Abstract against release 1.1's | same slot | same outline, 814 pins, 54 obstructions | same outline, pins, obstructions as release 1.0's | views |
+| DRC and LVS | clean | clean (stock markers aside); all 294 windows and latch-up over the die | clean (stock markers aside); all 294 windows and latch-up over the die | sign-off, own check (540b039's clone) |
+| Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back (540b039's clone) |
+| Abstract against release 1.1's | same slot | same outline, 814 pins, 54 obstructions | same outline, pins, obstructions as release 1.0's | views (540b039's clone) |
 | Global route overflow | none | 1 edge of one track (base, unchanged) | 4 edges of one track (base, unchanged) | own checks |
 
 ## Status
 
-Release 1.2 is not signed off. In a fresh clone of commit 540b039 with an
+Release 1.2 is not signed off. In a fresh clone of commit 64d2696 with an
 empty `build/`, `make signoff SIGNOFF_FLAGS=--release` rebuilt both bases to
 release 1.1's routed DEFs bit for bit, ran both ECO 1 stages, whose routed
-DEFs equal those of the earlier builds, and ran each ECO layout's sign-off
-with the release bars: each ended SIGNOFF FAIL on the equivalence check
-alone, with 29 checks passing in release 1.0's layout and 29 in the
-grade's, the recorded figures matching in both. The equivalence check left
+DEFs equal those of the release clone of 540b039 and of the working build,
+and ran each ECO layout's sign-off with the release bars: each ended
+SIGNOFF FAIL on the equivalence check alone, with 30 checks passing in
+each, the lock check among them, the recorded figures matching in both.
+The own checks were open on the listed overflow rows alone, and both own
+equivalence proofs passed. The equivalence check left
 275 registers of the entry cache and the AXI master undecided against the
 synthesized patched copy after three kinds of attempt and ten times its
 time-outs; the RTL check against
@@ -117,7 +121,9 @@ Still open:
   judged. Since f3518b5 the check and the RTL X-propagation run simulate the
   patched copy for ECO layouts; both pass on it.
 - No surviving mutant is proved equivalent (`runs/mutant_proofs.rst`), and
-  draws other than sign-off's own may find more (`runs/mutant_review.rst`).
+  draws other than sign-off's own may find more: the two review draws left
+  six and five survivors, the same on the patched copy as on release 1.1's
+  RTL (`runs/mutant_review.rst`).
 - The sign-off power check charges the macros the fakeram Liberty power plus
   the configured macro powers, so its macro figure is the higher. The drop
   passes with that margin in both grades.
