@@ -46,9 +46,9 @@ another run.
        checks as release 1.0's
      - 50 min
    * - then both DRC window checks on all windows
-     - stopped after 3 minutes, since they could not end before the
-       session did; the check of the changed windows ran in their place
-       (section 7)
+     - stopped after 3 minutes, since they could not end in the time left
+       for the release run; the check of the changed windows ran in their
+       place, and the check of all windows later (section 7)
      - 3 min
    * - the own checks' virus, workload and power-ratio runs again, with the
        patched testbench (commit d6b467f, the same build)
@@ -400,8 +400,8 @@ in ``signoff/pending`` with its cause. The rest of this list was run or left
 as follows.
 
 - DRC windows: ``make signoff`` starts the check of all 294 windows of both
-  grades after both sign-off runs, and the session ended before it could
-  finish, so it was stopped. ``make drc-windows-changed`` ran in its place
+  grades after both sign-off runs; it could not finish in the time left
+  for the release run, so it was stopped. ``make drc-windows-changed`` ran in its place
   on the windows where each ECO layout differs from release 1.1's, whose
   every window passed in release 1.1 (section 7). The check of all 294
   windows ran later in the clone's build, on each ECO layout's GDS and its
