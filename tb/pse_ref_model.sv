@@ -155,6 +155,15 @@ package pse_ref_model_pkg;
       return entry;
     endfunction
 
+    // Payload of a command that fails at its page step. An assigned,
+    // immutable entry is not shown, so that its owner stays hidden.
+    local function bit [39:0] failed_payload(bit [127:0] entry);
+      if (entry[0] && entry[2]) begin
+        return '0;
+      end
+      return {18'h0, entry[21:0]};
+    endfunction
+
     // -----------------------------------------------------------------------
     // Assign
     // -----------------------------------------------------------------------
@@ -195,17 +204,17 @@ package pse_ref_model_pkg;
       if (memory_error) return;
       if (entry[3]) begin
         status  = ST_BUSY;
-        payload = {18'h0, entry[21:0]};
+        payload = failed_payload(entry);
         return;
       end
       if (entry[0]) begin
         status  = ST_ALREADY_ASSIGNED;
-        payload = {18'h0, entry[21:0]};
+        payload = failed_payload(entry);
         return;
       end
       if ((size == SIZE_2M && entry[73:64] != 0) || (size == SIZE_1G && entry[92:74] != 0)) begin
         status  = ST_OVERLAP;
-        payload = {18'h0, entry[21:0]};
+        payload = failed_payload(entry);
         return;
       end
 
@@ -235,13 +244,16 @@ package pse_ref_model_pkg;
       page_address = entry_address(table_base, word[79:40]);
       entry        = read_step(page_address);
       if (memory_error) return;
-      payload      = {18'h0, entry[21:0]};
+      payload      = failed_payload(entry);
 
       if (!entry[0]) begin
         status = ST_NOT_ASSIGNED;
       end
       else if (entry[3]) begin
         status = ST_BUSY;
+      end
+      else if (entry[2]) begin
+        status = ST_IMMUTABLE;
       end
       else if (entry[23:8] != word[31:16]) begin
         status = ST_WRONG_OWNER;
@@ -251,9 +263,6 @@ package pse_ref_model_pkg;
       end
       else if (entry[63:24] != word[119:80]) begin
         status = ST_WRONG_GUEST_PAGE;
-      end
-      else if (entry[2]) begin
-        status = ST_IMMUTABLE;
       end
       else begin
         entry[1] = word[35];
@@ -273,18 +282,18 @@ package pse_ref_model_pkg;
       page_address = entry_address(table_base, word[79:40]);
       entry        = read_step(page_address);
       if (memory_error) return;
-      payload      = {18'h0, entry[21:0]};
+      payload      = failed_payload(entry);
 
       if (!entry[0]) begin
         status = ST_NOT_ASSIGNED;
         return;
       end
-      if (entry[5:4] != word[33:32]) begin
-        status = ST_WRONG_SIZE;
-        return;
-      end
       if (entry[2]) begin
         status = ST_IMMUTABLE;
+        return;
+      end
+      if (entry[5:4] != word[33:32]) begin
+        status = ST_WRONG_SIZE;
         return;
       end
 
