@@ -90,10 +90,11 @@ load_ff = 10.0
 figure = "bench_hit_interval_cycles"
 max = 2.0
 
-# Misses retire one every 160/N cycles at a 160-cycle round trip
+# Misses retire one every 160/N cycles at a 160-cycle memory round trip: the
+# bench memory answers 160 cycles after axi_arvalid rises
 [[goal]]
 figure = "miss_interval_times_depth"
-value = "bench_miss_interval_cycles * bench_tracker_depth"
+value = "bench_miss_interval_at_port_cycles * bench_tracker_depth"
 max = 160.0
 
 # ---------------------------------------------------------------------------
