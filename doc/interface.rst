@@ -247,6 +247,14 @@ A reclaim of a page that is already busy starts again at step 1. A busy page
 refuses assign and validate until a reclaim of it succeeds. This keeps a page
 that an agent may still reach from passing to a new owner.
 
+The write of ``P`` in step 3 of an assign and the write of the unassigned
+entry in step 3 of a reclaim commit the transition: once the scheduler has
+accepted that write, the head steps that follow it always finish, so the
+counts of the heads match the owned pages. Such a head step reads its head
+again after an error response (section 8.1), and finishes after a core reset
+(section 10.2). A failed check or an error response before the commit changes
+nothing, but for the busy entry of a reclaim.
+
 4.3 Status codes
 ----------------
 
@@ -360,7 +368,8 @@ completes with ``BAD_REGISTER`` and changes nothing.
 
 A write of ``TABLE_BASE`` drains the engine, invalidates every cache line and
 then takes effect, because the cached entries belong to the old table. The
-invalidation walk takes 256 core cycles. The counters are 40 bits wide and wrap.
+invalidation walk takes 256 core cycles. ``TABLE_BASE`` keeps its value through
+a core reset alone (section 10.2), and a reset of both domains clears it. The counters are 40 bits wide and wrap.
 A ``BIST_CTRL`` write with bit 0 clear completes ``OK`` and does nothing.
 
 7. Ordering and conflicts
@@ -379,8 +388,11 @@ command in flight in the same core cycle in which the command reaches the
 tracker. On an overlap, or when the tracker is full, the command waits at the
 head of the queue. It is taken when the command it met completes. Commands to
 overlapping regions therefore take effect and complete in command order, and a
-command behind a long reclaim waits for all of it (head-of-line wait). The
-maximum such wait is the reclaim's shootdown time-out plus the flush.
+command behind a long reclaim waits for all of it (head-of-line wait). A
+reclaim waits at the shootdown port only for the reclaims that became ready
+before it (section 7.2), so the maximum such wait is the shootdown time-out and
+flush of that reclaim and of every reclaim ahead of it at the port, at most
+``TRACKER_DEPTH`` shootdowns.
 
 7.2 Where requests meet
 -----------------------
@@ -402,7 +414,15 @@ The outcome where requests meet on one resource is listed below.
                                         that missed, or the next free one. After 8
                                         cycles without one it stops one lookup
    Two fills ready                      lower tracker index first
-   Two reclaims ready to shoot down     one at a time, lower tracker index first
+   Two reclaims ready to shoot down     one at a time, in the order in which they
+                                        became ready. Two that became ready in
+                                        one core cycle go lower tracker index
+                                        first
+   Two completions ready                in turn by tracker index: after the
+                                        completion of entry ``i``, the first
+                                        ready entry above ``i``, wrapping round.
+                                        A ready completion waits for at most
+                                        ``TRACKER_DEPTH - 1`` others
    Completion from a transition and     order free
    from a configuration packet
    Read after a write to one address    the scheduler orders it after the accepted
@@ -432,8 +452,11 @@ are outstanding. Every write carries ``awid`` 0, so the scheduler keeps the
 order of all entry writes. The engine asserts ``axi_awvalid`` and
 ``axi_wvalid`` in the same cycle, and ``axi_bready`` and ``axi_rready`` are high
 whenever the engine can take a response. A read with ``rresp`` other than OKAY
-completes its command with ``MEMORY_ERROR`` and leaves the line invalid. A
-write response with ``bresp`` other than OKAY is counted in ``COUNT_ERRORS``.
+leaves the line invalid and completes its command with ``MEMORY_ERROR``, unless
+it is the read of a head step after the commit (section 4.2): that step reads
+its head again, until a read returns OKAY, so a fault that lasts holds the
+command and its region. Every read or write response other than OKAY is
+counted in ``COUNT_ERRORS``.
 
 A transition completes once the scheduler has accepted the write of its last
 changed entry (both the AW and the W handshake). It does not wait for the B
@@ -520,7 +543,8 @@ and every register is then reset synchronously. A reset must be held low for
 at least 8 core cycles and 8 fabric cycles (10 ns at the rated clocks), which
 covers both synchronizers and one reset edge in each domain.
 
-After both resets end, ``cmd_ready`` and ``cpl_valid`` stay low until both
+A reset of both domains is one in which both ports are low at once, as at
+power-up. After both resets end, ``cmd_ready`` and ``cpl_valid`` stay low until both
 domains are out of reset. The engine then invalidates every cache line (256
 core cycles). Commands can be sent during the walk and wait in the queue.
 ``sd_valid`` and ``fk_valid`` are low, and the AXI valid outputs are low.
@@ -541,17 +565,43 @@ each reset alone is given below.
                                  in the completion queue are dropped. A
                                  shootdown in progress ends, and its reclaim
                                  completes with ``SD_ABORTED`` once the reset
-                                 has ended. Owed bits clear. Transitions in the
-                                 tracker continue and complete normally
+                                 has ended, naming the agents whose
+                                 acknowledgements had not been counted. Owed
+                                 bits clear. Transitions in the tracker
+                                 continue and complete normally
    ``core_rst_n`` alone          every command in the queues and in flight is
-                                 dropped without completion, the configuration
-                                 registers and counters return to their reset
+                                 dropped without completion, but for the
+                                 committed transitions below. The
+                                 configuration registers but ``TABLE_BASE``,
+                                 and the counters, return to their reset
                                  values, and the cache is invalidated. The
                                  scheduler shares this reset. A shootdown in
                                  progress ends. Its agents that had not
                                  acknowledged then owe. A page whose reclaim had
-                                 written busy stays busy
+                                 written busy and not yet its unassigned entry
+                                 stays busy
    ============================  ==============================================
+
+A transition whose commit (section 4.2) the scheduler had accepted before a
+core reset alone acted keeps its tracker entry and its region. It finishes its
+head steps once the invalidation walk is over, with the table base that it
+started with, and returns no completion. Commands to its region wait for it as
+for any command in flight. A command dropped before its commit has changed
+nothing, but for the busy entry of a reclaim. Software sends again each
+command that had no completion: an assign that had committed then fails with
+``ALREADY_ASSIGNED``, a reclaim that had committed with ``NOT_ASSIGNED``, and a
+reclaim that had written busy starts again. A reset of both domains drops the
+committed transitions too.
+
+A shootdown is in progress from the reclaim's request until its result reaches
+the core side. A fabric reset before ``sd_valid`` rises ends it with
+``SD_ABORTED`` naming every agent of ``AGENT_MASK``. The result of a shootdown
+and the set of acknowledgements counted are held, through a fabric reset, until
+the core side has taken them, so a fabric reset up to two fabric cycles after
+``sd_valid`` falls ends the reclaim in one of two ways: as the shootdown ended
+(after the flush with ``OK`` when every agent had acknowledged, or with
+``SD_TIMEOUT``), or with ``SD_ABORTED`` naming the agents that had not
+acknowledged, without a flush.
 
 No channel accepts or presents a transfer while the logic behind it is in
 reset. An access in the first cycle after a reset ends is handled normally: a
