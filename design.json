@@ -60,7 +60,9 @@
       "tb/pse_tb_scoreboard.sv",
       "tb/mopti_pse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -76,7 +78,12 @@
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=bist",
-      "+test=bist_fail +bist_fault=3 +bist_queue_fault=1"
+      "+test=bist_fail +bist_fault=3 +bist_queue_fault=1",
+      "+test=core_cut",
+      "+test=count_errors",
+      "+test=sd_order",
+      "+test=cpl_order",
+      "+test=fabric_cut"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2761,6 +2761,12 @@ module mopti_pse_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Committed transitions, arbiters and the shootdown result
+  // -------------------------------------------------------------------------
+`include "pse_tb_commits.svh"
+`include "pse_tb_arbiters.svh"
+
+  // -------------------------------------------------------------------------
   // Run
   // -------------------------------------------------------------------------
   string test_name;
@@ -2800,6 +2806,11 @@ module mopti_pse_tb;
       "resets":    fork test_resets(); join
       "bist":      fork test_bist(); join
       "bist_fail": fork test_bist_fail(); join
+      "core_cut":     fork test_core_cut(); join
+      "count_errors": fork test_count_errors(); join
+      "sd_order":     fork test_sd_order(); join
+      "cpl_order":    fork test_cpl_order(); join
+      "fabric_cut":   fork test_fabric_cut(); join
       default:     fail($sformatf("no test named %s", test_name));
     endcase
 
