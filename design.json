@@ -78,12 +78,7 @@
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=bist",
-      "+test=bist_fail +bist_fault=3 +bist_queue_fault=1",
-      "+test=core_cut",
-      "+test=count_errors",
-      "+test=sd_order",
-      "+test=cpl_order",
-      "+test=fabric_cut"
+      "+test=bist_fail +bist_fault=3 +bist_queue_fault=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2798,12 +2798,12 @@ module mopti_pse_tb;
       "virus":     fork test_virus(); join
       "hits":      fork test_hits(); join
       "misses":    fork test_misses(); join
-      "rules":     fork test_rules(); join
+      "rules":     fork begin test_rules(); test_count_errors(); end join
       "immutable": fork test_immutable(); join
-      "shootdown": fork test_shootdown(); join
-      "ordering":  fork test_ordering(); join
+      "shootdown": fork begin test_shootdown(); test_sd_order(); end join
+      "ordering":  fork begin test_ordering(); test_cpl_order(); end join
       "pressure":  fork test_pressure(); join
-      "resets":    fork test_resets(); join
+      "resets":    fork begin test_resets(); test_core_cut(); test_fabric_cut(); end join
       "bist":      fork test_bist(); join
       "bist_fail": fork test_bist_fail(); join
       "core_cut":     fork test_core_cut(); join
