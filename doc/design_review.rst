@@ -14,7 +14,7 @@ design and the mutant check D3 in the specification during the first full
 pass. The latency check of the queues found D4 in the specification. The
 review of the 900 MHz speed grade added R12 to R16, and that of functional
 ECO 1 added R17 to R20. Every finding was fixed in the plan and the
-specifications, or kept with its reason. Later changes to the architecture
+specifications, or kept with its reason, but for R9, whose target is not met. Later changes to the architecture
 are reviewed the same way.
 
 The recomputed figures of the plan held: macro area 7,586 um2, a core of about
@@ -122,9 +122,12 @@ run records in ``runs/``.
      - A 160-cycle round trip counted at the AXI port could not be met,
        because the tracker entry is also held before AR and after R.
      - medium
-     - The round trip is the tracker entry's hold time. The testbench memory
-       answers after 160 - P cycles with P = 10, and the interval with memory
-       at 160 cycles after AR is recorded beside it (specification 3.3).
+     - Not fixed, and the target is not met. The round trip stays the
+       requirements' 160 core cycles from AR to the data. The entry is also
+       held for the engine's own P = 10 cycles, so misses retire one every
+       (160 + P)/N cycles, 3.543 at N = 48 against 3.33, in the recorded
+       sign-off run at commit e3127ea (run record "Release 1.2", section 8.1,
+       and specification 3.3).
      - ``misses``
      -
    * - R10

@@ -122,6 +122,11 @@ A configuration packet uses the fields below. All other bits are reserved.
    127:64       ``data``        write data, bits 39:0 used
    ===========  ==============  ===================================================
 
+A field that the command does not use is ignored and need not be zero: the
+``immutable`` bit of a validate or reclaim, the ``validated`` bit of an assign
+or reclaim, ``asid`` and ``guest_page`` of a reclaim, the ``data`` of a
+configuration read, and bits 63:40 of the ``data`` of a configuration write.
+
 3.2 Packet check
 ----------------
 
@@ -138,7 +143,8 @@ malformed command takes no part in any transition. It completes with status
 out of reset, and no memory BIST is pending. The command queue holds 64
 commands. Commands are taken from the queue in arrival order. A command that
 must wait (section 7) holds the head of the queue, and the commands behind it
-wait too.
+wait too. Up to 65 more commands are accepted behind it before ``cmd_ready``
+falls.
 
 4. Ownership table
 ==================
@@ -159,7 +165,7 @@ entry describes the page that starts at its frame, and the entries of 2 MiB and
    ===========  ==============  ===================================================
    0            ``assigned``    the page starting here has an owner
    1            ``validated``   the owner has validated the page
-   2            ``immutable``   the entry cannot be reclaimed or validated again
+   2            ``immutable``   the entry cannot be validated or reclaimed
    3            ``busy``        a reclaim has started and not yet finished
    5:4          ``size``        0 4 KiB, 1 2 MiB, 2 1 GiB
    7:6          reserved        written 0
@@ -323,12 +329,15 @@ immutable page also on the release.
                                          Releases 1.0 and 1.1 return bits 21:0 of
                                          the entry as read
    reclaim with ``SD_TIMEOUT``           agents that did not acknowledge, bits 15:0
-   reclaim with ``AGENT_OWED``           agents that still owe, bits 15:0
+   reclaim with ``AGENT_OWED``           agents of ``AGENT_MASK`` that still owe,
+                                         bits 15:0
    reclaim with ``SD_ABORTED``           agents that had not acknowledged, bits 15:0
    configuration read                    the register, bits 39:0
-   configuration write                   zero, or the result for ``BIST_CTRL`` and
-                                         ``AGENT_RELEASE``
+   configuration write                   the result of a ``BIST_CTRL`` write with
+                                         bit 0 set or of an ``AGENT_RELEASE``
+                                         write, else zero
    malformed, ``MEMORY_ERROR``           zero
+   ``BAD_REGISTER``                      zero
    ====================================  ============================================
 
 Completions of different commands may leave in any order. Two commands whose
@@ -355,17 +364,25 @@ completes with ``BAD_REGISTER`` and changes nothing.
    0x02    ``SD_TIMEOUT``      RW      4096          shootdown time-out, fabric cycles
                                                      (bits 23:0)
    0x03    ``AGENT_RELEASE``   RW      --            write: agents confirmed reset,
-                                                     their owed bits clear; read and
-                                                     write both return the owed mask
+                                                     their owed bits clear. A read
+                                                     returns the owed mask, a write
+                                                     the owed mask after the clear
    0x04    ``BIST_CTRL``       RW      0             write bit 0 = 1: run memory BIST;
                                                      read: bit 10 done, bits 9:0 pass
-   0x08    ``COUNT_CMDS``      RO      0             transitions completed
+   0x08    ``COUNT_CMDS``      RO      0             assign, validate and reclaim
+                                                     commands completed, whatever
+                                                     their status. Malformed
+                                                     commands and configuration
+                                                     packets are not counted
    0x09    ``COUNT_HITS``      RO      0             entry cache hits
    0x0A    ``COUNT_MISSES``    RO      0             entry cache misses
-   0x0B    ``COUNT_ERRORS``    RO      0             error responses and tag parity
-                                                     faults
+   0x0B    ``COUNT_ERRORS``    RO      0             read and write error responses,
+                                                     and tag parity faults
    ======  ==================  ======  ============  ==================================
 
+A write ignores the data bits above the register's width (15:0 for
+``AGENT_MASK``, 23:0 for ``SD_TIMEOUT`` and 39:0 for ``TABLE_BASE``), and a
+read returns them as zero.
 A write of ``TABLE_BASE`` drains the engine, invalidates every cache line and
 then takes effect, because the cached entries belong to the old table. The
 invalidation walk takes 256 core cycles. ``TABLE_BASE`` keeps its value through
@@ -475,15 +492,21 @@ A reclaim that passes its checks works in this order:
 1. The busy entry is written, and the AW and W handshakes complete.
 2. ``sd_valid`` rises with ``sd_asid``, ``sd_page`` and ``sd_size`` of the page
    and holds until every agent present in ``AGENT_MASK`` has pulsed its
-   ``sd_ack`` bit once, or until ``SD_TIMEOUT`` fabric cycles have passed.
-   ``sd_valid`` then falls for at least one fabric cycle.
+   ``sd_ack`` bit once. A pulse counts when it is sampled in the
+   ``SD_TIMEOUT`` fabric cycles after ``sd_valid`` rises. When an agent does
+   not answer, ``sd_valid`` falls ``SD_TIMEOUT + 1`` cycles after it rose, and
+   a pulse in that last cycle pays the debt that the time-out gives (section
+   8.3). With ``SD_TIMEOUT`` 0 every agent of ``AGENT_MASK`` times out.
+   ``sd_valid`` then stays low for at least one fabric cycle.
 3. When every agent has acknowledged, ``fk_valid`` rises with the owner, page
    and size, and holds until ``fk_ready``. The engine waits for ``fk_done``.
 4. The unassigned entry and the counts are written (section 4.2).
 5. The completion leaves with ``OK``.
 
 No flush starts before every acknowledgement, and no completion before
-``fk_done``. Only one shootdown and one flush are in progress at a time.
+``fk_done``. Only one shootdown and one flush are in progress at a time, and
+the next shootdown starts only after the flush of the one before has ended with
+``fk_done``.
 
 8.3 Owed acknowledgements
 -------------------------
@@ -497,8 +520,8 @@ owes is not started, and the reclaim completes with ``AGENT_OWED``. A write of
 knows to have been reset. The owed bits are kept through a core reset and
 cleared by a fabric reset, which the agents share.
 
-A pulse from an agent that is not in ``AGENT_MASK`` is ignored, and a second
-pulse from one agent within one shootdown is ignored too.
+A pulse from an agent that is not in ``AGENT_MASK`` and owes nothing is
+ignored, and a second pulse from one agent within one shootdown is ignored too.
 
 9. Memory BIST
 ==============
@@ -568,7 +591,11 @@ each reset alone is given below.
                                  has ended, naming the agents whose
                                  acknowledgements had not been counted. Owed
                                  bits clear. Transitions in the tracker
-                                 continue and complete normally
+                                 continue and complete normally. A memory
+                                 BIST run goes on, a command queue pattern
+                                 that the reset cuts is run again, and the
+                                 BIST completion follows as for any packet
+                                 unless it is already in the completion queue
    ``core_rst_n`` alone          every command in the queues and in flight is
                                  dropped without completion, but for the
                                  committed transitions below. The
@@ -622,10 +649,16 @@ registers. Each chain shifts from its ``scan_in`` bit to its ``scan_out`` bit.
 A validate that hits goes from the command queue read to the completion queue
 write in 8 core cycles, counting both, within the limit of 8, when its write is
 accepted at once. Validates that hit retire one
-every 2 core cycles. A miss holds its tracker entry for ``160`` core cycles
-when memory answers a read ``160 - P`` cycles after ``axi_arvalid`` rises, where
-``P`` is the engine's own share of a miss, 10 core cycles. Misses then retire one
-every ``160 / TRACKER_DEPTH`` core cycles.
+every 2 core cycles.
+
+The miss target is one retirement every ``160 / TRACKER_DEPTH`` core cycles
+with memory answering a read 160 core cycles after ``axi_arvalid`` rises, and
+the design does not meet it. A miss holds its tracker entry for that round trip
+and for ``P``, the engine's own share of a miss, so misses retire one every
+``(160 + P) / TRACKER_DEPTH`` core cycles. At ``TRACKER_DEPTH`` 48 the
+testbench measures one every 3.543 core cycles against the target's 3.33, in
+the recorded sign-off run at commit e3127ea (run record "Release 1.2", section
+8.1).
 
 ``P`` is made of 3 cycles from allocation to ``axi_arvalid``, 5 cycles from the
 read data to the release, and up to 2 cycles in which the allocation and the

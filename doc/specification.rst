@@ -33,7 +33,10 @@ sign-off of the block. Its main figures are listed below.
    Macros                           10, 7,586 um2
    Tracker depth N                  48 (planned 32, allowed 16 to 48)
    Validate hit interval            2 core cycles
-   Miss interval                    160/N core cycles at a 160-cycle round trip
+   Miss interval                    3.543 core cycles at N = 48 (run record
+                                    "Release 1.2", section 8.1) against a
+                                    target of 160/N at a 160-cycle memory round
+                                    trip, not met (section 3.3)
    Validate hit latency             8 core cycles, limit 8
    Outline                          139.968 x 209.952 um, 3:2 tall (frozen)
    Static IR drop                   3% at 1.25 times virus power (2.4% at virus
@@ -153,32 +156,38 @@ only one every 4 cycles.
 3.3 Miss throughput
 -------------------
 
-The round trip of a miss is the time that it holds its tracker entry, from
-allocation in C2 to release, when memory is its only wait. With N entries busy
-and a round trip of 160 core cycles, one miss retires every 160/N cycles. The
-engine's own share of the round trip is ``P``, the cycles from allocation to
-``axi_arvalid`` plus those from the read data to release, in a stream of
-misses. ``P`` is 10 core cycles (Mopti-PSE interface specification, section 12),
-so the testbench memory answers a read 150 cycles after ``axi_arvalid`` rises.
+The target is one miss retired every 160/N core cycles at a 160-cycle memory
+round trip, where N is the tracker depth. The round trip is the time from the
+read request at the AXI port to its data, so the target is measured with memory
+answering 160 core cycles after ``axi_arvalid`` rises. The design does not
+meet it.
+
+A miss holds its tracker entry from allocation in C2 to release, which is the
+round trip and the engine's own share ``P`` on top of it: the cycles from
+allocation to ``axi_arvalid``, those from the read data to release, and the
+waits for even slots in a stream of misses. ``P`` is 10 core cycles (Mopti-PSE
+interface specification, section 12), so with N entries busy one miss retires
+every (160 + P)/N cycles. At N = 48 the testbench measures 3.543 cycles against
+the target's 3.33, in the recorded sign-off run at commit e3127ea (run record
+"Release 1.2", section 8.1).
 
 A miss uses one lookup cycle and, when its data returns, the write cycle of a
 later lookup that missed. In a stream of misses every lookup leaves its write
 cycle free, so each miss costs 2 cycles of the banks. The banks therefore
 limit misses to one every 2 cycles, which 160/N reaches only above N = 80.
 
-The interval at each allowed depth is derived below. The second reading, with
-memory answering 160 cycles after ``axi_arvalid``, is (160 + P)/N and is
-recorded beside the target.
+The interval at each allowed depth is given below, with memory answering 160
+cycles after ``axi_arvalid``. Only N = 48 has a recorded measurement.
 
 .. table:: Miss interval against tracker depth
 
-   =====  ===================  ==========================  ===============
-   N      Target 160/N         Memory at 160 after AR      Bank limit
-   =====  ===================  ==========================  ===============
-   16     10.0 cycles          10.5 cycles                 2 cycles
-   32     5.0 cycles           5.25 cycles                 2 cycles
-   48     3.33 cycles          3.5 cycles                  2 cycles
-   =====  ===================  ==========================  ===============
+   =====  ============  =======================  ===============  ==========
+   N      Target 160/N  Derived (160 + P)/N      Measured         Bank limit
+   =====  ============  =======================  ===============  ==========
+   16     10.0 cycles   10.6 cycles              not recorded     2 cycles
+   32     5.0 cycles    5.31 cycles              not recorded     2 cycles
+   48     3.33 cycles   3.54 cycles              3.543 cycles     2 cycles
+   =====  ============  =======================  ===============  ==========
 
 4. Memories
 ===========
@@ -628,7 +637,8 @@ the workload run first, so only the named run prints each interval.
                                                           memory answering 160 - P after AR
    ``FIGURE miss_interval_2m_cycles X``       ``misses``  the same for 2 MiB pages
    ``FIGURE miss_interval_at_port_cycles X``  ``misses``  the same for 4 KiB pages, memory answering
-                                                          160 after AR
+                                                          160 after AR, the round trip of the
+                                                          miss target (section 3.3)
    ``FIGURE tracker_depth N``                 every run   ``TRACKER_DEPTH`` of the design
    =========================================  ==========  ===========================================
 
