@@ -158,4 +158,10 @@ command channel stays closed while a full queue holds the BIST completion back.
 ``fabric_rst`` in their own domains, and ``core_rst_fabric`` and
 ``fabric_rst_core``, the other domain's reset seen in each. Units of one domain
 are reset by that domain's reset. The halves of each crossing are reset by
-either reset, in their own clock.
+either reset, in their own clock. ``TABLE_BASE`` and the tracker's count of
+head steps that each entry still owes are reset only while ``core_rst`` and
+``fabric_rst_core`` are both high, so that a core reset alone keeps the
+transitions that it cut after their commit. The shootdown result and the
+acknowledged set on the fabric side are not reset at all: they are loaded by
+the handshake and held through either reset until the core side has taken
+them.

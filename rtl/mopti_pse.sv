@@ -93,6 +93,7 @@ module mopti_pse #(
   logic fabric_rst;
   logic core_rst_fabric;
   logic fabric_rst_core;
+  logic both_rst;
   logic core_half_rst;
   logic fabric_half_rst;
 
@@ -127,6 +128,9 @@ module mopti_pse #(
   // Each half of a crossing is reset by either reset, in its own clock
   assign core_half_rst   = core_rst | fabric_rst_core;
   assign fabric_half_rst = fabric_rst | core_rst_fabric;
+
+  // Both domains in reset at once, as at power-up
+  assign both_rst = core_rst & fabric_rst_core;
 
   // -------------------------------------------------------------------------
   // Unit connections
@@ -300,6 +304,7 @@ module mopti_pse #(
   ) u_core (
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .both_rst         (both_rst),
     .scan_en          (scan_en),
     .cmdq_empty       (cmdq_empty),
     .cmdq_pop         (cmdq_pop),
@@ -372,6 +377,7 @@ module mopti_pse #(
   pse_cfg u_cfg (
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .both_rst         (both_rst),
     .scan_en          (scan_en),
     .cfg_req_valid    (cfg_req_valid),
     .cfg_req_write    (cfg_req_write),

@@ -7,6 +7,7 @@ module pse_cfg
 (
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        both_rst,
   input  logic        scan_en,
 
   // Access from the dispatch
@@ -238,7 +239,9 @@ module pse_cfg
   // -------------------------------------------------------------------------
   // Table base
   // -------------------------------------------------------------------------
-  assign table_base_load = core_rst | (access & cfg_req_write & (cfg_req_register == REG_TABLE_BASE));
+  // A core reset alone keeps the base, since the transitions that it cut
+  // after their commit finish in this table.
+  assign table_base_load = both_rst | (~core_rst & access & cfg_req_write & (cfg_req_register == REG_TABLE_BASE));
 
   pse_clock_gate u_table_base_gate (
     .clk         (core_clk),
@@ -248,7 +251,7 @@ module pse_cfg
   );
 
   always_ff @(posedge table_base_clk) begin
-    if (core_rst) begin
+    if (both_rst) begin
       table_base <= '0;
     end else begin
       table_base <= cfg_req_data;

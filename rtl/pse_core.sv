@@ -9,6 +9,7 @@ module pse_core
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         both_rst,
   input  logic         scan_en,
 
   // Command queue
@@ -166,6 +167,7 @@ module pse_core
   logic         result_final;
   logic         result_shootdown;
   logic [2:0]   result_next_step;
+  logic [1:0]   result_counts_left;
   logic [15:0]  result_owner;
   logic [39:0]  result_frame;
 
@@ -248,6 +250,7 @@ module pse_core
   ) u_tracker (
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .both_rst         (both_rst),
     .scan_en          (scan_en),
     .new_valid        (new_valid),
     .new_opcode       (new_opcode),
@@ -298,6 +301,7 @@ module pse_core
     .result_final     (result_final),
     .result_shootdown (result_shootdown),
     .result_next_step (result_next_step),
+    .result_counts_left (result_counts_left),
     .result_owner     (result_owner),
     .done_valid       (done_valid),
     .done_index       (done_index),
@@ -403,6 +407,7 @@ module pse_core
     .result_final       (result_final),
     .result_shootdown   (result_shootdown),
     .result_next_step   (result_next_step),
+    .result_counts_left (result_counts_left),
     .result_owner       (result_owner),
     .result_frame       (result_frame)
   );

@@ -153,8 +153,10 @@ module pse_flush_seq
         end
 
         // A fabric reset ended the exchange. It is answered once that reset
-        // is over, and the owed bits are gone with it.
+        // is over, and the owed bits are gone with it. The reset holds the
+        // acknowledged set, so it has settled through the synchronizer by then.
         C_ABORT: begin
+          acked_seen <= acked_seen | acked_core;
           if (!fabric_rst_core) begin
             if (operation) begin
               release_done  <= 1'b1;
@@ -162,7 +164,7 @@ module pse_flush_seq
             end else begin
               sd_rsp_valid  <= 1'b1;
               sd_rsp_status <= ST_SD_ABORTED;
-              sd_rsp_agents <= held_mask & ~acked_seen;
+              sd_rsp_agents <= held_mask & ~(acked_seen | acked_core);
             end
             core_state <= C_RESPOND;
           end
@@ -272,20 +274,22 @@ module pse_flush_seq
   assign pending_now = fabric_mask & ~acked_now;
   assign timeout_hit = (elapsed == fabric_timeout);
 
+  // The result and the acknowledged set are data qualified by the done
+  // level. They change only between handshakes and a reset leaves them as
+  // they are, so the core side reads them stable whenever it sees done or
+  // the reset.
   always_ff @(posedge fabric_clk) begin
     if (handshake_rst) begin
       fabric_state  <= F_IDLE;
       sd_valid      <= 1'b0;
       ack_window    <= 1'b0;
-      acked         <= '0;
       elapsed       <= '0;
       done_fabric   <= 1'b0;
-      result_code   <= RESULT_OK;
-      result_agents <= '0;
     end else begin
       ack_window <= sd_valid;
       case (fabric_state)
         F_IDLE: begin
+          acked <= '0;
           if (load) begin
             fabric_state <= F_CHECK;
           end
@@ -329,7 +333,6 @@ module pse_flush_seq
         end
 
         default: begin
-          acked <= '0;
           if (!request_fabric) begin
             done_fabric  <= 1'b0;
             fabric_state <= F_IDLE;

@@ -9,6 +9,7 @@ module pse_tracker
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         both_rst,
   input  logic         scan_en,
 
   // New command at C2
@@ -71,6 +72,7 @@ module pse_tracker
   input  logic         result_final,
   input  logic         result_shootdown,
   input  logic [2:0]   result_next_step,
+  input  logic [1:0]   result_counts_left,
   input  logic [15:0]  result_owner,
 
   // Write accepted
@@ -283,16 +285,32 @@ module pse_tracker
   // ---------------------------------------------------------------------------
   // Completion pick
   // ---------------------------------------------------------------------------
+  // In turn by index, starting above the entry released last, so a ready
+  // completion waits for at most N - 1 others.
   logic [N-1:0] complete_first;
+  logic [N-1:0] complete_above;
   logic [N-1:0] release_entry;
   logic [5:0]   release_index;
   logic         release_valid;
+  logic [5:0]   release_last;
 
-  assign complete_first = N'(first_one(64'(is_complete)));
+  for (genvar n = 0; n < N; n++) begin : g_complete_above
+    assign complete_above[n] = is_complete[n] && (6'(n) > release_last);
+  end
+
+  assign complete_first = (complete_above != '0) ? N'(first_one(64'(complete_above))) : N'(first_one(64'(is_complete)));
   assign cpl_valid = (is_complete != '0);
   assign release_valid = cpl_valid && cpl_grant;
   assign release_entry = release_valid ? complete_first : '0;
   assign release_index = onehot_index(64'(complete_first));
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      release_last <= 6'(N - 1);
+    end else if (release_valid) begin
+      release_last <= release_index;
+    end
+  end
 
   always_comb begin
     logic [1:0]  opcode;
@@ -315,8 +333,9 @@ module pse_tracker
   // ---------------------------------------------------------------------------
   // Shootdown request
   // ---------------------------------------------------------------------------
-  // One shootdown at a time, lowest entry first. The request holds until
-  // taken and the entry waits for the response pulse.
+  // One shootdown at a time, in the order in which the reclaims became
+  // ready. Two that become ready in one cycle enter lower index first. The
+  // request holds until taken and the entry waits for the response pulse.
   logic         sd_active;
   logic [5:0]   sd_index;
   logic [N-1:0] sd_first;
@@ -324,8 +343,48 @@ module pse_tracker
   logic         sd_pick;
   logic [N-1:0] sd_respond;
 
-  assign sd_first = N'(first_one(64'(is_sd_ready)));
-  assign sd_pick = !sd_active && (is_sd_ready != '0);
+  logic [5:0]   sd_order [64];
+  logic [5:0]   sd_head;
+  logic [5:0]   sd_tail;
+  logic         sd_from_result;
+  logic         sd_from_done;
+  logic         sd_done_first;
+  logic [5:0]   sd_enter_first;
+  logic [5:0]   sd_enter_second;
+  logic [5:0]   sd_next;
+
+  assign sd_from_result = operand_valid && result_shootdown && !result_write;
+  assign sd_from_done = done_valid && done_shootdown && !done_final;
+  assign sd_done_first = sd_from_done && (!sd_from_result || (done_index < operand_index));
+  assign sd_enter_first = sd_done_first ? done_index : operand_index;
+  assign sd_enter_second = sd_done_first ? operand_index : done_index;
+
+  always_ff @(posedge core_clk) begin
+    if (sd_from_result || sd_from_done) begin
+      sd_order[sd_tail] <= sd_enter_first;
+    end
+    if (sd_from_result && sd_from_done) begin
+      sd_order[sd_tail + 6'd1] <= sd_enter_second;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      sd_head <= '0;
+      sd_tail <= '0;
+    end else begin
+      sd_tail <= sd_tail + 6'(sd_from_result) + 6'(sd_from_done);
+      if (sd_pick) begin
+        sd_head <= sd_head + 6'd1;
+      end
+    end
+  end
+
+  assign sd_next = sd_order[sd_head];
+  for (genvar n = 0; n < N; n++) begin : g_sd_first
+    assign sd_first[n] = (sd_next == 6'(n));
+  end
+  assign sd_pick = !sd_active && (sd_head != sd_tail);
   assign sd_start = sd_pick ? sd_first : '0;
 
   for (genvar n = 0; n < N; n++) begin : g_sd_respond
@@ -368,7 +427,7 @@ module pse_tracker
 
   always_ff @(posedge core_clk) begin
     if (sd_pick) begin
-      sd_index <= onehot_index(64'(sd_first));
+      sd_index <= sd_next;
       sd_req_asid <= sd_pick_asid;
       sd_req_page <= sd_pick_page;
       sd_req_size <= sd_pick_size;
@@ -385,15 +444,21 @@ module pse_tracker
   logic        holder_gone;
   logic        released;
   logic [5:0]  released_index;
+  logic [N-1:0] silent_free;
+  logic        released_silent;
 
   assign free_padded = 64'(is_free);
   assign holder_gone = free_padded[outcome_holder];
 
+  // An entry kept through a core reset leaves with no completion. Every
+  // waiter then looks up again, since any of them may have waited for it.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       released <= 1'b0;
+      released_silent <= 1'b0;
     end else begin
       released <= release_valid;
+      released_silent <= (silent_free != '0);
     end
   end
 
@@ -412,11 +477,17 @@ module pse_tracker
     logic   dynamic_write;
     state_t after_result;
     state_t next_state;
+    logic [1:0] write_counts;
+    logic [1:0] counts_left;
+    logic [1:0] counts_next;
+    logic       kept;
+    logic       silent;
+    logic [2:0] restart_step;
 
     assign outcome_here = outcome_valid && (outcome_miss || outcome_conflict) && (outcome_index == 6'(n));
     assign operand_here = operand_valid && (operand_index == 6'(n));
     assign done_here = done_valid && (done_index == 6'(n));
-    assign wake_here = released && (entry_wait[n] == released_index);
+    assign wake_here = (released && (entry_wait[n] == released_index)) || released_silent;
     assign dynamic_write = allocate[n] || operand_here || outcome_here || sd_respond[n];
 
     // Every step that writes waits for the scheduler to accept the write
@@ -470,7 +541,9 @@ module pse_tracker
           end
         end
         WRITE: begin
-          if (done_here && done_final) begin
+          if (done_here && done_final && silent) begin
+            next_state = FREE;
+          end else if (done_here && done_final) begin
             next_state = COMPLETE;
           end else if (done_here && done_shootdown) begin
             next_state = SD_READY;
@@ -501,9 +574,36 @@ module pse_tracker
       endcase
     end
 
+    // Head counts owed by a transition whose commit was accepted, zero in a
+    // free entry. A core reset alone keeps an entry that owes, which then
+    // finishes its head steps with no completion. The counts are not reset,
+    // so a handshake in the reset's first edge still counts, and the reset,
+    // which lasts several cycles, reads them registered to keep the write
+    // response off its path.
+    assign counts_next = done_here ? write_counts : counts_left;
+    assign kept = !both_rst && (counts_left != 2'b00);
+    assign restart_step = counts_left[0] ? STEP_M_COUNT : STEP_G_COUNT;
+    assign silent_free[n] = (entry_state[n] == WRITE) && done_here && done_final && silent;
+
+    always_ff @(posedge core_clk) begin
+      if (both_rst) begin
+        counts_left <= 2'b00;
+      end else begin
+        counts_left <= counts_next;
+      end
+    end
+
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
-        entry_state[n] <= FREE;
+        silent <= kept;
+      end else if (is_free[n]) begin
+        silent <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        entry_state[n] <= kept ? READY : FREE;
       end else begin
         entry_state[n] <= next_state;
       end
@@ -562,12 +662,25 @@ module pse_tracker
     logic [1:0]  hold_way;
     logic [5:0]  wait_index;
 
+    // The step is clocked apart, since a reset that keeps the entry sets it.
+    // A free entry loads the first step in every cycle, which keeps the late
+    // take signal off its multiplexer.
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        step <= restart_step;
+      end else if (operand_here) begin
+        step <= result_next_step;
+      end else if (is_free[n]) begin
+        step <= new_step;
+      end
+    end
+
     // Allocation takes the last arm, so the late take signal reaches only
     // the clock gate enable and not the data multiplexers. An entry that is
     // allocated has no other event in the same cycle.
     always_ff @(posedge entry_clock_dynamic[n]) begin
       if (operand_here) begin
-        step <= result_next_step;
+        write_counts <= result_counts_left;
         payload <= result_payload;
         status <= result_status[3:0];
         if (result_shootdown) begin
@@ -581,7 +694,6 @@ module pse_tracker
         status <= sd_rsp_status[3:0];
         payload <= {6'd0, sd_rsp_agents};
       end else begin
-        step <= new_step;
         asid <= new_asid;
         payload <= '0;
         status <= '0;

@@ -29,6 +29,7 @@ module pse_update
   output logic         result_final,
   output logic         result_shootdown,
   output logic [2:0]   result_next_step,
+  output logic [1:0]   result_counts_left,
   output logic [15:0]  result_owner,
   output logic [39:0]  result_frame
 );
@@ -225,10 +226,20 @@ module pse_update
   assign hidden_page = (command_step == STEP_PAGE) && entry.assigned && entry.immutable;
   assign refused_page = hidden_page && !is_assign && !(is_validate && entry.busy);
 
+  // A head step after the commit reads its head again after an error
+  // response, and keeps the status and payload of the page step.
+  logic head_count_step;
+  logic read_again;
+
+  assign head_count_step = (command_step == STEP_M_COUNT) || (command_step == STEP_G_COUNT);
+  assign read_again = operand_error && head_count_step;
+
   always_comb begin
     result_status = check_status;
     result_payload = command_payload;
-    if (operand_error) begin
+    if (read_again) begin
+      result_status = ST_OK;
+    end else if (operand_error) begin
       result_status = ST_MEMORY_ERROR;
       result_payload = '0;
     end else if (hidden_page) begin
@@ -285,9 +296,31 @@ module pse_update
         result_final = 1'b1;
       end
     endcase
-    if (operand_error || !check_passed) begin
+    if (read_again) begin
+      result_next_step = command_step;
+      result_final = 1'b0;
+    end else if (operand_error || !check_passed) begin
       result_final = 1'b1;
       result_shootdown = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head counts still owed once this write is accepted
+  // ---------------------------------------------------------------------------
+  // Bit 0 stands for the 2 MiB head and bit 1 for the 1 GiB head. The write
+  // of the page by an assign, or of the unassigned entry by a reclaim,
+  // commits the transition.
+  logic commit_step;
+
+  assign commit_step = ((command_step == STEP_PAGE) && is_assign) || (command_step == STEP_CLEAR);
+
+  always_comb begin
+    result_counts_left = 2'b00;
+    if (commit_step) begin
+      result_counts_left = {!size_is_1g, size_is_4k};
+    end else if (command_step == STEP_M_COUNT) begin
+      result_counts_left = 2'b10;
     end
   end
 

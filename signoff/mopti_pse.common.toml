@@ -102,7 +102,7 @@ reason = "the shootdown request is held stable from before the request level ris
 [[crossing]]
 scheme = "qualified"
 from   = ["u_flush_seq.result_code", "u_flush_seq.result_agents"]
-reason = "the shootdown result is held from before the done level rises, and the core side takes it on the synchronized done"
+reason = "the shootdown result is loaded at the fabric edge at which the done level rises and keeps its value, through a reset too, until the next request, which the core side raises only after it has taken the result on the synchronized done"
 
 [[crossing]]
 scheme = "qualified"
