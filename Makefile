@@ -29,20 +29,18 @@ NETLIST     := $(SYNTH_BUILD)/synth/mopti_pse.v
 ECO_RESULTS := $(BUILD)/results/asap7/mopti_pse/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/mopti_pse/eco
 
-# The layout that the views, pictures, own checks and sign-off take: eco1,
-# release 1.2's with functional ECO 1, or eco, release 1.1's as the repair
-# stage left it. Each has its own sign-off configuration.
-LAYOUT         ?= eco1
+# The layout that the views, pictures, own checks and sign-off take: the
+# routed database as the repair stage left it
+LAYOUT         := eco
 LAYOUT_RESULTS := $(BUILD)/results/asap7/mopti_pse/$(LAYOUT)
 LAYOUT_DONE    := $(STAMPS)/$(LAYOUT).done
-CONFIG_NAME    := $(GRADE_NAME)$(if $(filter eco1,$(LAYOUT)),_eco1)
+CONFIG_NAME    := $(GRADE_NAME)
 BASE_CONFIG    := signoff/$(GRADE_NAME).toml
-SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+SIGNOFF_CONFIG := $(BASE_CONFIG)
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(CONFIG_NAME)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks$(GRADE_SUFFIX)$(if $(filter eco1,$(LAYOUT)),_eco1)
-LAYOUT_BENCH   := BENCH=$(if $(filter eco1,$(LAYOUT)),$(CURDIR)/build/eco1/source/tb,tb)
-LAYOUT_SOURCE  := $(if $(filter eco1,$(LAYOUT)),SOURCE_COPY=$(CURDIR)/build/eco1/source)
+OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks$(GRADE_SUFFIX)
+LAYOUT_BENCH   := BENCH=tb
 SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC    := $(CURDIR)/constraints/flow.sdc
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
@@ -303,52 +301,31 @@ signoff-grade: $(LAYOUT_DONE)
 	grep -qE '^own_checks: (PASS|OPEN)' $(OWN_CHECKS_OUT)/summary.txt && exit $$status
 
 # Release 1.0 and then the grade, one sign-off run at a time, after both
-# layouts are built, with ECO 1 unless LAYOUT=eco. Each DRC window check
-# needs its grade's passing run. Both then run side by side on their own
-# processors, since the check gives each processor a fixed share of the
-# windows, and one started beside the grade's run on four processors ran for
-# two hours after all else had ended. A failing step stops none of the later
-# ones.
+# layouts are built. Each DRC window check needs its grade's passing run.
+# Both then run side by side on their own processors, since the check gives
+# each processor a fixed share of the windows, and one started beside the
+# grade's run on four processors ran for two hours after all else had ended.
+# A failing step stops none of the later ones.
 SIGNOFF_JOBS    ?= 8
 DRC_CPUS        := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:7])))')
 DRC_GRADE_CPUS  := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[7:])))')
-ECO1_STAGES      = $(if $(filter eco1,$(LAYOUT)),$(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory GRADE=900 eco1,true)
-ECO1_PROOFS      = $(if $(filter eco1,$(LAYOUT)),{ $(MAKE) --no-print-directory eco1-equivalence; first=$$?; \
-                   $(MAKE) --no-print-directory GRADE=900 eco1-equivalence; second=$$?; \
-                   test $$first -eq 0 && test $$second -eq 0; },true)
 
 ifeq ($(GRADE),)
 signoff: $(STAMPS)/eco.done
 	@test -n "$(DRC_GRADE_CPUS)" || { echo "signoff: FAIL fewer than eight processors for the DRC window checks"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=900 eco
-	sha256sum --check eco/release_1_1.sha256; base=$$?; \
-	$(ECO1_STAGES); stages=$$?; \
 	$(MAKE) --no-print-directory signoff-grade; release=$$?; \
 	$(MAKE) --no-print-directory GRADE=900 signoff-grade; grade=$$?; \
-	$(ECO1_PROOFS); proofs=$$?; \
 	taskset -c $(DRC_CPUS) $(MAKE) --no-print-directory drc-windows > $(BUILD)/drc_windows_$(LAYOUT).log 2>&1 & drc=$$!; \
 	taskset -c $(DRC_GRADE_CPUS) $(MAKE) --no-print-directory GRADE=900 drc-windows; grade_drc=$$?; \
 	wait $$drc; release_drc=$$?; tail -3 $(BUILD)/drc_windows_$(LAYOUT).log; \
-	echo "signoff: exit status of the base check $$base, the ECO stages $$stages, release 1.0 $$release," \
-	    "its DRC windows $$release_drc, grade 900 $$grade, its DRC windows $$grade_drc," \
-	    "the own equivalence proofs $$proofs ($(LAYOUT) layouts)"; \
-	test $$base -eq 0 && test $$stages -eq 0 && test $$release -eq 0 && test $$release_drc -eq 0 && \
-	    test $$grade -eq 0 && test $$grade_drc -eq 0 && test $$proofs -eq 0
+	echo "signoff: exit status of release 1.0 $$release, its DRC windows $$release_drc," \
+	    "grade 900 $$grade, its DRC windows $$grade_drc"; \
+	test $$release -eq 0 && test $$release_drc -eq 0 && test $$grade -eq 0 && test $$grade_drc -eq 0
 else
 signoff: signoff-grade
 	$(MAKE) --no-print-directory drc-windows
 endif
-
-# Release 1.1's sign-off of both bases, which the release record holds as
-# long as their routed DEFs equal release 1.1's
-.PHONY: signoff-base check-base
-signoff-base:
-	$(MAKE) --no-print-directory LAYOUT=eco signoff
-
-# Both bases against release 1.1's routed DEFs
-check-base: $(STAMPS)/eco.done
-	$(MAKE) --no-print-directory GRADE=900 eco
-	sha256sum --check eco/release_1_1.sha256
 
 # The kit's deck on every window of 10 um, since sign-off draws 59 of the 294
 # windows in a run. The rules that the passing sign-off run lists among the
@@ -356,18 +333,10 @@ check-base: $(STAMPS)/eco.done
 drc-windows: $(LAYOUT_DONE)
 	python3 scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds $(SIGNOFF_OUT) --work $(BUILD)/drc_windows_$(LAYOUT)
 
-# The same check on the windows where the ECO 1 layout differs from release
-# 1.1's, whose every window passed. It takes a tenth of the time of the whole.
-.PHONY: drc-windows-changed
-drc-windows-changed: $(LAYOUT_DONE)
-	windows=$$(python3 scripts/changed_windows.py $(ECO_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.def | tail -1) && \
-	python3 scripts/drc_windows.py $(LAYOUT_RESULTS)/6_final.gds $(SIGNOFF_OUT) --work $(BUILD)/drc_windows_changed \
-	    --windows $$windows
-
 # Own checks of the layout after the ECO, with the placed design and the scan
 # chain report of its build
 own-checks: $(LAYOUT_DONE)
-	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) $(LAYOUT_BENCH) $(LAYOUT_SOURCE) GRADE=$(GRADE) \
+	OWN_CHECKS_OUT=$(OWN_CHECKS_OUT) $(GRADE_LIMITS) $(LAYOUT_BENCH) GRADE=$(GRADE) \
 	    GRT_LOG=$(BUILD)/logs/asap7/mopti_pse/base/5_1_grt.log scripts/own_checks.sh $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v \
 	    $(LAYOUT_RESULTS)/6_final.spef $(BUILD)/mopti_pse.place.def $(wildcard $(REPORTS)/scan_chains.rpt)
 
@@ -387,9 +356,3 @@ all: views picture
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory GRADE=900 views picture
 endif
-
-# ---------------------------------------------------------------------------
-# Functional ECO 1
-# ---------------------------------------------------------------------------
-
-include eco/eco1.mk

@@ -6,7 +6,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-steps=(function eco1 place own-checks floorplan placed equivalence early place-900 floorplan-900 placed-900 early-900)
+steps=(function place own-checks floorplan placed equivalence early place-900 floorplan-900 placed-900 early-900)
 rm -rf build/ci/status
 mkdir -p build/ci/status
 for name in "${steps[@]}"; do
@@ -99,14 +99,10 @@ placed_step() {
     fi
 }
 
-# Function, from the sources, and the patched copy of ECO 1: the lock of both
-# ECO configurations and the design and bench of the 800 MHz one
+# Function, from the sources
 function_lane() {
     step function taskset -c "$function_cpus" \
         signoff run signoff/mopti_pse.toml -j "$function_jobs" --only lock,design,bench,coverage,mutants
-    step eco1 taskset -c "$function_cpus" bash -c "make eco1-source && \
-        signoff run signoff/mopti_pse_eco1.toml -j $function_jobs --only lock,design,bench && \
-        signoff run signoff/mopti_pse_900_eco1.toml -j $function_jobs --only lock"
 }
 
 # Checks of the placed design

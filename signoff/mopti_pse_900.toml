@@ -35,3 +35,38 @@ sdc  = ["constraints/grade_900/bist.sdc"]
 # one, and the bench takes the first that it finds.
 [power]
 workload = "test=virus +period_ns=1.111"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Each patch undoes one rule of the RTL, which the bench must catch: the two
+# halves of the check order and payload on immutable pages, then the
+# committed transitions, the two arbiters and the held shootdown result.
+[[fault]]
+patch = "tests/faults/immutable_release_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/immutable_keeps_payload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_reset_frees.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/head_error_ends.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shootdown_lowest_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/completion_lowest_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fabric_reset_clears_result.patch"
+fails = "bench"
