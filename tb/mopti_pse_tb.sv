@@ -281,7 +281,7 @@ module mopti_pse_tb;
         return 1'b1;
       end
     end
-    return 1'b0;
+    return cut_holds_tag(tag);
   endfunction
 
   function automatic int unsigned send(bit [127:0] word, int status = -1, longint payload = -1);
@@ -2360,7 +2360,7 @@ module mopti_pse_tb;
 
   // Wait until whatever survived the reset has finished, then take the
   // memory as the model's table
-  task automatic settle(string where);
+  task automatic settle(string where, int quiet = 300);
     longint start;
     start = core_cycle;
     while ((send_queue.size() > 0 || live_pending() > 0 || writes_outstanding > 0 || reads_outstanding > 0 ||
@@ -2370,7 +2370,14 @@ module mopti_pse_tb;
     if (core_cycle - start >= 20000) begin
       fail($sformatf("%s: the engine did not settle after the reset", where));
     end
-    wait_core(300);
+
+    // Committed transitions finish their head steps after the walk
+    start = core_cycle;
+    while (committed_owed() > 0 && core_cycle - start < 3000) begin
+      @(posedge core_clk);
+    end
+    wait_core(quiet);
+    finish_committed(where);
     settle_after_reset(where);
   endtask
 
@@ -2395,7 +2402,8 @@ module mopti_pse_tb;
           counters_known = 1'b0;
         end
         if (kind != RESET_FABRIC) begin
-          reset_registers();
+          reset_registers(kind == RESET_CORE);
+          core_reset_cut(kind == RESET_BOTH);
         end
         if (next_command) begin
           void'(send_reset_validate());

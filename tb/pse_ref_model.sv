@@ -27,6 +27,19 @@ package pse_ref_model_pkg;
     bit [51:0]  read_address  [$];
     bit         memory_error;
 
+    // Index in the write lists of the write that commits the transition,
+    // -1 when there is none
+    int         commit_write;
+
+    // Reads before the commit that the memory answered with an error
+    // response, as the scoreboard saw them, and a reclaim's read of its page
+    // again after the busy write
+    bit         faulted [bit [51:0]];
+    bit         clear_faulted;
+
+    // Head counts that disagree with the owned pages, from check_counts
+    string      count_report;
+
     // -----------------------------------------------------------------------
     // Image access
     // -----------------------------------------------------------------------
@@ -116,18 +129,32 @@ package pse_ref_model_pkg;
       payload         = '0;
       needs_shootdown = 1'b0;
       memory_error    = 1'b0;
+      commit_write    = -1;
       write_address.delete();
       write_data.delete();
       read_address.delete();
     endfunction
 
-    // A read answered with an error response ends the command
+    function void clear_faults();
+      faulted.delete();
+      clear_faulted = 1'b0;
+    endfunction
+
+    // A read before the commit answered with an error response ends the
+    // command
     local function bit [127:0] read_step(bit [51:0] address);
       read_address.push_back(address);
-      if (read_error_address.exists(address)) begin
+      if (faulted.exists(address) || read_error_address.exists(address)) begin
         memory_error = 1'b1;
         status       = ST_MEMORY_ERROR;
       end
+      return peek(address);
+    endfunction
+
+    // A head step after the commit reads its head again after an error
+    // response, so it always finishes
+    local function bit [127:0] head_read(bit [51:0] address);
+      read_address.push_back(address);
       return peek(address);
     endfunction
 
@@ -220,13 +247,14 @@ package pse_ref_model_pkg;
 
       written         = owned_entry(word[31:16], size, 1'b0, word[34], word[119:80]);
       written[92:64]  = entry[92:64];
+      commit_write    = write_address.size();
       write_step(page_address, written);
 
       if (size == SIZE_4K) begin
-        write_step(address_2m, add_count_2m(read_step(address_2m), 1));
+        write_step(address_2m, add_count_2m(head_read(address_2m), 1));
       end
       if (size != SIZE_1G) begin
-        write_step(address_1g, add_count_1g(read_step(address_1g), 1));
+        write_step(address_1g, add_count_1g(head_read(address_1g), 1));
       end
 
       entry   = peek(page_address);
@@ -330,14 +358,24 @@ package pse_ref_model_pkg;
         return;
       end
 
+      // The page is read again before its unassigned write, and an error
+      // response there leaves it busy
+      if (clear_faulted) begin
+        memory_error = 1'b1;
+        status       = ST_MEMORY_ERROR;
+        payload      = '0;
+        return;
+      end
+
       entry          = peek(page_address);
       entry[63:0]    = '0;
+      commit_write   = write_address.size();
       write_step(page_address, entry);
       if (size == SIZE_4K) begin
-        write_step(address_2m, add_count_2m(read_step(address_2m), -1));
+        write_step(address_2m, add_count_2m(head_read(address_2m), -1));
       end
       if (size != SIZE_1G) begin
-        write_step(address_1g, add_count_1g(read_step(address_1g), -1));
+        write_step(address_1g, add_count_1g(head_read(address_1g), -1));
       end
       entry   = peek(page_address);
       status  = ST_OK;
@@ -347,36 +385,53 @@ package pse_ref_model_pkg;
     // -----------------------------------------------------------------------
     // Table consistency: head counts against the owned pages of a region
     // -----------------------------------------------------------------------
+    // Every head in the range is checked, also one whose region owns nothing
+    // and whose count should be zero. The first faults go to count_report.
     function int check_counts(bit [39:0] table_base, bit [39:0] first_frame, int frames);
       int         faults;
       int         count_2m [bit [39:0]];
       int         count_1g [bit [39:0]];
       bit [127:0] entry;
       bit [39:0]  frame;
-      faults = 0;
+      faults       = 0;
+      count_report = "";
       foreach (image[address]) begin
         entry = image[address];
         frame = (address - {table_base, 12'h000}) >> 4;
         if (frame < first_frame || frame >= first_frame + frames) begin
           continue;
         end
+        if (!count_2m.exists(head_2m(frame))) begin
+          count_2m[head_2m(frame)] = 0;
+        end
+        if (!count_1g.exists(head_1g(frame))) begin
+          count_1g[head_1g(frame)] = 0;
+        end
         if (entry[0] && entry[5:4] == SIZE_4K) begin
-          count_2m[head_2m(frame)] = count_2m.exists(head_2m(frame)) ? count_2m[head_2m(frame)] + 1 : 1;
+          count_2m[head_2m(frame)]++;
         end
         if (entry[0] && entry[5:4] != SIZE_1G) begin
-          count_1g[head_1g(frame)] = count_1g.exists(head_1g(frame)) ? count_1g[head_1g(frame)] + 1 : 1;
+          count_1g[head_1g(frame)]++;
         end
       end
       foreach (count_2m[head]) begin
         entry = peek(entry_address(table_base, head));
         if (entry[73:64] != count_2m[head]) begin
           faults++;
+          if (faults <= 4) begin
+            count_report = {count_report, $sformatf(" count_2m of %h is %0d for %0d owned pages;", head, entry[73:64],
+                                                    count_2m[head])};
+          end
         end
       end
       foreach (count_1g[head]) begin
         entry = peek(entry_address(table_base, head));
         if (entry[92:74] != count_1g[head]) begin
           faults++;
+          if (faults <= 4) begin
+            count_report = {count_report, $sformatf(" count_1g of %h is %0d for %0d owned pages;", head, entry[92:74],
+                                                    count_1g[head])};
+          end
         end
       end
       return faults;

@@ -56,6 +56,7 @@ module pse_tb_axi_memory (
     bit [127:0] snapshot;
     longint     due;
     realtime    taken_at;
+    bit [1:0]   response;
   } read_t;
 
   typedef struct {
@@ -81,10 +82,33 @@ module pse_tb_axi_memory (
   int            aw_started;
   int            w_started;
 
+  // Ready outputs, which fall with core_rst_n: the scheduler in reset
+  // accepts nothing, so a write that it took is one that the engine saw taken
+  logic          aw_ready;
+  logic          w_ready;
+  logic          ar_ready;
+
+  assign axi_awready = aw_ready && core_rst_n;
+  assign axi_wready  = w_ready && core_rst_n;
+  assign axi_arready = ar_ready && core_rst_n;
+
+  // -------------------------------------------------------------------------
+  // Faults and delays of single reads, set by the tests
+  // -------------------------------------------------------------------------
+  // The next error_count[A] reads of address A are answered with
+  // error_code[A] (SLVERR when none is given), and the next read of A with
+  // an entry in slow_read waits that many cycles instead of the drawn
+  // latency. read_error_percent answers that share of all reads with SLVERR
+  // or DECERR.
+  int            error_count [bit [51:0]];
+  bit [1:0]      error_code  [bit [51:0]];
+  int            slow_read   [bit [51:0]];
+  int            read_error_percent = 0;
+
   initial begin
-    axi_awready = 1'b0;
-    axi_wready  = 1'b0;
-    axi_arready = 1'b0;
+    aw_ready    = 1'b0;
+    w_ready     = 1'b0;
+    ar_ready    = 1'b0;
     axi_bvalid  = 1'b0;
     axi_bid     = '0;
     axi_bresp   = '0;
@@ -140,9 +164,9 @@ module pse_tb_axi_memory (
       ar_waiting  <= 1'b0;
       aw_started  = 0;
       w_started   = 0;
-      axi_awready <= 1'b0;
-      axi_wready  <= 1'b0;
-      axi_arready <= 1'b0;
+      aw_ready    <= 1'b0;
+      w_ready     <= 1'b0;
+      ar_ready    <= 1'b0;
       axi_bvalid  <= 1'b0;
       axi_rvalid  <= 1'b0;
     end
@@ -276,16 +300,35 @@ module pse_tb_axi_memory (
           fail($sformatf("AR id %0d reused while its read is outstanding", axi_arid));
         end
         latency       = random_range(memory_latency_min, memory_latency_max);
+        if (slow_read.exists(axi_araddr)) begin
+          latency = slow_read[axi_araddr];
+          slow_read.delete(axi_araddr);
+        end
         read.id       = axi_arid;
         read.address  = axi_araddr;
         read.snapshot = memory_peek(axi_araddr);
         read.taken_at = $realtime;
         read.due      = (latency_from_arvalid ? arvalid_since : cycle) + latency - 1;
+        read.response = 2'b00;
+
+        // The answer of a faulted read is chosen here, so that the log
+        // tells each read's response when the read is taken
+        if (error_count.exists(axi_araddr)) begin
+          read.response = error_code.exists(axi_araddr) ? error_code[axi_araddr] : 2'b10;
+          error_count[axi_araddr]--;
+          if (error_count[axi_araddr] <= 0) begin
+            error_count.delete(axi_araddr);
+            error_code.delete(axi_araddr);
+          end
+        end
+        else if (read_error_percent > 0 && chance(read_error_percent)) begin
+          read.response = chance(50) ? 2'b11 : 2'b10;
+        end
         reads.push_back(read);
         record.address     = axi_araddr;
         record.id          = axi_arid;
         record.accepted_at = $realtime;
-        record.error       = read_error_address.exists(axi_araddr);
+        record.error       = read_error_address.exists(axi_araddr) || read.response != 2'b00;
         reads_log.push_back(record);
         ar_count++;
         reads_outstanding++;
@@ -324,14 +367,19 @@ module pse_tb_axi_memory (
                      $realtime, reads[pick].id, reads[pick].address, reads[pick].taken_at, reads[pick].snapshot,
                      memory_peek(reads[pick].address));
           end
-          axi_rresp  <= read_error_address.exists(reads[pick].address) ? 2'b10 : 2'b00;
+          if (reads[pick].response != 2'b00) begin
+            axi_rresp <= reads[pick].response;
+          end
+          else begin
+            axi_rresp <= read_error_address.exists(reads[pick].address) ? 2'b10 : 2'b00;
+          end
           reads.delete(pick);
         end
       end
 
-      axi_awready <= chance(awready_percent);
-      axi_wready  <= chance(wready_percent);
-      axi_arready <= chance(arready_percent);
+      aw_ready <= chance(awready_percent);
+      w_ready  <= chance(wready_percent);
+      ar_ready <= chance(arready_percent);
     end
   end
 

@@ -59,11 +59,55 @@ package pse_tb_scoreboard_pkg;
   bit           touched_since_invalidate [bit [51:0]];
   int unsigned  cold_reads;
 
+  // Reads answered with an error response, copied from the read log. Each is
+  // put down to the command whose entry was read during its life, so a test
+  // with read errors keeps one command at a time on each entry.
+  read_record_t error_reads [$];
+  int unsigned  error_read_index [$];
+  int unsigned  reads_scanned;
+  bit [51:0]    unretried [$];
+  int unsigned  head_retries;
+
+  // -------------------------------------------------------------------------
+  // Transitions cut by a core reset
+  // -------------------------------------------------------------------------
+  // A transition whose commit was accepted before a core reset alone keeps
+  // running without a completion. Each one is kept with the head writes it
+  // still owes.
+  typedef struct {
+    int unsigned serial;
+    bit [127:0]  word;
+    bit [51:0]   address [$];
+    bit [127:0]  data    [$];
+    int          next;
+    bit          finished;
+  } committed_t;
+
+  typedef enum int {CUT_DROPPED, CUT_BUSY, CUT_COMMITTED, CUT_FINISHED} cut_t;
+
+  // A transition that had made every write may still complete, with the
+  // result that it had
+  typedef struct {
+    int unsigned serial;
+    bit [127:0]  word;
+    bit [7:0]    status;
+    bit [39:0]   payload;
+  } finished_t;
+
+  committed_t   committed_cut [$];
+  finished_t    finished_cut [$];
+  cut_t         cut_outcome [int unsigned];
+  bit           core_cut_open;
+  realtime      core_cut_at;
+
   // -------------------------------------------------------------------------
   // Set-up
   // -------------------------------------------------------------------------
-  function automatic void reset_registers();
-    mirror_table_base = '0;
+  // TABLE_BASE is kept through a core reset alone
+  function automatic void reset_registers(bit keep_table_base = 1'b0);
+    if (!keep_table_base) begin
+      mirror_table_base = '0;
+    end
     mirror_agent_mask = 16'hFFFF;
     mirror_sd_timeout = 24'(SD_TIMEOUT_RESET);
     mirror_bist       = '0;
@@ -243,6 +287,103 @@ package pse_tb_scoreboard_pkg;
   endfunction
 
   // -------------------------------------------------------------------------
+  // Read errors of a transition
+  // -------------------------------------------------------------------------
+  function automatic void collect_error_reads();
+    while (reads_scanned < reads_log.size()) begin
+      if (reads_log[reads_scanned].error) begin
+        error_reads.push_back(reads_log[reads_scanned]);
+        error_read_index.push_back(reads_scanned);
+      end
+      reads_scanned++;
+    end
+  endfunction
+
+  // Error responses to the command's own entries before its commit end it,
+  // and those after the commit are head steps that read again. A reclaim's
+  // page read after its busy write, or after its shootdown began, is the
+  // read of the unassigned step. Returns the errors after the commit, and
+  // lists in unretried the heads not read again after one.
+  function automatic int gather_faults(command_t command, realtime at);
+    bit [39:0] page;
+    bit [51:0] page_address;
+    bit [51:0] own [$];
+    realtime   commit_at;
+    realtime   busy_at;
+    bit        has_commit;
+    bit        has_busy;
+    int        episode;
+    bit        is_reclaim;
+    int        retries;
+
+    retries = 0;
+    unretried.delete();
+    collect_error_reads();
+    model.clear_faults();
+    page         = command.word[79:40];
+    page_address = entry_address(command.table_base, page);
+    is_reclaim   = (command.word[3:0] == OP_RECLAIM);
+    own.push_back(page_address);
+    if (command.word[3:0] != OP_VALIDATE) begin
+      own.push_back(entry_address(command.table_base, head_2m(page)));
+      own.push_back(entry_address(command.table_base, head_1g(page)));
+    end
+
+    has_commit = 1'b0;
+    has_busy   = 1'b0;
+    commit_at  = at;
+    busy_at    = at;
+    foreach (writes_unclaimed[i]) begin
+      if (writes_unclaimed[i].address == page_address && writes_unclaimed[i].accepted_at >= command.accepted_at) begin
+        if (is_reclaim && writes_unclaimed[i].data[3] && !has_busy && !has_commit) begin
+          has_busy = 1'b1;
+          busy_at  = writes_unclaimed[i].accepted_at;
+        end
+        if (!has_commit && command.word[3:0] == OP_ASSIGN && writes_unclaimed[i].data[0]) begin
+          has_commit = 1'b1;
+          commit_at  = writes_unclaimed[i].accepted_at;
+        end
+        if (!has_commit && is_reclaim && !writes_unclaimed[i].data[0]) begin
+          has_commit = 1'b1;
+          commit_at  = writes_unclaimed[i].accepted_at;
+        end
+      end
+    end
+    episode = is_reclaim ? find_episode(page) : -1;
+
+    foreach (error_reads[i]) begin
+      bit mine;
+      mine = 1'b0;
+      foreach (own[k]) begin
+        mine = mine || (error_reads[i].address == own[k]);
+      end
+      if (error_reads[i].accepted_at < command.accepted_at || error_reads[i].accepted_at > at || !mine) begin
+        continue;
+      end
+      if (has_commit && error_reads[i].accepted_at > commit_at) begin
+        bit again;
+        again = 1'b0;
+        for (int r = error_read_index[i] + 1; r < reads_log.size(); r++) begin
+          again = again || (reads_log[r].address == error_reads[i].address && reads_log[r].accepted_at <= at);
+        end
+        if (!again) begin
+          unretried.push_back(error_reads[i].address);
+        end
+        retries++;
+      end
+      else if (is_reclaim && ((has_busy && error_reads[i].accepted_at > busy_at) ||
+                              (!has_busy && episode >= 0 && error_reads[i].accepted_at > episodes[episode].rise_at))) begin
+        model.clear_faulted = 1'b1;
+      end
+      else begin
+        model.faulted[error_reads[i].address] = 1'b1;
+      end
+    end
+    head_retries += retries;
+    return retries;
+  endfunction
+
+  // -------------------------------------------------------------------------
   // Transition completion
   // -------------------------------------------------------------------------
   function automatic void check_transition(command_t command, bit [63:0] completion, realtime at,
@@ -263,6 +404,14 @@ package pse_tb_scoreboard_pkg;
                      command.word[3:0], command.word[79:40]);
     page = command.word[79:40];
     mask = command.agent_mask;
+    if (gather_faults(command, at) > 0 && completion[23:16] == ST_MEMORY_ERROR) begin
+      fail($sformatf("%s: completed with MEMORY_ERROR after an error response to a head step after its commit, which must read its head again (interface specification, section 8.1)",
+                     who));
+    end
+    foreach (unretried[i]) begin
+      fail($sformatf("%s: completed without reading head %h again after an error response to its step after the commit (interface specification, section 8.1)",
+                     who, unretried[i]));
+    end
 
     case (command.word[3:0])
       OP_ASSIGN:   model.evaluate_assign(command.word, command.table_base);
@@ -367,6 +516,7 @@ package pse_tb_scoreboard_pkg;
 
     status  = model.status;
     payload = model.payload;
+    model.clear_faults();
   endfunction
 
   // -------------------------------------------------------------------------
@@ -383,6 +533,7 @@ package pse_tb_scoreboard_pkg;
     string     who;
 
     completions_seen++;
+    absorb_committed();
     index = -1;
     foreach (pending[i]) begin
       if (pending[i].word[15:4] == completion[15:4]) begin
@@ -391,6 +542,27 @@ package pse_tb_scoreboard_pkg;
       end
     end
     if (index < 0) begin
+      foreach (finished_cut[i]) begin
+        if (finished_cut[i].word[15:4] == completion[15:4]) begin
+          who = $sformatf("seq %0d tag %h word %h", finished_cut[i].serial, completion[15:4], finished_cut[i].word);
+          if (completion[3:0] != finished_cut[i].word[3:0] || completion[23:16] != finished_cut[i].status ||
+              completion[63:24] != finished_cut[i].payload) begin
+            fail($sformatf("%s: completion %h after the core reset, expected status %h payload %h", who, completion,
+                           finished_cut[i].status, finished_cut[i].payload));
+          end
+          completion_word[finished_cut[i].serial] = completion;
+          completion_at[finished_cut[i].serial]   = at;
+          finished_cut.delete(i);
+          return;
+        end
+      end
+      foreach (committed_cut[i]) begin
+        if (committed_cut[i].word[15:4] == completion[15:4]) begin
+          fail($sformatf("completion %h for seq %0d, which had committed before a core reset: such a transition finishes its head steps without a completion (interface specification, section 10.2)",
+                         completion, committed_cut[i].serial));
+          return;
+        end
+      end
       fail($sformatf("completion %h carries tag %h of no command in flight", completion, completion[15:4]));
       return;
     end
@@ -505,6 +677,8 @@ package pse_tb_scoreboard_pkg;
     writes_unclaimed.delete();
     episodes.delete();
     flushes.delete();
+    committed_cut.delete();
+    finished_cut.delete();
   endfunction
 
   // Commands caught by a reset may or may not have run
@@ -514,12 +688,214 @@ package pse_tb_scoreboard_pkg;
     end
   endfunction
 
+  function automatic string cut_name(command_t command);
+    return $sformatf("seq %0d %s of page %h", command.serial, command.word[3:0] == OP_ASSIGN ? "assign" : "reclaim",
+                     command.word[79:40]);
+  endfunction
+
+  // A core reset has closed the scheduler. Each assign or reclaim in flight,
+  // in command order, is judged by the writes that the scheduler had taken:
+  // before its commit it is dropped, after its last write it is done and may
+  // still complete, and in between it keeps running without a completion and
+  // owes its head writes. The model holds the whole effect of the last two.
+  // A reset of both domains drops every transition.
+  function automatic void core_reset_cut(bit both);
+    command_t   kept [$];
+    bit [127:0] saved [bit [51:0]];
+    int         matched [$];
+    bit         taken [int];
+    bit         explained [int];
+    int         from;
+    int         found;
+    committed_t cut;
+    finished_t  done;
+    bit [3:0]   opcode;
+
+    core_cut_open = 1'b1;
+    core_cut_at   = $realtime;
+    foreach (pending[i]) begin
+      opcode = pending[i].word[3:0];
+      cut_outcome[pending[i].serial] = CUT_DROPPED;
+      if (both || pending[i].malformed || !(opcode inside {OP_ASSIGN, OP_RECLAIM})) begin
+        kept.push_back(pending[i]);
+        continue;
+      end
+
+      saved = model.image;
+      model.clear_faults();
+      if (opcode == OP_ASSIGN) begin
+        model.evaluate_assign(pending[i].word, pending[i].table_base);
+      end
+      else begin
+        model.evaluate_reclaim_start(pending[i].word, pending[i].table_base);
+        if (model.needs_shootdown) begin
+          model.evaluate_reclaim_finish(pending[i].word, pending[i].table_base, ST_OK, 16'h0);
+        end
+      end
+
+      // The command's writes that the scheduler took, in order, past those
+      // of the commands before it
+      matched.delete();
+      from = 0;
+      for (int j = 0; j < model.write_address.size(); j++) begin
+        found = -1;
+        for (int w = from; w < writes_unclaimed.size(); w++) begin
+          if (!taken.exists(w) && writes_unclaimed[w].address == model.write_address[j] &&
+              writes_unclaimed[w].accepted_at >= pending[i].accepted_at) begin
+            found = w;
+            break;
+          end
+        end
+        if (found < 0) begin
+          break;
+        end
+        if (writes_unclaimed[found].data != model.write_data[j]) begin
+          fail($sformatf("%s: memory write to %h is %h, expected %h", cut_name(pending[i]), model.write_address[j],
+                         writes_unclaimed[found].data, model.write_data[j]));
+        end
+        matched.push_back(found);
+        taken[found] = 1'b1;
+        from = found + 1;
+      end
+
+      if (model.commit_write < 0 || matched.size() <= model.commit_write) begin
+        if (matched.size() > 0) begin
+          cut_outcome[pending[i].serial] = CUT_BUSY;
+        end
+        model.image = saved;
+        kept.push_back(pending[i]);
+        continue;
+      end
+
+      // These writes are explained, and go once the loop is over
+      foreach (matched[m]) begin
+        explained[matched[m]] = 1'b1;
+      end
+      if (matched.size() == model.write_address.size()) begin
+        cut_outcome[pending[i].serial] = CUT_FINISHED;
+        done.serial  = pending[i].serial;
+        done.word    = pending[i].word;
+        done.status  = model.status;
+        done.payload = model.payload;
+        finished_cut.push_back(done);
+        continue;
+      end
+
+      cut_outcome[pending[i].serial] = CUT_COMMITTED;
+      cut.serial   = pending[i].serial;
+      cut.word     = pending[i].word;
+      cut.next     = 0;
+      cut.finished = 1'b0;
+      cut.address.delete();
+      cut.data.delete();
+      for (int j = matched.size(); j < model.write_address.size(); j++) begin
+        cut.address.push_back(model.write_address[j]);
+        cut.data.push_back(model.write_data[j]);
+      end
+      committed_cut.push_back(cut);
+
+      // Whether the counter takes a transition without a completion is
+      // left open
+      counters_known = 1'b0;
+      if (trace) begin
+        $display("%0t CUT %s committed, %0d head writes owed", $realtime, cut_name(pending[i]), cut.address.size());
+      end
+    end
+
+    for (int w = writes_unclaimed.size() - 1; w >= 0; w--) begin
+      if (explained.exists(w)) begin
+        writes_unclaimed.delete(w);
+      end
+    end
+    pending = kept;
+    model.clear_faults();
+  endfunction
+
+  // Index of the first write to an address accepted since the core reset,
+  // from index from on
+  function automatic int write_since_cut(bit [51:0] address, int from);
+    for (int w = from; w < writes_unclaimed.size(); w++) begin
+      if (writes_unclaimed[w].address == address && writes_unclaimed[w].accepted_at > core_cut_at) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Writes that committed transitions owe, taken from the writes accepted
+  // since the core reset in their order, before a later command to the same
+  // head claims its own
+  function automatic void absorb_committed();
+    int found;
+    foreach (committed_cut[c]) begin
+      while (!committed_cut[c].finished && committed_cut[c].next < committed_cut[c].address.size()) begin
+        found = write_since_cut(committed_cut[c].address[committed_cut[c].next], 0);
+        if (found < 0) begin
+          break;
+        end
+        if (writes_unclaimed[found].data != committed_cut[c].data[committed_cut[c].next]) begin
+          fail($sformatf("seq %0d, committed before the core reset, wrote head %h as %h, expected %h",
+                         committed_cut[c].serial, committed_cut[c].address[committed_cut[c].next],
+                         writes_unclaimed[found].data, committed_cut[c].data[committed_cut[c].next]));
+        end
+        writes_unclaimed.delete(found);
+        committed_cut[c].next++;
+      end
+      if (committed_cut[c].next == committed_cut[c].address.size()) begin
+        committed_cut[c].finished = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic int committed_owed();
+    int owed;
+    absorb_committed();
+    owed = 0;
+    foreach (committed_cut[c]) begin
+      if (!committed_cut[c].finished) begin
+        owed += committed_cut[c].address.size() - committed_cut[c].next;
+      end
+    end
+    return owed;
+  endfunction
+
+  function automatic bit cut_holds_tag(bit [11:0] tag);
+    foreach (committed_cut[c]) begin
+      if (committed_cut[c].word[15:4] == tag) begin
+        return 1'b1;
+      end
+    end
+    foreach (finished_cut[c]) begin
+      if (finished_cut[c].word[15:4] == tag) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Every committed transition must have written its heads
+  function automatic void finish_committed(string where);
+    absorb_committed();
+    foreach (committed_cut[c]) begin
+      if (committed_cut[c].finished) begin
+        continue;
+      end
+      for (int j = committed_cut[c].next; j < committed_cut[c].address.size(); j++) begin
+        fail($sformatf("%s: seq %0d %s of page %h had committed before the core reset, but never wrote head %h (expected %h) after it: a committed transition finishes its head steps after a core reset (interface specification, section 10.2)",
+                       where, committed_cut[c].serial, committed_cut[c].word[3:0] == OP_ASSIGN ? "assign" : "reclaim",
+                       committed_cut[c].word[79:40], committed_cut[c].address[j], committed_cut[c].data[j]));
+      end
+      committed_cut[c].finished = 1'b1;
+    end
+  endfunction
+
   // After a reset has settled: a dropped validate left its entry as it was or
   // as it would be, then the model takes the memory as it is.
   function automatic void settle_after_reset(string where);
     bit [127:0] previous;
     bit [127:0] after;
     bit [51:0]  address;
+    model.clear_faults();
     foreach (pending[i]) begin
       if (!pending[i].may_drop) begin
         fail($sformatf("%s: seq %0d accepted after the reset never completed", where, pending[i].serial));
@@ -536,6 +912,18 @@ package pse_tb_scoreboard_pkg;
       end
     end
     pending.delete();
+
+    // After a core reset only the committed transitions and new commands
+    // write, and each of their writes has been claimed
+    if (core_cut_open) begin
+      foreach (writes_unclaimed[i]) begin
+        if (writes_unclaimed[i].accepted_at > core_cut_at) begin
+          fail($sformatf("%s: memory write %h = %h at %0t after the core reset explained by no command", where,
+                         writes_unclaimed[i].address, writes_unclaimed[i].data, writes_unclaimed[i].accepted_at));
+        end
+      end
+      core_cut_open = 1'b0;
+    end
     model.copy_from_memory();
     writes_unclaimed.delete();
     foreach (episodes[i]) begin
