@@ -1110,7 +1110,8 @@ module mopti_pse_tb;
     drain("tracker depth");
     every_entry();
 
-    // R9: memory answers 160 - P cycles after arvalid
+    // Memory answers 160 - P cycles after arvalid, so that the interval
+    // shows the engine's own share P of a miss
     count = 600;
     void'($value$plusargs("miss_commands=%d", count));
     memory_latency_min   = 160 - MISS_SHARE_P;
@@ -1126,10 +1127,11 @@ module mopti_pse_tb;
                      interval_4k));
     end
 
-    // R9: the same stream with memory answering 160 cycles after AR
+    // R9: the miss target's round trip, memory answering 160 cycles after
+    // arvalid rises
     memory_latency_min   = 160;
     memory_latency_max   = 160;
-    latency_from_arvalid = 1'b0;
+    latency_from_arvalid = 1'b1;
     miss_stream(40'h38_0000, 40'h1, SIZE_4K, count, "miss_interval_at_port_cycles", interval_2m);
     heads_in_one_set();
   endtask
