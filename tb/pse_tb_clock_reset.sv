@@ -14,6 +14,7 @@ module pse_tb_clock_reset (
   import pse_tb_pkg::*;
 
   realtime fabric_phase;
+  realtime fabric_slip = 0.0;
 
   initial begin
     realtime period;
@@ -50,8 +51,17 @@ module pse_tb_clock_reset (
     forever begin
       #(fabric_period_ns / 2.0);
       fabric_clk = ~fabric_clk;
+      if (!fabric_clk && fabric_slip > 0.0) begin
+        #(fabric_slip);
+        fabric_slip = 0.0;
+      end
     end
   end
+
+  // One longer low phase moves the fabric clock against the core clock
+  task automatic slip_fabric(realtime delay);
+    fabric_slip = delay;
+  endtask
 
   // -------------------------------------------------------------------------
   // Reset control
