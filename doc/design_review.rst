@@ -13,7 +13,7 @@ same plan added the cases S1 to S6, and the testbench found D1 and D2 in the
 design and the mutant check D3 in the specification during the first full
 pass. The latency check of the queues found D4 in the specification. The
 review of the 900 MHz speed grade added R12 to R16, and that of functional
-ECO 1 added R17 to R20. Every finding was fixed in the plan and the
+ECO 1 added R17 to R20. Probes of release 1.2's RTL found R21 to R25. Every finding was fixed in the plan and the
 specifications, or kept with its reason, but for R9, whose target is not met. Later changes to the architecture
 are reviewed the same way.
 
@@ -246,6 +246,55 @@ run records in ``runs/``.
      -
      - the lock check of both ECO configurations in the working checkout
        and in CI
+   * - R21
+     - An assign of 4 KiB page 0x340C06 cut by a core reset after the write
+       of its entry left ``count_2m`` of its 2 MiB head at 0, and a 2 MiB
+       assign of the head then passed, so two owners held the page. A reclaim
+       cut after its unassigned write left the counts at 1 for ever.
+     - high
+     - The page write of an assign and the unassigned write of a reclaim
+       commit the transition. A core reset alone keeps the tracker entry of
+       a committed transition, which finishes its head steps after the walk
+       without a completion, and keeps ``TABLE_BASE`` (interface 4.2 and
+       10.2).
+     - ``resets``
+     - fault ``core_reset_frees``
+   * - R22
+     - An error response to the read of a head after the page write ended
+       the transition with ``MEMORY_ERROR`` and the counts unchanged, with the
+       same two owners or lost region as R21.
+     - high
+     - A head step after the commit reads its head again until the read is
+       OKAY (interface 8.1).
+     - ``rules``
+     - fault ``head_error_ends``
+   * - R23
+     - A reclaim at the highest tracker entry waited at the shootdown port
+       behind 300 later reclaims that took lower entries, and for ever under
+       a steady stream.
+     - medium
+     - Reclaims shoot down in the order in which they became ready, which
+       bounds the head-of-line wait (interface 7.1 and 7.2).
+     - ``shootdown``
+     - fault ``shootdown_lowest_first``
+   * - R24
+     - With a slow completion consumer, a finished command was overtaken by
+       1,437 later ones, since the lowest ready entry always left first.
+     - medium
+     - Ready completions leave in turn by tracker index (interface 7.2).
+     - ``ordering``
+     - fault ``completion_lowest_first``
+   * - R25
+     - A fabric reset just after ``sd_valid`` fell cleared the shootdown
+       result while the core side still saw the done level, which then
+       flushed without every acknowledgement, or named agents that had
+       acknowledged in ``SD_ABORTED``.
+     - high
+     - The result and the acknowledged set are loaded by the handshake and
+       held through either reset until the core side has taken them
+       (interface 10.2).
+     - ``resets``
+     - fault ``fabric_reset_clears_result``
    * - S1
      - After the 2 MiB page at frame 0x200 is assigned to guest A, an assign
        of the 4 KiB frame 0x205 to guest B reads only its own unowned entry
