@@ -489,7 +489,9 @@ because the scheduler orders a read only after writes that it has accepted.
 
 A reclaim that passes its checks works in this order:
 
-1. The busy entry is written, and the AW and W handshakes complete.
+1. The busy entry is written, and the AW and W handshakes complete. A
+   reclaim of a page that is already busy and not validated writes nothing
+   here, since the entry does not change.
 2. ``sd_valid`` rises with ``sd_asid``, ``sd_page`` and ``sd_size`` of the page
    and holds until every agent present in ``AGENT_MASK`` has pulsed its
    ``sd_ack`` bit once. A pulse counts when it is sampled in the
@@ -657,8 +659,7 @@ the design does not meet it. A miss holds its tracker entry for that round trip
 and for ``P``, the engine's own share of a miss, so misses retire one every
 ``(160 + P) / TRACKER_DEPTH`` core cycles. At ``TRACKER_DEPTH`` 48 the
 testbench measures one every 3.543 core cycles against the target's 3.33, in
-the recorded sign-off run at commit e3127ea (run record "Release 1.2", section
-8.1).
+release 1.3's sign-off runs (run record "Release 1.3", section 5).
 
 ``P`` is made of 3 cycles from allocation to ``axi_arvalid``, 5 cycles from the
 read data to the release, and up to 2 cycles in which the allocation and the

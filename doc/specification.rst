@@ -34,7 +34,7 @@ sign-off of the block. Its main figures are listed below.
    Tracker depth N                  48 (planned 32, allowed 16 to 48)
    Validate hit interval            2 core cycles
    Miss interval                    3.543 core cycles at N = 48 (run record
-                                    "Release 1.2", section 8.1) against a
+                                    "Release 1.3", section 5) against a
                                     target of 160/N at a 160-cycle memory round
                                     trip, not met (section 3.3)
    Validate hit latency             8 core cycles, limit 8
@@ -168,8 +168,9 @@ allocation to ``axi_arvalid``, those from the read data to release, and the
 waits for even slots in a stream of misses. ``P`` is 10 core cycles (Mopti-PSE
 interface specification, section 12), so with N entries busy one miss retires
 every (160 + P)/N cycles. At N = 48 the testbench measures 3.543 cycles against
-the target's 3.33, in the recorded sign-off run at commit e3127ea (run record
-"Release 1.2", section 8.1).
+the target's 3.33, in release 1.3's sign-off runs (run record "Release 1.3",
+section 5), and 10.419 at N = 16 in a copy of the RTL and testbench at that
+depth (the same record, section 3).
 
 A miss uses one lookup cycle and, when its data returns, the write cycle of a
 later lookup that missed. In a stream of misses every lookup leaves its write
@@ -177,15 +178,15 @@ cycle free, so each miss costs 2 cycles of the banks. The banks therefore
 limit misses to one every 2 cycles, which 160/N reaches only above N = 80.
 
 The interval at each allowed depth is given below, with memory answering 160
-cycles after ``axi_arvalid``. Only N = 48 has a recorded measurement.
+cycles after ``axi_arvalid``. N = 32 was not measured.
 
 .. table:: Miss interval against tracker depth
 
    =====  ============  =======================  ===============  ==========
    N      Target 160/N  Derived (160 + P)/N      Measured         Bank limit
    =====  ============  =======================  ===============  ==========
-   16     10.0 cycles   10.6 cycles              not recorded     2 cycles
-   32     5.0 cycles    5.31 cycles              not recorded     2 cycles
+   16     10.0 cycles   10.6 cycles              10.419 cycles    2 cycles
+   32     5.0 cycles    5.31 cycles              not measured     2 cycles
    48     3.33 cycles   3.54 cycles              3.543 cycles     2 cycles
    =====  ============  =======================  ===============  ==========
 
