@@ -384,6 +384,203 @@
     end
   endtask
 
+  // Case d: one core reset cuts a transition in every tracker entry, each
+  // after its commit and before its 2 MiB count write. Command k has the 1 GiB
+  // region 500 + k, whose head is alone in cache set k. The reclaims come
+  // first, with the 2 MiB head in set A0 + k and the page in set C0 + k. The
+  // assigns follow in groups of four whose 2 MiB heads and pages all lie in
+  // set 80 + group. The slow page reads of a group hold all four ways of its
+  // set at once, so no 2 MiB head is left there to hit, and each count lookup
+  // either reads memory or waits for a way that another fill holds.
+  function automatic int full_reclaims();
+    return (TRACKER_DEPTH < 8) ? TRACKER_DEPTH : 4 + TRACKER_DEPTH % 4;
+  endfunction
+
+  function automatic bit [39:0] full_head_2m(int index);
+    bit [7:0] set;
+    set = (index < full_reclaims()) ? 8'hA0 + 8'(index) : 8'h80 + 8'((index - full_reclaims()) / 4);
+    return (40'(16'h500 + index) << 18) + (40'(set ^ 8'(index)) << 9);
+  endfunction
+
+  function automatic bit [39:0] full_page(int index);
+    return full_head_2m(index) + ((index < full_reclaims()) ? 40'h060 : 40'h100);
+  endfunction
+
+  function automatic bit [127:0] full_word(int index);
+    if (index < full_reclaims()) begin
+      return reclaim_word(16'h0, SIZE_4K, full_page(index));
+    end
+    return assign_word(16'h0B00 + 16'(index), SIZE_4K, 1'b0, full_page(index), 40'h8_0006 + 40'(index));
+  endfunction
+
+  task automatic cut_full_tracker();
+    int          slow_page;
+    int          slow_count;
+    int          reclaims;
+    bit [39:0]   page         [TRACKER_DEPTH];
+    bit [51:0]   page_address [TRACKER_DEPTH];
+    bit [51:0]   head_address [TRACKER_DEPTH];
+    bit [127:0]  head_before  [TRACKER_DEPTH];
+    int unsigned serial       [TRACKER_DEPTH];
+    realtime     commit_at    [TRACKER_DEPTH];
+    int          page_writes  [TRACKER_DEPTH];
+    int          entry        [TRACKER_DEPTH];
+    bit          armed        [TRACKER_DEPTH];
+    bit          reading      [TRACKER_DEPTH];
+    int          owner        [bit [51:0]];
+    bit          entry_seen   [int];
+    int          committed;
+    int          waiting;
+    int          written;
+    int          scanned;
+    int          k;
+    bit [51:0]   address;
+    realtime     since;
+    realtime     first_commit;
+    realtime     last_commit;
+    longint      start;
+    longint      quiet_from;
+    string       where;
+
+    where      = "core_cut d, every tracker entry cut between its commit and its head writes";
+    slow_page  = 300;
+    slow_count = 4000;
+    reclaims   = full_reclaims();
+
+    // Regions and slow reads
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      page[i]         = full_page(i);
+      page_address[i] = entry_address(40'h0, page[i]);
+      head_address[i] = entry_address(40'h0, full_head_2m(i));
+      owner[page_address[i]] = i;
+      owner[head_address[i]] = i;
+      owner[entry_address(40'h0, head_1g(page[i]))] = i;
+      commit_at[i] = -1.0;
+      entry[i]     = -1;
+      reading[i]   = 1'b0;
+      armed[i]     = (i < reclaims);
+      if (i < reclaims) begin
+        preload_page(40'h0, page[i], 16'h0B00 + 16'(i), SIZE_4K, 40'h8_1006 + 40'(i));
+        u_memory.slow_read[head_address[i]] = slow_count;
+      end
+      else begin
+        u_memory.slow_read[page_address[i]] = slow_page;
+      end
+      head_before[i] = memory_peek(head_address[i]);
+    end
+
+    since   = $realtime;
+    scanned = reads_log.size();
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      serial[i] = send(full_word(i));
+    end
+
+    // Watch the ports until every command has committed and its count
+    // lookup has had time to go. An assign's count read is made slow once its
+    // check read of the same head has gone.
+    committed  = 0;
+    written    = 0;
+    start      = core_cycle;
+    quiet_from = -1;
+    while (written == 0 && core_cycle - start < 8000 && (quiet_from < 0 || core_cycle - quiet_from < 32)) begin
+      @(posedge core_clk);
+      #(0.1);
+      foreach (page_writes[i]) begin
+        page_writes[i] = 0;
+      end
+      foreach (writes_unclaimed[w]) begin
+        address = writes_unclaimed[w].address;
+        if (writes_unclaimed[w].accepted_at <= since || !owner.exists(address)) begin
+          continue;
+        end
+        k = owner[address];
+        if (address == head_address[k]) begin
+          written++;
+        end
+        else if (address == page_address[k]) begin
+          page_writes[k]++;
+          if (commit_at[k] < 0.0 && page_writes[k] == ((k < reclaims) ? 2 : 1)) begin
+            commit_at[k] = writes_unclaimed[w].accepted_at;
+            committed++;
+          end
+        end
+      end
+      while (scanned < reads_log.size()) begin
+        address = reads_log[scanned].address;
+        if (owner.exists(address)) begin
+          k = owner[address];
+          if (entry[k] < 0) begin
+            entry[k] = reads_log[scanned].id;
+          end
+          else if (entry[k] != reads_log[scanned].id) begin
+            fail($sformatf("%s: seq %0d read %h with arid %0d, its first read had arid %0d", where, serial[k], address,
+                           reads_log[scanned].id, entry[k]));
+          end
+          if (address == head_address[k] && commit_at[k] >= 0.0) begin
+            reading[k] = 1'b1;
+          end
+          else if (address == head_address[k] && !armed[k]) begin
+            u_memory.slow_read[address] = slow_count;
+            armed[k] = 1'b1;
+          end
+        end
+        scanned++;
+      end
+      if (committed == TRACKER_DEPTH && quiet_from < 0) begin
+        quiet_from = core_cycle;
+      end
+    end
+    if (written > 0) begin
+      fail($sformatf("%s: a 2 MiB head was written before the reset, %0d of %0d commands had committed", where,
+                     committed, TRACKER_DEPTH));
+    end
+    else if (committed < TRACKER_DEPTH) begin
+      fail($sformatf("%s: %0d of %0d commands had committed after %0d core cycles", where, committed, TRACKER_DEPTH,
+                     core_cycle - start));
+    end
+    first_commit = $realtime;
+    last_commit  = 0.0;
+    waiting      = 0;
+    foreach (commit_at[i]) begin
+      if (commit_at[i] >= 0.0) begin
+        first_commit = (commit_at[i] < first_commit) ? commit_at[i] : first_commit;
+        last_commit  = (commit_at[i] > last_commit) ? commit_at[i] : last_commit;
+        waiting += !reading[i];
+      end
+    end
+    $display("NOTE core_cut d: %0d assigns and %0d reclaims, commits over %0d core cycles, %0d count reads taken and %0d count steps without one at the reset",
+             TRACKER_DEPTH - reclaims, reclaims, $rtoi((last_commit - first_commit) / core_period_ns),
+             committed - waiting, waiting);
+    reset_pulse(RESET_CORE, MIN_RESET_NS, 0.0, 1'b0);
+
+    // A count step that waited for a held way has left its slow read armed,
+    // which would hold the head steps after the walk
+    u_memory.slow_read.delete();
+
+    // Every entry index held a committed transition that owed both heads
+    foreach (entry[i]) begin
+      if (commit_at[i] >= 0.0 && entry[i] >= 0) begin
+        entry_seen[entry[i]] = 1'b1;
+      end
+      if (memory_peek(head_address[i]) != head_before[i]) begin
+        fail($sformatf("%s: head %h was written before the reset acted", where, full_head_2m(i)));
+      end
+    end
+    if (entry_seen.size() != TRACKER_DEPTH) begin
+      fail($sformatf("%s: %0d of %0d tracker entries held a committed command at the reset", where,
+                     entry_seen.size(), TRACKER_DEPTH));
+    end
+    settle(where);
+
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      expect_cut(where, serial[i], CUT_COMMITTED);
+      check_heads(where, 40'h0, page[i], (i < reclaims) ? 0 : 1, (i < reclaims) ? 0 : 1);
+      check_owned(where, 40'h0, page[i], i >= reclaims);
+      void'(send(full_word(i), (i < reclaims) ? ST_NOT_ASSIGNED : ST_ALREADY_ASSIGNED));
+    end
+    drain(where);
+  endtask
+
   // Defaults of the memory, agents and completion port, whatever the run
   // before left, and the engine drained
   task automatic plain_bench(string where);
@@ -438,6 +635,7 @@
     cut_sweep(1'b1, 40'hC0_0000, 24);
     void'(config_write(REG_TABLE_BASE, 40'h0, ST_OK));
     drain("core_cut");
+    cut_full_tracker();
     normal_agents(5, 30);
   endtask
 
