@@ -515,7 +515,8 @@ the next shootdown starts only after the flush of the one before has ended with
 
 An acknowledgement carries no request identity. An agent that did not
 acknowledge a shootdown that timed out, or that was ended by a core reset, owes
-that acknowledgement. Its next ``sd_ack`` pulse pays it and is not counted for
+that acknowledgement. A core reset before ``sd_valid`` rises leaves nothing
+owed. An owing agent's next ``sd_ack`` pulse pays its debt and is not counted for
 any shootdown. A shootdown whose ``AGENT_MASK`` includes an agent that still
 owes is not started, and the reclaim completes with ``AGENT_OWED``. A write of
 ``AGENT_RELEASE`` clears the owed bits that it names, for agents that software
@@ -614,7 +615,7 @@ each reset alone is given below.
 A transition whose commit (section 4.2) the scheduler had accepted before a
 core reset alone acted keeps its tracker entry and its region. It finishes its
 head steps once the invalidation walk is over, with the table base that it
-started with, and returns no completion. Commands to its region wait for it as
+started with, and returns no completion, so ``COUNT_CMDS`` does not count it. Commands to its region wait for it as
 for any command in flight. A command dropped before its commit has changed
 nothing, but for the busy entry of a reclaim. Software sends again each
 command that had no completion: an assign that had committed then fails with
