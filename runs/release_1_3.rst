@@ -225,7 +225,16 @@ Its bench build read the testbench files from the working copy while case
 state (``1 2 MiB heads were written before every command had committed``).
 Release 1.0's run had ended its bench and mutant checks before the edit.
 The committed case passes the same clean runs (resets at seed 1 and 3) on
-the grade's build of the mutant RTL, in 5.8 and 5.1 s.
+the grade's build of the mutant RTL, in 5.8 and 5.1 s. ``signoff run
+signoff/mopti_pse_900.toml --only bench,mutants`` on the committed bench
+(commit 6bd5a02, three jobs beside the DRC window checks) then passed::
+
+    PASS  bench        16 of 16 items passed, 644 s
+    PASS  mutants      2 of 2 items passed, 1053 s
+
+with 28 of 30 mutants caught (93.3%, at least 85) and 19 of 20 of the
+control logic. The survivors are 0, 5 and 101 of the list above; 19 is
+caught.
 
 6. Own checks, views and DRC windows
 ====================================

@@ -54,7 +54,7 @@ abstract SRAM models and are estimates.
 | Validate hit interval | 2 core cycles | 2.000 | 2.000 | bench |
 | Miss interval times depth, memory at 160 cycles after AR | 160 core cycles | 170.06 (3.543 cycles at N = 48): not met | the same bench | bench |
 | Equivalence of the layout with the RTL | proved | 6 of 6 | 6 of 6 | sign-off |
-| Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20; 7 of 7 faults caught | the same bench; mutants see Status | sign-off |
+| Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20 (bench before `core_cut` d); 7 of 7 faults caught | the same; mutants 28 of 30 and 19 of 20 with the committed bench (check run again); 7 of 7 faults caught | sign-off |
 | DRC and LVS | clean | clean (stock markers aside) | clean (stock markers aside) | sign-off |
 | DRC on every 10 um window | clean | see Status | see Status | own check |
 | Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back |
@@ -67,9 +67,10 @@ Release 1.3 is not signed off. Release 1.0's sign-off run ends SIGNOFF OPEN
 with 28 checks passing and the goals check open on the miss target alone,
 which `signoff/pending` lists. The grade's run ended SIGNOFF FAIL on the
 mutant check, whose clean run of the resets test failed because bench case
-`core_cut` d was being added to the working copy during that run; the
-committed bench passes that clean run, and the grade's mutant check run
-again on it is given in the record. Both own check runs are open on the
+`core_cut` d was being added to the working copy during that run. Run again
+on the committed bench (`--only bench,mutants`), the grade's bench passed 16
+of 16 and its mutant check 28 of 30 and 19 of 20, the survivor that case d
+was written for now caught. Both own check runs are open on the
 listed overflow alone.
 
 The five repairs each have a bench test that fails on release 1.2's RTL and
@@ -96,9 +97,9 @@ Still open:
   uncovered. The hit latency check judges the lone validate hit of the hits
   run.
 - Mutants: sign-off's draw leaves survivors in the shootdown request's
-  ready during a core reset, the BIST march state and, before bench case
-  `core_cut` d, a kept entry's exit (record, section 5). No survivor is
-  proved equivalent.
+  ready during a core reset, the BIST march state and a field that the
+  operand arm never writes (record, section 5). No survivor is proved
+  equivalent.
 - The sign-off power check charges the macros the fakeram Liberty power plus
   the configured macro powers, so its macro figure is the higher.
 
