@@ -25,9 +25,10 @@ its page write now finishes its head counts, reclaims shoot down in the order
 in which they became ready, completions leave in turn by tracker index, and a
 fabric reset at the end of a shootdown no longer flushes without every
 acknowledgement (interface specification, sections 4.2, 7, 8.1 and 10.2;
-`runs/release_1_3.rst`). The RTL holds functional ECO 1 itself, so no ECO
-stage follows the layout. The scripts and patches of ECO 1 stay in `eco/`,
-outside the build and CI, and run at commit 2cfb585.
+`runs/release_1_3.rst`). The RTL holds functional ECO 1 itself, so no
+functional ECO follows the layout, and the repair stage on the routed
+database found nothing to repair in either grade. The scripts and patches of
+ECO 1 stay in `eco/`, outside the build and CI, and run at commit 2cfb585.
 
 ## Targets
 
