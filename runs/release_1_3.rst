@@ -9,7 +9,7 @@ Release 1.3 mends five defects of release 1.2's RTL and lays out both speed
 grades anew from it: release 1.0's layout with ``core_clk`` at 1.25 ns and
 the 900 MHz grade with it at 1.111 ns, in the same outline, pins, keep-out,
 macros, grid and bumps. The RTL now holds functional ECO 1 itself, so no
-ECO stage follows the layout. The layouts are signed off with
+functional ECO follows the layout. The layouts are signed off with
 ``signoff/mopti_pse.toml`` and ``signoff/mopti_pse_900.toml``.
 
 2. Repairs and their tests
@@ -268,3 +268,30 @@ test-views-checks`` saw 23 of 23 bad inputs refused in each.
 CI's own checks of the placed design were run on the working build:
 ``make equivalence`` proved the placed netlist equal to the RTL in 28 s,
 and ``make check-floorplan check-placed`` passed.
+
+7. Open and not run
+===================
+
+* The miss goal is open (section 3), so no run with the release bars was
+  made: it would fail on that listed item.
+* Route overflow of 3 and 9 gcell edges is listed; no floorplan or setting
+  trial was run on this netlist.
+* The bench never makes two reclaims ready in one core cycle, so the tie
+  rule of the shootdown order and the second entry of its queue are
+  untested (the two uncovered lines). ``sd_order`` rests on the lowest free
+  entry being allocated, and case ``core_cut`` d on the cache's victim
+  choice; both fail loudly if that changes.
+* ``cpl_order`` and the bound of ``sd_order`` allow for the completion
+  path's 17 words and the crossings' cycles, which the specification does
+  not state.
+* ``fabric_cut`` checks resets up to 2 ns after ``sd_valid`` falls and, in
+  part (c), none before the request itself.
+* Mutant survivors 0 and 101 look equivalent (a ready during a core reset,
+  and an arm that never writes the field), and 5 lies in the BIST march
+  state. None is proved.
+* ``make ci`` was not run locally, since the processors were taken by the
+  DRC window checks. Its checks of the placed design (equivalence,
+  floorplan, placement) and its function checks passed on the working
+  build, the latter within sign-off.
+* The depth-16 figure of section 3 comes from a copy of the RTL and bench
+  with the depth changed, outside the repository.
