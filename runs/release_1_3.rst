@@ -265,6 +265,18 @@ shapes. ``make views-readback`` passed at SS, TT and FF in both grades,
 every port within 5 ps of flat timing or pessimistic, and ``make
 test-views-checks`` saw 23 of 23 bad inputs refused in each.
 
+``make signoff`` then ran both DRC window checks side by side, release
+1.0's on seven processors and the grade's on eight, in 63 min. Both passed
+on all 294 windows and the latch-up rule over the whole die::
+
+    drc_windows: 247684 markers in 13 rules that stock blocks break, not judged
+    drc_windows: PASS no judged marker in any of the 294 windows, nor of ACTIVE.LUP.1 over the whole die
+
+and for the grade 249,923 markers in 14 such rules, with the same verdict.
+``make signoff`` ended with status 2, from the grade's sign-off run::
+
+    signoff: exit status of release 1.0 0, its DRC windows 0, grade 900 2, its DRC windows 0
+
 CI's own checks of the placed design were run on the working build:
 ``make equivalence`` proved the placed netlist equal to the RTL in 28 s,
 and ``make check-floorplan check-placed`` passed.

@@ -57,7 +57,7 @@ abstract SRAM models and are estimates.
 | Equivalence of the layout with the RTL | proved | 6 of 6 | 6 of 6 | sign-off |
 | Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20 (bench before `core_cut` d); 7 of 7 faults caught | the same; mutants 28 of 30 and 19 of 20 with the committed bench (check run again); 7 of 7 faults caught | sign-off |
 | DRC and LVS | clean | clean (stock markers aside) | clean (stock markers aside) | sign-off |
-| DRC on every 10 um window | clean | see Status | see Status | own check |
+| DRC on every 10 um window | clean | all 294 windows and latch-up over the die (stock markers aside) | the same | own check |
 | Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back |
 | Abstract of the grade | release 1.0's slot | 814 pins, 54 obstructions | same outline, pins and obstructions | views |
 | Global route overflow | none | 3 edges of one track | 9 edges of one track | own checks |
@@ -86,8 +86,9 @@ Still open:
   entry for the engine's own 10 or so cycles on top of the round trip
   (specification, section 3.3; `signoff/pending`).
 - DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run (a
-  `tool:` row in `signoff/pending`). The own check stands in on every window
-  and the latch-up rule over the whole die.
+  `tool:` row in `signoff/pending`). The own check stands in, and passed on
+  all 294 windows of both layouts and the latch-up rule over the whole die,
+  with no marker but those in the rules that the kit's stock blocks break.
 - Global route overflow: 3 gcell edges of one track in release 1.0's layout
   and 9 in the grade's, beside the upper central data bank and, in the
   grade, below the upper tag banks. Detailed routing ends with no violation.
@@ -105,7 +106,7 @@ Still open:
   the configured macro powers, so its macro figure is the higher.
 
 Closed: the five RTL repairs with their tests and faults, both layouts from
-the RTL, equivalence, the RTL match, gate-level simulation, coverage,
+the RTL, equivalence, DRC on every window, the RTL match, gate-level simulation, coverage,
 crossings, placement, grid, routing, static drop, DRC and LVS of sign-off,
 timing in every mode and corner of both grades, clocks, electrical,
 constraints, the hit interval goal, and the hand-off views of both grades.
