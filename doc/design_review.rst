@@ -218,7 +218,7 @@ run records in ``runs/``.
      - The ECO patches the roots of the result status and payload buses
        with 33 cells in each grade, and no gate is left without loads.
        Equivalence with the synthesized patched copy judges the patch
-       (specification 10.3).
+       (run record "Release 1.2", section 2).
      -
      - the dry run of the ECO stage, from which the frozen bounds are
        written, the equivalence and RTL checks of both ECO sign-off runs,
@@ -231,7 +231,7 @@ run records in ``runs/``.
      - medium
      - Other wires are held where the router allows it, and the count of
        rerouted nets and the skew are judged again on the ECO layout
-       (specification 10.4).
+       (run record "Release 1.2", section 3).
      -
      - the frozen figures of both ECO sign-off runs, and the skew check
        among the own checks of both grades

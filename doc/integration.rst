@@ -17,13 +17,14 @@ interface specification, and the clocks, floorplan and power grid in the
 Mopti-PSE specification. These notes give what the logic around the block,
 the chip floorplan and software must do for the block to work as specified.
 
-Release 1.2 ships both speed grades with functional ECO 1 (Mopti-PSE
-specification, section 10). ECO 1 changes what software learns from a failed
-command to an immutable page (section 4), and the hand-off views are rebuilt
-from the ECO layouts (section 8). The ports, pins, outline, abstract, clocks,
-modes and port budgets are those of release 1.1. The figures in these notes
-were measured on the release 1.1 layouts, on which the ECO is made (section
-10).
+Release 1.3 ships both speed grades laid out from RTL that holds functional
+ECO 1 (Mopti-PSE specification, section 10) and the repairs of the Mopti-PSE
+interface specification, sections 4.2, 7, 8.1 and 10.2. ECO 1 changes what
+software learns from a failed command to an immutable page (section 4), and
+after a core reset software sends again each command that had no completion.
+The ports, pins, outline, abstract, clocks, modes and port budgets are those
+of release 1.1. The figures in these notes were measured on the release 1.1
+layouts (section 10).
 
 2. Scheduler and cache
 ======================
@@ -264,7 +265,7 @@ among the AXI4 pins. Neighbouring pins are at least 0.128 um apart on M6 and
 8. Hand-off views
 =================
 
-A plain ``make`` builds the views below from the ECO 1 layout of each grade
+A plain ``make`` builds the views below from the routed layout of each grade
 and writes them to ``build/flow/views/`` for the 800 MHz layout and to
 ``build/flow_900/views/`` for the 900 MHz grade, the folders of release 1.1,
 with ``MANIFEST.txt`` giving the size and SHA-256 of each. The build fails
@@ -437,9 +438,9 @@ rests.
 10. Timing and power
 ====================
 
-The figures of this section are those of the release 1.1 layouts, on which
-ECO 1 is made. The ECO layouts of release 1.2 are held to the same limits,
-and their timing, power and drop figures stand in the record of release 1.2.
+The figures of this section are those of the release 1.1 layouts. The
+layouts of release 1.3 are held to the same limits, and their timing, power
+and drop figures stand in the record of release 1.3.
 Sections 10.1 and 10.2 give release 1.0, and section 10.3 the 900 MHz grade.
 The figures of sections 10.1 and 10.2 come from the whole sign-off run (``make
 signoff``) of the release 1.0 layout, which a clean checkout of commit

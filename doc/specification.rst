@@ -767,15 +767,13 @@ inside the block's routing obstruction.
 10.1 Change
 -----------
 
-Release 1.2 changes the function once, by an ECO carried onto the routed
-layouts of both speed grades of release 1.1. The released RTL, testbench,
-constraints, layout scripts and routed databases are not touched. The
-security processor marks its own pages immutable, and in release 1.1 a failed
-command to such a page disclosed part of the entry in two ways. The payload
-carried bits 21:0 of the entry as read, which hold the validated bit, the size
-and bits 13:0 of the owner. The order of the checks gave fields away too,
-because a validate compared owner, size and guest page, and a reclaim
-compared size, before immutability was checked.
+Functional ECO 1 changes the function once. The security processor marks its
+own pages immutable, and in release 1.1 a failed command to such a page
+disclosed part of the entry in two ways. The payload carried bits 21:0 of the
+entry as read, which hold the validated bit, the size and bits 13:0 of the
+owner. The order of the checks gave fields away too, because a validate
+compared owner, size and guest page, and a reclaim compared size, before
+immutability was checked.
 
 With ECO 1 a validate checks immutability directly after ``BUSY`` and a
 reclaim directly after ``NOT_ASSIGNED``, and a command that fails at the page
@@ -790,113 +788,25 @@ sixteen codes of the 4-bit status held by the tracker are in use, and a fifth
 status bit would add a register to each of the 48 tracker entries and to each
 of the 16 words of the completion queue.
 
-10.2 Configurations
--------------------
+10.2 Build
+----------
 
-Release 1.2 carries both grades with ECO 1. Each ECO layout is made from its
-grade's release 1.1 routed layout, which the released sources still rebuild
-bit for bit. The items that differ from release 1.1 are listed below, and
-those of section 9 hold otherwise.
+Release 1.2 carried the change as a scripted ECO on the routed layouts of
+both grades of release 1.1, built from a patched copy of the sources. Its
+patches, scripts, configurations and locked limits stay in ``eco/``,
+``scripts/`` and ``signoff/`` outside the build, and run at commit 2cfb585
+(run record "Release 1.2"). From release 1.3 the change is part of ``rtl/``
+and ``tb/``, and both grades are synthesized and laid out from them as
+section 9 gives, and signed off with ``signoff/mopti_pse.toml`` and
+``signoff/mopti_pse_900.toml``.
 
-.. table:: Release 1.1 and ECO 1
-
-   ===========================  =================================  ==========================================
-   Item                         Release 1.1                        Release 1.2, ECO 1
-   ===========================  =================================  ==========================================
-   Sources and testbench        ``rtl/`` and ``tb/``, with the     patched copy in ``build/eco1/source``,
-                                reference model                    from ``eco/rtl.patch`` and
-                                                                   ``eco/tb.patch`` (``make eco1-source``)
-   Netlist for equivalence      synthesis of ``rtl/``              synthesis of the patched copy with
-                                                                   release 1.0's settings
-                                                                   (``make eco1-synth``)
-   Layout                       the grade's routed layout          ECO stage on that layout (``make eco1``,
-                                                                   ``make GRADE=900 eco1``)
-   Layout folder                ``results/asap7/mopti_pse/eco``    ``results/asap7/mopti_pse/eco1``
-                                in the grade's build               in the grade's build
-   Sign-off configuration       ``signoff/mopti_pse.toml``,        ``signoff/mopti_pse_eco1.toml``,
-                                ``signoff/mopti_pse_900.toml``     ``signoff/mopti_pse_900_eco1.toml``
-   Locked limits                ``mopti_pse``, ``mopti_pse_900``   ``mopti_pse_eco1``, ``mopti_pse_900_eco1``,
-                                                                   each equal to its grade's
-   Frozen layout                none                               the grade's release 1.1 routed DEF
-                                                                   (section 10.4)
-   Hand-off views               from the release 1.1 layout        from the ECO layout, in the same folders
-   ===========================  =================================  ==========================================
-
-The ECO configurations read the patched copy's sources, testbench and
-reference model, so the RTL check compares each ECO layout with the patched
-RTL, and the equivalence check with the netlist of ``make eco1-synth``.
-
-10.3 Making the ECO
--------------------
-
-The ECO is a scripted stage on each grade's release 1.1 routed database. A
-dry run first prints the cells and nets that the stage will change. The stage
-then inserts gates at the roots of the update unit's result status and
-payload buses, which it finds in the routed database by their fanout to every
-one of the 48 tracker entries. The gates force ``IMMUTABLE`` on the status and
-zero on the payload under the rules of ECO 1, which need only the command
-kind, the page step, the memory error and the assigned, busy and immutable
-bits of the entry as read. The dry run plans 33 gates in each grade: one AND2
-or OR2 at each of the 26 roots, and seven that form the conditions. A gate fed
-by the page step or the command kind, which come late from the tracker's read
-multiplexer, stands at that net's driver, since a long branch on the net would
-slow every path through it. Every root still drives its new gate, so no gate
-is left without loads, and no other cell changes.
-
-The fan-in cones of the tracker's entry registers are not copied from the
-new netlist. They reach back through the tracker's read multiplexers and field
-compares to about 5,000 cells (estimate), most of them feeding registers that
-do not change.
-
-The block has no spare cells, so the ECO adds cells in the base layers and is
-not a metal-only change. The new cells are placed beside the bus roots with
-every other cell held in place, and only their nets are routed. Other wires
-are held where the router allows it. Fill, GDS and the hand-off views follow
-as for the base layout.
-
-10.4 Frozen layout
-------------------
-
-Each ECO configuration has a frozen table that starts from its grade's
-release 1.1 routed DEF and keeps the ports, pins, pin order, outline, clock
-tree and placement. The new gates take the places of fill and decap cells,
-which the frozen check does not count as placed cells, and the ECO removes no
-gate, so the table excepts nothing. The goals on the cells added, removed and
-moved and on the nets rerouted are written from the dry run: at most the dry
-run's gates and refill cells with a tenth more, its displaced cells, no moved
-cell, and twice the 67 nets that the dry run touches, since the router may
-move neighbouring wires.
-
-Every other limit of the grade holds on the ECO layout: setup and hold in
-every mode at SS and FF, port budgets and port skew, the electrical limits,
-the IR drop at the grade's virus power, DRC and LVS. The router can move
-wires beside the new nets, clock wires among them, so the skew and the count
-of rerouted nets are judged again on the ECO layout and are not taken from
-the base.
-
-10.5 Verification
+10.3 Verification
 -----------------
 
-A directed test of the patched testbench runs assign, validate and reclaim
-on an immutable page with every field right and with each field wrong, and
-on a mutable page with each field wrong. It checks the status and payload of
-every completion against the patched reference model. The test runs inside
-the ``rules`` run and alone as ``+test=immutable``. It must fail on release
-1.1's RTL, where ``scripts/eco1_release_bench.sh`` runs it. Every existing
-test runs on the patched copy.
-
-Each ECO configuration has two fault entries, release 1.1's check order and a
-payload kept on an immutable page, and the testbench must catch both.
-
-10.6 Sign-off
--------------
-
-``make signoff`` rebuilds both base layouts and checks their routed DEFs
-against the SHA-256 of release 1.1's (``e740489a...`` for release 1.0's
-layout and ``5a402d05...`` for the grade's, run record "Release 1.1", section
-1). It then applies the ECO to each and signs off both ECO layouts, each with
-its own checks beside it and with the DRC window check. The bases' own
-sign-off stands in the record of release 1.1, since their DEFs are the same
-bit for bit, and ``make signoff-base`` still runs it. A plain ``make`` builds
-the hand-off views of both ECO layouts. The figures of the ECO layouts stand
-in the record of release 1.2, not in this document.
+A directed test runs assign, validate and reclaim on an immutable page with
+every field right and with each field wrong, and on a mutable page with each
+field wrong. It checks the status and payload of every completion against the
+reference model. The test runs inside the ``rules`` run and alone as
+``+test=immutable``. Both sign-off configurations plant two faults, release
+1.1's check order and a payload kept on an immutable page, and the testbench
+must catch both.
