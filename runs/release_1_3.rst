@@ -301,9 +301,8 @@ and ``make check-floorplan check-placed`` passed.
 * Mutant survivors 0 and 101 look equivalent (a ready during a core reset,
   and an arm that never writes the field), and 5 lies in the BIST march
   state. None is proved.
-* ``make ci`` was not run locally, since the processors were taken by the
-  DRC window checks. Its checks of the placed design (equivalence,
-  floorplan, placement) and its function checks passed on the working
-  build, the latter within sign-off.
+* ``.ci/run`` passed in a fresh clone of commit 3c4300d with an empty
+  ``build/`` and an empty HOME on fifteen processors: 11 steps of 11, in
+  1,243 s. That clone had no locked files beside it.
 * The depth-16 figure of section 3 comes from a copy of the RTL and bench
   with the depth changed, outside the repository.
