@@ -236,6 +236,18 @@ with 28 of 30 mutants caught (93.3%, at least 85) and 19 of 20 of the
 control logic. The survivors are 0, 5 and 101 of the list above; 19 is
 caught.
 
+A whole sign-off run of the grade, ``signoff run signoff/mopti_pse_900.toml``
+with eight jobs at commit ce21dea (the committed bench, the same layout),
+then ended::
+
+    PASS  mutants      2 of 2 items passed, 2524 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 1115 s
+    PASS  record       43 of 43 items passed, 0 s
+    SIGNOFF OPEN mopti_pse_900 (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels
+
+with the same timing, drop and power figures as the first run.
+
 6. Own checks, views and DRC windows
 ====================================
 

@@ -42,3 +42,4 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 26,release_1_2.rst,4f69299,sign-off with the release bars (900 MHz grade with ECO 1 in a fresh clone at 64d2696; equiv a tool row; own proof equivalent; all DRC windows in the clone of 540b039),26.9,0,12.1 (FF),4 on 4 edges,0,17377,58528
 27,release_1_3.rst,1f2fafb,sign-off (release 1.0's layout of release 1.3 on the working build; goals open on the miss target),47.1,0,12.4 (FF),3 on 3 edges,0,17773,62132
 28,release_1_3.rst,1f2fafb,sign-off (900 MHz grade of release 1.3 on the working build; goals open on the miss target; mutants failed during a bench edit),60.5,0,8.9 (FF),9 on 9 edges,0,17901,63926
+29,release_1_3.rst,1f2fafb,whole sign-off of the 900 MHz grade at ce21dea with the committed bench (SIGNOFF OPEN on the miss goal; record 43 of 43),60.5,0,8.9 (FF),9 on 9 edges,0,17901,63926

@@ -66,13 +66,14 @@ abstract SRAM models and are estimates.
 
 Release 1.3 is not signed off. Release 1.0's sign-off run ends SIGNOFF OPEN
 with 28 checks passing and the goals check open on the miss target alone,
-which `signoff/pending` lists. The grade's run ended SIGNOFF FAIL on the
-mutant check, whose clean run of the resets test failed because bench case
-`core_cut` d was being added to the working copy during that run. Run again
-on the committed bench (`--only bench,mutants`), the grade's bench passed 16
-of 16 and its mutant check 28 of 30 and 19 of 20, the survivor that case d
-was written for now caught. Both own check runs are open on the
-listed overflow alone.
+which `signoff/pending` lists. The grade's run in `make signoff` ended
+SIGNOFF FAIL on the mutant check, whose clean run of the resets test failed
+because bench case `core_cut` d was being added to the working copy during
+that run. A whole sign-off run of the grade at commit ce21dea, with the
+committed bench, then ended SIGNOFF OPEN with 29 checks passing (record 43
+of 43 against `runs/signoff.csv`, mutants 28 of 30 and 19 of 20) and the
+goals check open on the miss target alone. Both own check runs are open on
+the listed overflow alone.
 
 The five repairs each have a bench test that fails on release 1.2's RTL and
 passes now, and a planted fault that sign-off's faults check sees caught
