@@ -73,7 +73,9 @@ engine by a write of ``AGENT_RELEASE``.
 
 Software must clear the ownership table in memory before it writes
 ``TABLE_BASE``, because an entry of zero is an unassigned page and the engine
-never initializes the table. It sets ``AGENT_MASK`` to the agents present and
+never initializes the table. It does so again after a reset of both domains,
+since a table kept through one may hold wrong counts (interface specification,
+section 10.2). It sets ``AGENT_MASK`` to the agents present and
 ``SD_TIMEOUT`` to a time-out that the slowest agent meets. A reclaim that
 completes with ``SD_TIMEOUT``, ``AGENT_OWED`` or ``SD_ABORTED`` leaves the page
 busy, and the page can be used again only after a repeated reclaim succeeds.

@@ -621,7 +621,9 @@ nothing, but for the busy entry of a reclaim. Software sends again each
 command that had no completion: an assign that had committed then fails with
 ``ALREADY_ASSIGNED``, a reclaim that had committed with ``NOT_ASSIGNED``, and a
 reclaim that had written busy starts again. A reset of both domains drops the
-committed transitions too.
+committed transitions too, so the counts of their regions may be wrong, and
+software initializes the table again, as at power-up, before it sends a
+transition.
 
 A shootdown is in progress from the reclaim's request until its result reaches
 the core side. A fabric reset before ``sd_valid`` rises ends it with
