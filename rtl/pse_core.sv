@@ -124,6 +124,7 @@ module pse_core
   logic [7:0]   new_set;
   logic         new_slot_ok;
   logic         new_take;
+  logic         new_lookup;
 
   logic         replay_any;
   logic         replay_go;
@@ -142,6 +143,10 @@ module pse_core
   logic [1:0]   outcome_way;
   logic [7:0]   outcome_set;
   logic [5:0]   outcome_holder;
+
+  logic         copy_valid;
+  logic [127:0] copy_entry;
+  logic [127:0] written_entry;
 
   logic         operand_valid;
   logic         operand_error;
@@ -267,6 +272,7 @@ module pse_core
     .new_set          (new_set),
     .new_slot_ok      (new_slot_ok),
     .new_take         (new_take),
+    .new_lookup       (new_lookup),
     .replay_any       (replay_any),
     .replay_go        (replay_go),
     .lookup_index     (lookup_index),
@@ -282,7 +288,10 @@ module pse_core
     .outcome_way      (outcome_way),
     .outcome_set      (outcome_set),
     .outcome_holder   (outcome_holder),
+    .copy_valid       (copy_valid),
+    .copy_entry       (copy_entry),
     .operand_valid    (operand_valid),
+    .operand_error    (operand_error),
     .operand_index    (operand_index),
     .read_opcode      (read_opcode),
     .read_step        (read_step),
@@ -303,6 +312,7 @@ module pse_core
     .result_next_step (result_next_step),
     .result_counts_left (result_counts_left),
     .result_owner     (result_owner),
+    .written_entry    (written_entry),
     .done_valid       (done_valid),
     .done_index       (done_index),
     .done_final       (done_final),
@@ -337,7 +347,7 @@ module pse_core
     .replay_any       (replay_any),
     .replay_go        (replay_go),
     .new_slot_ok      (new_slot_ok),
-    .new_take         (new_take),
+    .new_lookup       (new_lookup),
     .fill_urgent      (fill_urgent),
     .read_count       (read_count),
     .write_count      (write_count),
@@ -354,6 +364,8 @@ module pse_core
     .outcome_way      (outcome_way),
     .outcome_set      (outcome_set),
     .outcome_holder   (outcome_holder),
+    .copy_valid       (copy_valid),
+    .copy_entry       (copy_entry),
     .table_base       (table_base),
     .read_push        (read_push),
     .read_index       (read_index),
@@ -372,6 +384,7 @@ module pse_core
     .result_entry     (result_entry),
     .result_write     (result_write),
     .result_tag_bits  (result_frame[39:8]),
+    .written_entry    (written_entry),
     .count_hit        (count_hit),
     .count_miss       (count_miss),
     .parity_fault     (parity_fault),

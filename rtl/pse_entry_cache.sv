@@ -23,7 +23,7 @@ module pse_entry_cache
   input  logic         replay_any,
   output logic         replay_go,
   output logic         new_slot_ok,
-  input  logic         new_take,
+  input  logic         new_lookup,
   input  logic         fill_urgent,
   input  logic [1:0]   read_count,
   input  logic [2:0]   write_count,
@@ -46,6 +46,10 @@ module pse_entry_cache
   output logic [1:0]   outcome_way,
   output logic [7:0]   outcome_set,
   output logic [5:0]   outcome_holder,
+
+  // Head copy for a count step at C4
+  input  logic         copy_valid,
+  input  logic [127:0] copy_entry,
 
   // Read request at C4
   input  logic [39:0]  table_base,
@@ -72,6 +76,7 @@ module pse_entry_cache
   input  logic [127:0] result_entry,
   input  logic         result_write,
   input  logic [31:0]  result_tag_bits,
+  output logic [127:0] written_entry,
 
   // Events
   output logic         count_hit,
@@ -143,7 +148,7 @@ module pse_entry_cache
     if (core_rst) begin
       c3_valid <= 1'b0;
     end else begin
-      c3_valid <= replay_go || new_take;
+      c3_valid <= replay_go || new_lookup;
     end
   end
 
@@ -290,13 +295,18 @@ module pse_entry_cache
   logic lookup_hit;
   logic lookup_miss;
   logic lookup_conflict;
+  logic copy_take;
 
+  // A count step that misses takes the transition's own copy of its head
+  // and reads no memory. A line in a held way is waited for as before,
+  // since the fill may fail and leave it valid.
   assign any_hit = |way_hit;
   assign held_match = |(way_match & c4_held);
   assign all_held = &c4_held;
   assign lookup_hit = c4_valid && any_hit;
-  assign lookup_miss = c4_valid && !any_hit && !held_match && !all_held;
-  assign lookup_conflict = c4_valid && !any_hit && (held_match || all_held);
+  assign copy_take = c4_valid && copy_valid && !any_hit && !held_match;
+  assign lookup_miss = c4_valid && !any_hit && !held_match && !all_held && !copy_valid;
+  assign lookup_conflict = c4_valid && !any_hit && (held_match || (all_held && !copy_valid));
 
   logic [127:0] hit_data;
   logic [1:0]   hit_way;
@@ -361,14 +371,17 @@ module pse_entry_cache
   assign read_index = c4_index;
   assign read_address = c4_address;
 
-  // A fill takes the C5 slot of a lookup that did not hit, or of no lookup.
-  assign fill_take = phase && fill_valid && !lookup_hit && (write_count <= 3'(WRITE_DEPTH - 1));
+  // A fill takes the C5 slot of a lookup that neither hit nor took its copy,
+  // or of no lookup.
+  assign fill_take = phase && fill_valid && !lookup_hit && !copy_take && (write_count <= 3'(WRITE_DEPTH - 1));
 
   // ---------------------------------------------------------------------------
   // C5 registers
   // ---------------------------------------------------------------------------
   logic       outcome_hit;
+  logic       outcome_copy;
   logic       operand_fill;
+  logic       operand_copy;
   logic [1:0] operand_way;
   logic [7:0] operand_set;
 
@@ -376,6 +389,7 @@ module pse_entry_cache
     if (core_rst) begin
       outcome_valid <= 1'b0;
       outcome_hit <= 1'b0;
+      outcome_copy <= 1'b0;
       outcome_miss <= 1'b0;
       outcome_conflict <= 1'b0;
       operand_valid <= 1'b0;
@@ -383,9 +397,10 @@ module pse_entry_cache
     end else begin
       outcome_valid <= c4_valid;
       outcome_hit <= lookup_hit;
+      outcome_copy <= copy_take;
       outcome_miss <= lookup_miss;
       outcome_conflict <= lookup_conflict;
-      operand_valid <= lookup_hit || fill_take;
+      operand_valid <= lookup_hit || fill_take || copy_take;
       parity_fault <= c4_valid && (way_parity_bad != '0);
     end
   end
@@ -395,16 +410,17 @@ module pse_entry_cache
     outcome_way <= victim_way;
     outcome_set <= c4_set;
     outcome_holder <= conflict_holder;
-    operand_fill <= !lookup_hit;
-    operand_error <= fill_error && !lookup_hit;
-    operand_index <= lookup_hit ? c4_index : fill_index;
-    operand_entry <= lookup_hit ? hit_data : fill_data;
+    operand_fill <= !lookup_hit && !copy_take;
+    operand_copy <= copy_take;
+    operand_error <= fill_error && !lookup_hit && !copy_take;
+    operand_index <= (lookup_hit || copy_take) ? c4_index : fill_index;
+    operand_entry <= lookup_hit ? hit_data : (copy_take ? copy_entry : fill_data);
     operand_way <= hit_way;
     operand_set <= c4_set;
   end
 
   assign count_hit = outcome_hit;
-  assign count_miss = outcome_miss;
+  assign count_miss = outcome_miss || outcome_copy;
 
   // ---------------------------------------------------------------------------
   // C6: bank write
@@ -421,7 +437,7 @@ module pse_entry_cache
     if (core_rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= install || result_write;
+      write_valid <= install || (result_write && !operand_copy);
     end
   end
 
@@ -433,6 +449,8 @@ module pse_entry_cache
     write_tag_word <= tag_word(result_tag_bits);
   end
 
+  assign written_entry = write_data;
+
   // ---------------------------------------------------------------------------
   // Pseudo-LRU
   // ---------------------------------------------------------------------------
@@ -442,7 +460,7 @@ module pse_entry_cache
   logic [2:0] plru_touched;
   logic [7:0] plru_set;
 
-  assign plru_write = operand_valid && !operand_error;
+  assign plru_write = operand_valid && !operand_error && !operand_copy;
   assign plru_set = inval_busy ? walk_set : next_write_set;
 
   always_comb begin

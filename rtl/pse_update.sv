@@ -83,12 +83,12 @@ module pse_update
     check_status = ST_OK;
     case (command_step)
       STEP_G_CHECK: begin
-        if (head_1g_owned) begin
+        if (is_assign && head_1g_owned) begin
           check_status = ST_OVERLAP;
         end
       end
       STEP_M_CHECK: begin
-        if (head_2m_owned) begin
+        if (is_assign && head_2m_owned) begin
           check_status = ST_OVERLAP;
         end
       end
@@ -226,20 +226,10 @@ module pse_update
   assign hidden_page = (command_step == STEP_PAGE) && entry.assigned && entry.immutable;
   assign refused_page = hidden_page && !is_assign && !(is_validate && entry.busy);
 
-  // A head step after the commit reads its head again after an error
-  // response, and keeps the status and payload of the page step.
-  logic head_count_step;
-  logic read_again;
-
-  assign head_count_step = (command_step == STEP_M_COUNT) || (command_step == STEP_G_COUNT);
-  assign read_again = operand_error && head_count_step;
-
   always_comb begin
     result_status = check_status;
     result_payload = command_payload;
-    if (read_again) begin
-      result_status = ST_OK;
-    end else if (operand_error) begin
+    if (operand_error) begin
       result_status = ST_MEMORY_ERROR;
       result_payload = '0;
     end else if (hidden_page) begin
@@ -257,11 +247,17 @@ module pse_update
   // ---------------------------------------------------------------------------
   // Next step
   // ---------------------------------------------------------------------------
+  // A reclaim reads its heads after the shootdown and before the unassigned
+  // write, so that its head steps after the commit have copies to rewrite.
   logic [2:0] after_own_page;
   logic       last_at_own_page;
+  logic [2:0] after_heads;
+  logic [2:0] after_reclaim_page;
 
   assign after_own_page = size_is_4k ? STEP_M_COUNT : STEP_G_COUNT;
   assign last_at_own_page = size_is_1g;
+  assign after_heads = is_reclaim ? STEP_CLEAR : STEP_PAGE;
+  assign after_reclaim_page = size_is_1g ? STEP_CLEAR : STEP_G_CHECK;
 
   always_comb begin
     result_next_step = command_step;
@@ -269,10 +265,10 @@ module pse_update
     result_shootdown = 1'b0;
     case (command_step)
       STEP_G_CHECK: begin
-        result_next_step = size_is_4k ? STEP_M_CHECK : STEP_PAGE;
+        result_next_step = size_is_4k ? STEP_M_CHECK : after_heads;
       end
       STEP_M_CHECK: begin
-        result_next_step = STEP_PAGE;
+        result_next_step = after_heads;
       end
       STEP_PAGE: begin
         if (is_assign) begin
@@ -281,7 +277,7 @@ module pse_update
         end else if (is_validate) begin
           result_final = 1'b1;
         end else begin
-          result_next_step = STEP_CLEAR;
+          result_next_step = after_reclaim_page;
           result_shootdown = 1'b1;
         end
       end
@@ -296,10 +292,7 @@ module pse_update
         result_final = 1'b1;
       end
     endcase
-    if (read_again) begin
-      result_next_step = command_step;
-      result_final = 1'b0;
-    end else if (operand_error || !check_passed) begin
+    if (operand_error || !check_passed) begin
       result_final = 1'b1;
       result_shootdown = 1'b0;
     end

@@ -58,6 +58,10 @@ patch = "tests/faults/head_error_ends.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/head_copy_frames.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/shootdown_lowest_first.patch"
 fails = "bench"
 
