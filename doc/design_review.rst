@@ -13,7 +13,7 @@ same plan added the cases S1 to S6, and the testbench found D1 and D2 in the
 design and the mutant check D3 in the specification during the first full
 pass. The latency check of the queues found D4 in the specification. The
 review of the 900 MHz speed grade added R12 to R16, and that of functional
-ECO 1 added R17 to R20. Probes of release 1.2's RTL found R21 to R25. Every finding was fixed in the plan and the
+ECO 1 added R17 to R20. Probes of release 1.2's RTL found R21 to R25, and one of release 1.3's R26. Every finding was fixed in the plan and the
 specifications, or kept with its reason, but for R9, whose target is not met. Later changes to the architecture
 are reviewed the same way.
 
@@ -264,8 +264,9 @@ run records in ``runs/``.
        the transition with ``MEMORY_ERROR`` and the counts unchanged, with the
        same two owners or lost region as R21.
      - high
-     - A head step after the commit reads its head again until the read is
-       OKAY (interface 8.1).
+     - A head step after the commit reads no memory. It rewrites the cached
+       line or the transition's own copy of the head (interface 4.2, and
+       R26).
      - ``rules``
      - fault ``head_error_ends``
    * - R23
@@ -295,6 +296,20 @@ run records in ``runs/``.
        (interface 10.2).
      - ``resets``
      - fault ``fabric_reset_clears_result``
+   * - R26
+     - After R22's first fix, the head step of a committed assign read its
+       evicted 2 MiB head again after each error response. While the line's
+       fault lasted (30,000 core cycles in the case), neither the assign nor
+       a configuration read behind it completed, and a fault that does not
+       end held them for ever.
+     - high
+     - The engine keeps a copy of every head that a transition reads before
+       its commit. A reclaim reads its heads after the flush and before the
+       unassigned write. Up to 16 transitions hold copies at a time, and one
+       that finds none free waits before its first head read (interface 4.2
+       and 7.2).
+     - ``rules``, ``resets``
+     - faults ``head_error_ends``, ``head_copy_frames``
    * - S1
      - After the 2 MiB page at frame 0x200 is assigned to guest A, an assign
        of the 4 KiB frame 0x205 to guest B reads only its own unowned entry

@@ -244,22 +244,28 @@ Reclaim (opcode 3), page ``P`` of size ``S``:
 2. Once the scheduler has accepted that write, shoot down the translation and
    then flush the key (section 8). If the shootdown fails, complete with its
    status and leave ``P`` busy.
-3. Write ``P`` unassigned: assigned, validated, immutable and busy 0, size,
+3. If ``S`` is below 1 GiB, read the 1 GiB head, and if ``S`` is 4 KiB, read
+   the 2 MiB head. These reads make no check.
+4. Write ``P`` unassigned: assigned, validated, immutable and busy 0, size,
    owner and guest page 0, counts unchanged.
-4. If ``S`` is 4 KiB, decrement ``count_2m`` of the 2 MiB head.
-5. If ``S`` is below 1 GiB, decrement ``count_1g`` of the 1 GiB head.
+5. If ``S`` is 4 KiB, decrement ``count_2m`` of the 2 MiB head.
+6. If ``S`` is below 1 GiB, decrement ``count_1g`` of the 1 GiB head.
 
 A reclaim of a page that is already busy starts again at step 1. A busy page
 refuses assign and validate until a reclaim of it succeeds. This keeps a page
 that an agent may still reach from passing to a new owner.
 
-The write of ``P`` in step 3 of an assign and the write of the unassigned
-entry in step 3 of a reclaim commit the transition: once the scheduler has
-accepted that write, the head steps that follow it always finish, so the
-counts of the heads match the owned pages. Such a head step reads its head
-again after an error response (section 8.1), and finishes after a core reset
-(section 10.2). A failed check or an error response before the commit changes
-nothing, but for the busy entry of a reclaim.
+The write of ``P`` in step 3 of an assign and the write of the unassigned entry
+in step 4 of a reclaim commit the transition: once the scheduler has accepted
+that write, the head steps that follow it always finish, so the counts of the
+heads match the owned pages. The engine keeps a copy of every head that a
+transition reads before its commit, and of every write that the transition
+makes to it, from its first head read until it completes, for up to 16
+transitions at a time (section 7.2). A head step after the commit rewrites the
+cached line when the line is in the entry cache, and the copy when it is not,
+so it reads no memory. It therefore finishes while reads of its head fail, and
+after a core reset (section 10.2). A failed check or an error response before
+the commit changes nothing, but for the busy entry of a reclaim.
 
 4.3 Status codes
 ----------------
@@ -431,6 +437,9 @@ The outcome where requests meet on one resource is listed below.
                                         that missed, or the next free one. After 8
                                         cycles without one it stops one lookup
    Two fills ready                      lower tracker index first
+   Head copies all in use               an assign or reclaim waits in the tracker
+                                        before its first head read until a copy
+                                        is free. Later commands are still taken
    Two reclaims ready to shoot down     one at a time, in the order in which they
                                         became ready. Two that became ready in
                                         one core cycle go lower tracker index
@@ -469,11 +478,9 @@ are outstanding. Every write carries ``awid`` 0, so the scheduler keeps the
 order of all entry writes. The engine asserts ``axi_awvalid`` and
 ``axi_wvalid`` in the same cycle, and ``axi_bready`` and ``axi_rready`` are high
 whenever the engine can take a response. A read with ``rresp`` other than OKAY
-leaves the line invalid and completes its command with ``MEMORY_ERROR``, unless
-it is the read of a head step after the commit (section 4.2): that step reads
-its head again, until a read returns OKAY, so a fault that lasts holds the
-command and its region. Every read or write response other than OKAY is
-counted in ``COUNT_ERRORS``.
+leaves the line invalid and completes its command with ``MEMORY_ERROR``. No
+read is sent after a transition's commit (section 4.2). Every read or write
+response other than OKAY is counted in ``COUNT_ERRORS``.
 
 A transition completes once the scheduler has accepted the write of its last
 changed entry (both the AW and the W handshake). It does not wait for the B
@@ -502,7 +509,8 @@ A reclaim that passes its checks works in this order:
    ``sd_valid`` then stays low for at least one fabric cycle.
 3. When every agent has acknowledged, ``fk_valid`` rises with the owner, page
    and size, and holds until ``fk_ready``. The engine waits for ``fk_done``.
-4. The unassigned entry and the counts are written (section 4.2).
+4. The heads are read, and the unassigned entry and the counts are written
+   (section 4.2).
 5. The completion leaves with ``OK``.
 
 No flush starts before every acknowledgement, and no completion before
