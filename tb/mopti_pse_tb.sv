@@ -2774,6 +2774,7 @@ module mopti_pse_tb;
   // Committed transitions, arbiters and the shootdown result
   // -------------------------------------------------------------------------
 `include "pse_tb_commits.svh"
+`include "pse_tb_copies.svh"
 `include "pse_tb_arbiters.svh"
 
   // -------------------------------------------------------------------------
@@ -2807,8 +2808,10 @@ module mopti_pse_tb;
       "workload":  fork test_workload(); join
       "virus":     fork test_virus(); join
       "hits":      fork test_hits(); join
-      "misses":    fork test_misses(); join
-      "rules":     fork begin test_rules(); test_count_errors(); end join
+      "misses":    fork begin test_misses(); test_copy_wait(); test_copy_frames(); end join
+      "copy_wait":    fork test_copy_wait(); join
+      "copy_frames":  fork test_copy_frames(); join
+      "rules":     fork begin test_rules(); test_count_errors(); test_head_fault(30000, 1'b1); end join
       "immutable": fork test_immutable(); join
       "shootdown": fork begin test_shootdown(); test_sd_order(); end join
       "ordering":  fork begin test_ordering(); test_cpl_order(); end join
@@ -2818,6 +2821,7 @@ module mopti_pse_tb;
       "bist_fail": fork test_bist_fail(); join
       "core_cut":     fork test_core_cut(); join
       "count_errors": fork test_count_errors(); join
+      "head_fault":   fork test_head_fault(30000, 1'b0); join
       "sd_order":     fork test_sd_order(); join
       "cpl_order":    fork test_cpl_order(); join
       "fabric_cut":   fork test_fabric_cut(); join

@@ -32,8 +32,8 @@ package pse_ref_model_pkg;
     int         commit_write;
 
     // Reads before the commit that the memory answered with an error
-    // response, as the scoreboard saw them, and a reclaim's read of its page
-    // again after the busy write
+    // response, as the scoreboard saw them, and a reclaim's reads of its
+    // heads and page after the busy write
     bit         faulted [bit [51:0]];
     bit         clear_faulted;
 
@@ -151,8 +151,9 @@ package pse_ref_model_pkg;
       return peek(address);
     endfunction
 
-    // A head step after the commit reads its head again after an error
-    // response, so it always finishes
+    // A head step after the commit takes the cached line or the
+    // transition's copy of its head and reads no memory, so it always
+    // finishes
     local function bit [127:0] head_read(bit [51:0] address);
       read_address.push_back(address);
       return peek(address);
@@ -358,8 +359,8 @@ package pse_ref_model_pkg;
         return;
       end
 
-      // The page is read again before its unassigned write, and an error
-      // response there leaves it busy
+      // The heads and then the page are read again before the unassigned
+      // write, and an error response to any of them leaves the page busy
       if (clear_faulted) begin
         memory_error = 1'b1;
         status       = ST_MEMORY_ERROR;

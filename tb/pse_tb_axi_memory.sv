@@ -105,6 +105,31 @@ module pse_tb_axi_memory (
   int            slow_read   [bit [51:0]];
   int            read_error_percent = 0;
 
+  // A lasting fault: every read of address A taken before memory cycle
+  // fault_until[A] is answered with fault_code[A] (SLVERR when none is
+  // given). The fault ends by itself, so a test that waits on it cannot hang.
+  longint        fault_until [bit [51:0]];
+  bit [1:0]      fault_code  [bit [51:0]];
+
+  function automatic void start_fault(bit [51:0] address, int cycles, bit [1:0] code = 2'b10);
+    fault_until[address] = cycle + cycles;
+    fault_code[address]  = code;
+  endfunction
+
+  function automatic bit fault_active(bit [51:0] address);
+    return fault_until.exists(address) && cycle < fault_until[address];
+  endfunction
+
+  function automatic void end_fault(bit [51:0] address);
+    fault_until.delete(address);
+    fault_code.delete(address);
+  endfunction
+
+  function automatic void clear_faults();
+    fault_until.delete();
+    fault_code.delete();
+  endfunction
+
   initial begin
     aw_ready    = 1'b0;
     w_ready     = 1'b0;
@@ -313,7 +338,10 @@ module pse_tb_axi_memory (
 
         // The answer of a faulted read is chosen here, so that the log
         // tells each read's response when the read is taken
-        if (error_count.exists(axi_araddr)) begin
+        if (fault_active(axi_araddr)) begin
+          read.response = fault_code.exists(axi_araddr) ? fault_code[axi_araddr] : 2'b10;
+        end
+        else if (error_count.exists(axi_araddr)) begin
           read.response = error_code.exists(axi_araddr) ? error_code[axi_araddr] : 2'b10;
           error_count[axi_araddr]--;
           if (error_count[axi_araddr] <= 0) begin

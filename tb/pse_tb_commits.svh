@@ -384,100 +384,212 @@
     end
   endtask
 
-  // Case d: one core reset cuts a transition in every tracker entry, each
-  // after its commit and before its 2 MiB count write. Command k has the 1 GiB
-  // region 500 + k, whose head is alone in cache set k. The reclaims come
-  // first, with the 2 MiB head in set A0 + k and the page in set C0 + k. The
-  // assigns follow in groups of four whose 2 MiB heads and pages all lie in
-  // set 80 + group. The slow page reads of a group hold all four ways of its
-  // set at once, so no 2 MiB head is left there to hit, and each count lookup
-  // either reads memory or waits for a way that another fill holds.
-  function automatic int full_reclaims();
-    return (TRACKER_DEPTH < 8) ? TRACKER_DEPTH : 4 + TRACKER_DEPTH % 4;
+  // Case d: one core reset cuts a transition in every head copy, each after
+  // its commit and before its 2 MiB count write, with every tracker entry in
+  // use. No read follows a commit, so a count step is held only by a way
+  // that another command holds. The cut transitions go in groups of four:
+  // the 2 MiB heads of a group lie in cache set A0 + group and fill it, its
+  // pages in set C0 + group, and its 1 GiB heads each in a set of its own.
+  // A reclaim's page has set D0 + index instead, alone in it, so that six
+  // misses there surely evict it.
+  // Four validates with slow reads then miss in the heads' set and hold all
+  // four ways, the last one taking the only way left, so every count lookup
+  // meets its head's tag in a held way and waits. Group 0 holds reclaims,
+  // whose heads are read after their shootdowns. Their page lines are
+  // evicted meanwhile, so the page read of the unassigned step is slow. With
+  // all 16 copies taken, further assigns wait in the tracker before their
+  // first head read, and the reclaims' holders sent behind them are still
+  // taken. The reset drops the holders and the waiting assigns.
+  function automatic int full_groups();
+    return (TRACKER_DEPTH / 8 < 4) ? TRACKER_DEPTH / 8 : 4;
   endfunction
 
   function automatic bit [39:0] full_head_2m(int index);
     bit [7:0] set;
-    set = (index < full_reclaims()) ? 8'hA0 + 8'(index) : 8'h80 + 8'((index - full_reclaims()) / 4);
+    set = 8'hA0 + 8'(index / 4);
     return (40'(16'h500 + index) << 18) + (40'(set ^ 8'(index)) << 9);
   endfunction
 
   function automatic bit [39:0] full_page(int index);
-    return full_head_2m(index) + ((index < full_reclaims()) ? 40'h060 : 40'h100);
+    return full_head_2m(index) + ((index < 4) ? 40'h070 + 40'(index) : 40'h060);
   endfunction
 
   function automatic bit [127:0] full_word(int index);
-    if (index < full_reclaims()) begin
+    if (index < 4) begin
       return reclaim_word(16'h0, SIZE_4K, full_page(index));
     end
     return assign_word(16'h0B00 + 16'(index), SIZE_4K, 1'b0, full_page(index), 40'h8_0006 + 40'(index));
   endfunction
 
+  // Holder h of group h / 4, in the group's 2 MiB head set and in a region of
+  // its own
+  function automatic bit [39:0] full_holder(int holder);
+    bit [7:0] region;
+    region = 8'h80 + 8'(holder);
+    return (40'(16'h500 + 16'(region)) << 18) + (40'h1 << 9) + 40'((8'hA0 + 8'(holder / 4)) ^ 8'h01 ^ region);
+  endfunction
+
+  function automatic bit [39:0] full_waiter(int index);
+    return (40'(16'h540 + index) << 18) + 40'h2345;
+  endfunction
+
+  // Each address has been read since log index from
+  function automatic bit reads_issued(bit [51:0] address [$], int from);
+    foreach (address[i]) begin
+      if (reads_after_index(address[i], from) < 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int reads_after_index(bit [51:0] address, int from);
+    for (int r = from; r < reads_log.size(); r++) begin
+      if (reads_log[r].address == address) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_issued(string where, string what, bit [51:0] address [$], int from, int limit);
+    longint start;
+    start = core_cycle;
+    while (!reads_issued(address, from) && core_cycle - start < limit) begin
+      @(posedge core_clk);
+    end
+    if (!reads_issued(address, from)) begin
+      fail($sformatf("%s: %s did not all read within %0d core cycles", where, what, limit));
+    end
+  endtask
+
   task automatic cut_full_tracker();
-    int          slow_page;
-    int          slow_count;
-    int          reclaims;
-    bit [39:0]   page         [TRACKER_DEPTH];
-    bit [51:0]   page_address [TRACKER_DEPTH];
-    bit [51:0]   head_address [TRACKER_DEPTH];
-    bit [127:0]  head_before  [TRACKER_DEPTH];
-    int unsigned serial       [TRACKER_DEPTH];
-    realtime     commit_at    [TRACKER_DEPTH];
-    int          page_writes  [TRACKER_DEPTH];
-    int          entry        [TRACKER_DEPTH];
-    bit          armed        [TRACKER_DEPTH];
-    bit          reading      [TRACKER_DEPTH];
-    int          owner        [bit [51:0]];
+    int          cuts;
+    int          waiters;
+    int          holder_slow;
+    int          page_slow;
+    int          clear_slow;
+    int          saved_delay;
+    bit [39:0]   page         [16];
+    bit [51:0]   page_address [16];
+    bit [51:0]   head_address [16];
+    bit [127:0]  head_before  [16];
+    int unsigned serial       [16];
+    realtime     commit_at    [16];
+    int unsigned waiter       [$];
+    bit [51:0]   waiter_entry [$];
+    bit [51:0]   holder_address [16];
+    bit [51:0]   group_pages  [$];
+    bit [51:0]   group_holders [$];
+    int          entry        [int];
     bit          entry_seen   [int];
     int          committed;
-    int          waiting;
     int          written;
-    int          scanned;
-    int          k;
-    bit [51:0]   address;
+    int          late;
+    int          first;
+    int          from;
+    int          evicted_from;
+    int          index;
+    bit          seen;
     realtime     since;
+    realtime     holders_at   [4];
+    realtime     found_at;
     realtime     first_commit;
     realtime     last_commit;
     longint      start;
     longint      quiet_from;
     string       where;
 
-    where      = "core_cut d, every tracker entry cut between its commit and its head writes";
-    slow_page  = 300;
-    slow_count = 4000;
-    reclaims   = full_reclaims();
+    where       = "core_cut d, every head copy cut between its commit and its head writes";
+    cuts        = 4 * full_groups();
+    waiters     = (cuts == 16) ? TRACKER_DEPTH - 2 * cuts : 0;
+    holder_slow = 8000;
+    page_slow   = 1500;
+    clear_slow  = 3000;
 
-    // Regions and slow reads
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+    // Regions, and the pages of the reclaims
+    for (int i = 0; i < cuts; i++) begin
       page[i]         = full_page(i);
       page_address[i] = entry_address(40'h0, page[i]);
       head_address[i] = entry_address(40'h0, full_head_2m(i));
-      owner[page_address[i]] = i;
-      owner[head_address[i]] = i;
-      owner[entry_address(40'h0, head_1g(page[i]))] = i;
-      commit_at[i] = -1.0;
-      entry[i]     = -1;
-      reading[i]   = 1'b0;
-      armed[i]     = (i < reclaims);
-      if (i < reclaims) begin
+      holder_address[i] = entry_address(40'h0, full_holder(i));
+      commit_at[i]    = -1.0;
+      if (i < 4) begin
         preload_page(40'h0, page[i], 16'h0B00 + 16'(i), SIZE_4K, 40'h8_1006 + 40'(i));
-        u_memory.slow_read[head_address[i]] = slow_count;
       end
       else begin
-        u_memory.slow_read[page_address[i]] = slow_page;
+        u_memory.slow_read[page_address[i]] = page_slow;
       end
+      u_memory.slow_read[holder_address[i]] = holder_slow;
       head_before[i] = memory_peek(head_address[i]);
     end
+    for (int j = 0; j < waiters; j++) begin
+      waiter_entry.push_back(entry_address(40'h0, full_waiter(j)));
+      waiter_entry.push_back(entry_address(40'h0, head_2m(full_waiter(j))));
+      waiter_entry.push_back(entry_address(40'h0, head_1g(full_waiter(j))));
+    end
 
-    since   = $realtime;
-    scanned = reads_log.size();
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+    // Reclaims first, their shootdowns slowed, then the assigns
+    saved_delay    = agent_delay[3];
+    agent_delay[3] = 400;
+    since = $realtime;
+    from  = reads_log.size();
+    for (int i = 0; i < cuts; i++) begin
       serial[i] = send(full_word(i));
     end
 
-    // Watch the ports until every command has committed and its count
-    // lookup has had time to go. An assign's count read is made slow once its
-    // check read of the same head has gone.
+    // The reclaims' page lines go while they shoot down
+    for (int i = 0; i < 4; i++) begin
+      wait_writes(page_address[i], 1, since, 4000, seen);
+      if (!seen) begin
+        fail($sformatf("%s: reclaim seq %0d never wrote its page busy", where, serial[i]));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      u_memory.slow_read[page_address[i]] = clear_slow;
+    end
+    for (int i = 0; i < 4; i++) begin
+      evict_set(8'hD0 + 8'(i), 40 + i);
+    end
+    evicted_from = reads_log.size();
+
+    // Holders of each group of assigns once its pages are being read
+    for (int g = 1; g < full_groups(); g++) begin
+      group_pages.delete();
+      group_holders.delete();
+      for (int i = 4 * g; i < 4 * g + 4; i++) begin
+        group_pages.push_back(page_address[i]);
+        group_holders.push_back(holder_address[i]);
+      end
+      wait_issued(where, $sformatf("the pages of group %0d", g), group_pages, from, 4000);
+      for (int i = 4 * g; i < 4 * g + 4; i++) begin
+        void'(send(validate_word(16'h0C00, SIZE_4K, 1'b1, full_holder(i), 40'h0)));
+      end
+      wait_issued(where, $sformatf("the holders of group %0d", g), group_holders, from, 4000);
+      holders_at[g] = $realtime;
+    end
+
+    // The reclaims have read their heads and hold their copies once their
+    // slow page reads go. The waiting assigns follow, then the reclaims'
+    // holders.
+    group_pages.delete();
+    group_holders.delete();
+    for (int i = 0; i < 4; i++) begin
+      group_pages.push_back(page_address[i]);
+      group_holders.push_back(holder_address[i]);
+    end
+    wait_issued(where, "the unassigned steps of the reclaims", group_pages, evicted_from, 6000);
+    agent_delay[3] = saved_delay;
+    for (int j = 0; j < waiters; j++) begin
+      waiter.push_back(send(assign_word(16'h0D00 + 16'(j), SIZE_4K, 1'b0, full_waiter(j), 40'h9_0006 + 40'(j))));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(send(validate_word(16'h0C00, SIZE_4K, 1'b1, full_holder(i), 40'h0)));
+    end
+    wait_issued(where, "the holders of the reclaims", group_holders, from, 4000);
+    holders_at[0] = $realtime;
+
+    // Every commit, and then time for the count lookups
     committed  = 0;
     written    = 0;
     start      = core_cycle;
@@ -485,98 +597,105 @@
     while (written == 0 && core_cycle - start < 8000 && (quiet_from < 0 || core_cycle - quiet_from < 32)) begin
       @(posedge core_clk);
       #(0.1);
-      foreach (page_writes[i]) begin
-        page_writes[i] = 0;
+      for (int i = 0; i < cuts; i++) begin
+        if (commit_at[i] < 0.0 && commit_write_at(page_address[i], i < 4, since, found_at)) begin
+          commit_at[i] = found_at;
+          committed++;
+        end
       end
       foreach (writes_unclaimed[w]) begin
-        address = writes_unclaimed[w].address;
-        if (writes_unclaimed[w].accepted_at <= since || !owner.exists(address)) begin
-          continue;
-        end
-        k = owner[address];
-        if (address == head_address[k]) begin
-          written++;
-        end
-        else if (address == page_address[k]) begin
-          page_writes[k]++;
-          if (commit_at[k] < 0.0 && page_writes[k] == ((k < reclaims) ? 2 : 1)) begin
-            commit_at[k] = writes_unclaimed[w].accepted_at;
-            committed++;
-          end
+        for (int i = 0; i < cuts; i++) begin
+          written += (writes_unclaimed[w].address == head_address[i] && writes_unclaimed[w].accepted_at > since);
         end
       end
-      while (scanned < reads_log.size()) begin
-        address = reads_log[scanned].address;
-        if (owner.exists(address)) begin
-          k = owner[address];
-          if (entry[k] < 0) begin
-            entry[k] = reads_log[scanned].id;
-          end
-          else if (entry[k] != reads_log[scanned].id) begin
-            fail($sformatf("%s: seq %0d read %h with arid %0d, its first read had arid %0d", where, serial[k], address,
-                           reads_log[scanned].id, entry[k]));
-          end
-          if (address == head_address[k] && commit_at[k] >= 0.0) begin
-            reading[k] = 1'b1;
-          end
-          else if (address == head_address[k] && !armed[k]) begin
-            u_memory.slow_read[address] = slow_count;
-            armed[k] = 1'b1;
-          end
-        end
-        scanned++;
-      end
-      if (committed == TRACKER_DEPTH && quiet_from < 0) begin
+      if (committed == cuts && quiet_from < 0) begin
         quiet_from = core_cycle;
       end
     end
     if (written > 0) begin
       fail($sformatf("%s: a 2 MiB head was written before the reset, %0d of %0d commands had committed", where,
-                     committed, TRACKER_DEPTH));
+                     committed, cuts));
     end
-    else if (committed < TRACKER_DEPTH) begin
-      fail($sformatf("%s: %0d of %0d commands had committed after %0d core cycles", where, committed, TRACKER_DEPTH,
+    else if (committed < cuts) begin
+      fail($sformatf("%s: %0d of %0d commands had committed after %0d core cycles", where, committed, cuts,
                      core_cycle - start));
     end
     first_commit = $realtime;
     last_commit  = 0.0;
-    waiting      = 0;
-    foreach (commit_at[i]) begin
+    for (int i = 0; i < cuts; i++) begin
       if (commit_at[i] >= 0.0) begin
         first_commit = (commit_at[i] < first_commit) ? commit_at[i] : first_commit;
         last_commit  = (commit_at[i] > last_commit) ? commit_at[i] : last_commit;
-        waiting += !reading[i];
+      end
+      if (commit_at[i] >= 0.0 && commit_at[i] < holders_at[i / 4]) begin
+        fail($sformatf("%s: seq %0d committed at %0t, before the holders of its group had taken their ways", where,
+                       serial[i], commit_at[i]));
       end
     end
-    $display("NOTE core_cut d: %0d assigns and %0d reclaims, commits over %0d core cycles, %0d count reads taken and %0d count steps without one at the reset",
-             TRACKER_DEPTH - reclaims, reclaims, $rtoi((last_commit - first_commit) / core_period_ns),
-             committed - waiting, waiting);
+
+    // Tracker entries by arid: each command keeps one, and no waiting
+    // assign has read
+    for (int r = from; r < reads_log.size(); r++) begin
+      index = -1;
+      for (int i = 0; i < cuts; i++) begin
+        if (reads_log[r].address == page_address[i] || reads_log[r].address == head_address[i] ||
+            reads_log[r].address == entry_address(40'h0, head_1g(page[i]))) begin
+          index = i;
+        end
+        if (reads_log[r].address == holder_address[i]) begin
+          index = cuts + i;
+        end
+      end
+      if (index < 0) begin
+        continue;
+      end
+      if (!entry.exists(index)) begin
+        entry[index] = reads_log[r].id;
+        entry_seen[reads_log[r].id] = 1'b1;
+      end
+      else if (entry[index] != reads_log[r].id) begin
+        fail($sformatf("%s: command %0d of the case read %h with arid %0d, its first read had arid %0d", where, index,
+                       reads_log[r].address, reads_log[r].id, entry[index]));
+      end
+    end
+    late = reads_after(waiter_entry, since, first);
+    if (late > 0) begin
+      fail($sformatf("%s: %0d reads for the assigns sent with every head copy in use, the first of %h at %0t (an assign waits before its first head read while all 16 copies are in use, interface specification, section 7.2)",
+                     where, late, reads_log[first].address, reads_log[first].accepted_at));
+    end
+    $display("NOTE core_cut d: %0d assigns and 4 reclaims committed over %0d core cycles, %0d holders, %0d assigns waiting for a copy, %0d tracker entries seen",
+             cuts - 4, $rtoi((last_commit - first_commit) / core_period_ns), cuts, waiters, entry_seen.size());
     reset_pulse(RESET_CORE, MIN_RESET_NS, 0.0, 1'b0);
 
-    // A count step that waited for a held way has left its slow read armed,
-    // which would hold the head steps after the walk
+    // The holders' slow reads that the reset dropped are disarmed
     u_memory.slow_read.delete();
 
-    // Every entry index held a committed transition that owed both heads
-    foreach (entry[i]) begin
-      if (commit_at[i] >= 0.0 && entry[i] >= 0) begin
-        entry_seen[entry[i]] = 1'b1;
-      end
-      if (memory_peek(head_address[i]) != head_before[i]) begin
+    foreach (head_address[i]) begin
+      if (i < cuts && memory_peek(head_address[i]) != head_before[i]) begin
         fail($sformatf("%s: head %h was written before the reset acted", where, full_head_2m(i)));
       end
     end
-    if (entry_seen.size() != TRACKER_DEPTH) begin
-      fail($sformatf("%s: %0d of %0d tracker entries held a committed command at the reset", where,
-                     entry_seen.size(), TRACKER_DEPTH));
+    if (entry_seen.size() != 2 * cuts) begin
+      fail($sformatf("%s: %0d tracker entries held the %0d cut commands and their holders at the reset", where,
+                     entry_seen.size(), 2 * cuts));
     end
     settle(where);
 
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+    for (int i = 0; i < cuts; i++) begin
       expect_cut(where, serial[i], CUT_COMMITTED);
-      check_heads(where, 40'h0, page[i], (i < reclaims) ? 0 : 1, (i < reclaims) ? 0 : 1);
-      check_owned(where, 40'h0, page[i], i >= reclaims);
-      void'(send(full_word(i), (i < reclaims) ? ST_NOT_ASSIGNED : ST_ALREADY_ASSIGNED));
+      check_heads(where, 40'h0, page[i], (i < 4) ? 0 : 1, (i < 4) ? 0 : 1);
+      check_owned(where, 40'h0, page[i], i >= 4);
+      void'(send(full_word(i), (i < 4) ? ST_NOT_ASSIGNED : ST_ALREADY_ASSIGNED));
+    end
+    for (int j = 0; j < waiters; j++) begin
+      if (completion_word.exists(waiter[j]) || !cut_outcome.exists(waiter[j]) || cut_outcome[waiter[j]] != CUT_DROPPED) begin
+        fail($sformatf("%s: assign seq %0d, sent with every head copy in use, was %s at the core reset, the case needs it waiting before its first head read",
+                       where, waiter[j], completion_word.exists(waiter[j]) ? "completed" :
+                       cut_outcome.exists(waiter[j]) ? cut_label(cut_outcome[waiter[j]]) : "not in flight"));
+      end
+      check_owned(where, 40'h0, full_waiter(j), 1'b0);
+      check_heads(where, 40'h0, full_waiter(j), 0, 0);
+      void'(send(assign_word(16'h0D00 + 16'(j), SIZE_4K, 1'b0, full_waiter(j), 40'h9_0006 + 40'(j)), ST_OK));
     end
     drain(where);
   endtask
@@ -606,6 +725,7 @@
     u_memory.error_count.delete();
     u_memory.error_code.delete();
     u_memory.slow_read.delete();
+    u_memory.clear_faults();
     u_memory.read_error_percent = 0;
     drain(where);
     void'(config_write(REG_AGENT_MASK, 40'hFFFF, ST_OK, 0));
@@ -636,6 +756,7 @@
     void'(config_write(REG_TABLE_BASE, 40'h0, ST_OK));
     drain("core_cut");
     cut_full_tracker();
+    cut_every_index();
     normal_agents(5, 30);
   endtask
 
@@ -662,26 +783,306 @@
     end
   endtask
 
-  // The count step met exactly one error response and read its head again
-  function automatic void check_head_reads(string where, bit [39:0] head, int total, int refused, bit last_refused);
-    if (refused == 0) begin
-      fail($sformatf("%s: no read of head %h was refused in %0d reads, so the case was not reached", where, head,
-                     total));
+  // =========================================================================
+  // Head faults after the commit
+  // =========================================================================
+  // The accepted write of the page that commits the transition: the
+  // assigned page of an assign, the unassigned page of a reclaim
+  function automatic bit commit_write_at(bit [51:0] address, bit reclaim, realtime since, output realtime at);
+    at = -1.0;
+    foreach (writes_unclaimed[i]) begin
+      if (writes_unclaimed[i].address == address && writes_unclaimed[i].accepted_at > since &&
+          writes_unclaimed[i].data[0] == !reclaim) begin
+        at = writes_unclaimed[i].accepted_at;
+        return 1'b1;
+      end
     end
-    else if (refused > 1) begin
-      fail($sformatf("%s: %0d reads of head %h were refused, one was planned", where, refused, head));
-    end
-    else if (last_refused) begin
-      fail($sformatf("%s: head %h was not read again after the error response to its count step (interface specification, section 8.1)",
-                     where, head));
-    end
+    return 1'b0;
   endfunction
 
-  // The count step of an assign reads its head from memory and is refused
-  // once. The page read waits slow cycles, while six misses in the head's
-  // set take its line.
-  task automatic assign_head_error(string where, bit [39:0] base, bit [39:0] page, bit at_1g, bit [1:0] response,
-                                   int batch, int slow);
+  task automatic wait_commit(bit [51:0] address, bit reclaim, realtime since, int limit, output realtime at);
+    longint start;
+    start = core_cycle;
+    at    = -1.0;
+    while (core_cycle - start < limit) begin
+      @(posedge core_clk);
+      #(0.1);
+      if (commit_write_at(address, reclaim, since, at)) begin
+        return;
+      end
+    end
+  endtask
+
+  // Reads of any of the entries accepted after a time, and the first one
+  function automatic int reads_after(bit [51:0] entries [$], realtime since, output int first);
+    int count;
+    count = 0;
+    first = -1;
+    for (int r = first_read_after(since); r < reads_log.size(); r++) begin
+      foreach (entries[k]) begin
+        if (reads_log[r].address == entries[k]) begin
+          count++;
+          first = (first < 0) ? r : first;
+          break;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // The flush of a reclaim's page that the scoreboard has not yet claimed
+  function automatic realtime flush_done_at(bit [39:0] page);
+    foreach (flushes[i]) begin
+      if (!flushes[i].claimed && flushes[i].page == page && flushes[i].done) begin
+        return flushes[i].done_at;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // One transition meets a lasting fault of one head, planted after the
+  // transition's last read of that head returned and before its commit, with
+  // the head's line evicted in between. The cache was emptied and the line is
+  // alone in its set, so of six misses there the first three take the
+  // invalid ways and the fourth takes the head's. An assign's page read waits
+  // page_wait cycles meanwhile.
+  // A reclaim's shootdown is slowed, its page's line is evicted during it, and
+  // its page read of the unassigned step waits instead, after the head reads
+  // that follow the flush. The command and a configuration read sent after
+  // the commit must complete while the fault lasts, with no read of the
+  // transition's entries after the commit. A validate of the head, with its
+  // line evicted again, then shows the fault still there. With end_early the
+  // fault is then ended at once, to keep the run short. Once the fault has
+  // ended the counts are checked and an assign over the head must see them.
+  task automatic head_fault_case(string where, bit [39:0] base, bit [39:0] page, bit reclaim, bit at_1g,
+                                 bit [1:0] code, int batch, int page_wait, int fault_cycles, bit end_early);
+    bit [39:0]   head;
+    bit [51:0]   head_address;
+    bit [51:0]   page_address;
+    bit [51:0]   entries [$];
+    bit [51:0]   evicted [$];
+    bit [39:0]   counted_before;
+    bit [39:0]   counted_after;
+    int unsigned serial;
+    int unsigned count_read;
+    int unsigned probe;
+    int          given_before;
+    int          given;
+    int          reads_before;
+    int          page_read;
+    int          total;
+    int          refused;
+    int          late;
+    int          first;
+    int          saved_delay;
+    bit          last_refused;
+    bit          seen;
+    bit          early;
+    realtime     since;
+    realtime     flushed_at;
+    realtime     fault_at;
+    realtime     commit_at;
+    longint      fault_start;
+    longint      fault_end;
+
+    head         = at_1g ? head_1g(page) : head_2m(page);
+    head_address = entry_address(base, head);
+    page_address = entry_address(base, page);
+    entries.push_back(page_address);
+    entries.push_back(entry_address(base, head_2m(page)));
+    entries.push_back(entry_address(base, head_1g(page)));
+    for (int n = 0; n < 6; n++) begin
+      evicted.push_back(entry_address(base, evict_frame(set_of(head), batch, n)));
+    end
+
+    // Empty cache, and for a reclaim its page and a neighbour that keeps
+    // the counts above zero
+    void'(config_write(REG_TABLE_BASE, base, ST_OK));
+    drain(where);
+    if (reclaim) begin
+      preload_page(base, page, 16'h0004, SIZE_4K, 40'h7_1006);
+      preload_page(base, page + 40'h1, 16'h0009, SIZE_4K, 40'h7_1007);
+    end
+    read_register(REG_COUNT_ERRORS, counted_before);
+    given_before = r_errors_delivered + b_errors_delivered;
+    reads_before = reads_log.size();
+    since        = $realtime;
+
+    if (!reclaim) begin
+      u_memory.slow_read[page_address] = page_wait;
+      serial = send(assign_word(16'h0004, SIZE_4K, 1'b0, page, 40'h40), ST_OK);
+      wait_read(page_address, reads_before, 4000, seen);
+      if (!seen) begin
+        fail($sformatf("%s: the assign never read its page, so the case was not reached", where));
+        return;
+      end
+      reads_of(head_address, reads_before, total, refused, last_refused);
+      if (total == 0 || refused != 0) begin
+        fail($sformatf("%s: head %h was read %0d times with %0d refused before the page read, so the case was not reached",
+                       where, head, total, refused));
+      end
+    end
+    else begin
+      saved_delay    = agent_delay[3];
+      agent_delay[3] = 400;
+      serial = send(reclaim_word(16'h0, SIZE_4K, page), ST_OK);
+      wait_writes(page_address, 1, since, 4000, seen);
+      if (!seen) begin
+        fail($sformatf("%s: the reclaim never wrote its page busy", where));
+        agent_delay[3] = saved_delay;
+        return;
+      end
+      u_memory.slow_read[page_address] = page_wait;
+      reads_before = reads_log.size();
+      evict_set(set_of(page), batch + 1);
+      wait_read(page_address, reads_before, 4000, seen);
+      agent_delay[3] = saved_delay;
+      if (!seen) begin
+        fail($sformatf("%s: the reclaim never read its page for the unassigned step, so the case was not reached", where));
+        return;
+      end
+
+      // Reclaim step 3: the heads are read after the flush and before the
+      // unassigned write
+      flushed_at = flush_done_at(page);
+      page_read  = -1;
+      for (int r = reads_before; r < reads_log.size() && page_read < 0; r++) begin
+        if (reads_log[r].address == page_address) begin
+          page_read = r;
+        end
+      end
+      total   = 0;
+      refused = 0;
+      for (int r = reads_before; r < page_read; r++) begin
+        if (reads_log[r].address == head_address && reads_log[r].accepted_at > flushed_at) begin
+          total++;
+          refused += reads_log[r].error;
+        end
+      end
+      if (flushed_at < 0.0) begin
+        fail($sformatf("%s: the reclaim read its page for the unassigned step before its flush ended", where));
+      end
+      else if (total == 0 || refused != 0) begin
+        fail($sformatf("%s: head %h was read %0d times with %0d refused between the flush and the unassigned step, so the case was not reached (a reclaim reads its heads after the flush, interface specification, section 4.2)",
+                       where, head, total, refused));
+      end
+    end
+
+    // The fault starts, and the head's line is evicted before the commit
+    u_memory.start_fault(head_address, fault_cycles, code);
+    fault_at  = $realtime;
+    fault_start = core_cycle;
+    fault_end   = core_cycle + fault_cycles;
+    evict_set(set_of(head), batch);
+    foreach (evicted[n]) begin
+      reads_of(evicted[n], reads_before, total, refused, last_refused);
+      if (total != 1) begin
+        fail($sformatf("%s: entry %h in the set of head %h was read %0d times, so the eviction is not shown", where,
+                       evicted[n], head, total));
+      end
+    end
+    early = completion_word.exists(serial) || commit_write_at(page_address, reclaim, since, commit_at);
+    commit_at = -1.0;
+    if (early) begin
+      fail($sformatf("%s: the commit was accepted before the line of head %h was evicted, so the case was not reached",
+                     where, head));
+    end
+    else begin
+      wait_commit(page_address, reclaim, since, page_wait + 2000, commit_at);
+      if (commit_at < 0.0) begin
+        fail($sformatf("%s: the commit was never accepted, so the case was not reached", where));
+      end
+    end
+    if (commit_at >= 0.0) begin
+      count_read = config_read(REG_COUNT_CMDS, ST_OK);
+
+      // The command and the packet behind it while the fault lasts
+      while (u_memory.fault_active(head_address) &&
+             !(completion_word.exists(serial) && completion_word.exists(count_read))) begin
+        @(posedge core_clk);
+      end
+      if (!completion_word.exists(serial)) begin
+        fail($sformatf("%s: the %s did not complete while reads of head %h failed for %0d core cycles after its commit (a head step after the commit reads no memory, interface specification, section 4.2)",
+                       where, reclaim ? "reclaim" : "assign", head, fault_cycles));
+      end
+      if (!completion_word.exists(count_read)) begin
+        fail($sformatf("%s: the configuration read sent after the commit did not complete while the fault lasted (a head step after the commit finishes while reads of its head fail, interface specification, section 4.2)",
+                       where));
+      end
+      late = reads_after(entries, commit_at, first);
+      if (late > 0) begin
+        fail($sformatf("%s: %0d reads of the transition's entries after its commit at %0t, the first of %h at %0t (no read is sent after a transition's commit, interface specification, section 8.1)",
+                       where, late, commit_at, reads_log[first].address, reads_log[first].accepted_at));
+      end
+
+      // The fault is still there: a read of the head fails
+      if (completion_word.exists(serial) && completion_word.exists(count_read)) begin
+        evict_set(set_of(head), batch + 2);
+        probe = send(validate_word(16'h0004, SIZE_4K, 1'b1, head, 40'h0), ST_MEMORY_ERROR, 0);
+        wait_done(probe, 2000);
+        if (!u_memory.fault_active(head_address)) begin
+          fail($sformatf("%s: the fault of head %h ended before the validate that shows it", where, head));
+        end
+        if (end_early) begin
+          u_memory.end_fault(head_address);
+          fault_end = core_cycle;
+        end
+      end
+    end
+
+    // After the fault
+    while (core_cycle < fault_end) begin
+      @(posedge core_clk);
+    end
+    drain(where);
+    check_heads(where, base, page, 1, 1);
+    check_owned(where, base, page, !reclaim);
+    check_region(where, base, page);
+    if (at_1g) begin
+      void'(send(assign_word(16'h0005, SIZE_1G, 1'b0, head, 40'h4_0000), ST_OVERLAP));
+    end
+    else begin
+      void'(send(assign_word(16'h0005, SIZE_2M, 1'b0, head, 40'h200), ST_OVERLAP));
+    end
+    drain(where);
+
+    read_register(REG_COUNT_ERRORS, counted_after);
+    given = r_errors_delivered + b_errors_delivered - given_before;
+    if (counted_after - counted_before != 40'(given)) begin
+      fail($sformatf("%s: COUNT_ERRORS rose by %0d for %0d error responses (every error response is counted, interface specification, section 8.1)",
+                     where, counted_after - counted_before, given));
+    end
+    $display("NOTE %s: commit at %0t, %0d error responses, fault from %0t for %0d of %0d core cycles", where,
+             commit_at, given, fault_at, fault_end - fault_start, fault_cycles);
+  endtask
+
+  // The 2 MiB and 1 GiB head steps of an assign and of a reclaim, each
+  // meeting a fault of its head that lasts fault_cycles core cycles, or until
+  // it has been shown after the completion with end_early
+  task automatic test_head_fault(int fault_cycles, bit end_early);
+    void'($value$plusargs("head_fault_cycles=%d", fault_cycles));
+    plain_bench("head_fault set-up");
+    normal_agents(5, 30);
+    memory_latency_min = 4;
+    memory_latency_max = 8;
+    head_fault_case("head_fault, assign, 2 MiB head step", 40'h0, 40'h3C_0E06, 1'b0, 1'b0, 2'b10, 10, 1500,
+                    fault_cycles, end_early);
+    head_fault_case("head_fault, assign, 1 GiB head step", 40'h0, 40'h44_0E06, 1'b0, 1'b1, 2'b10, 13, 1500,
+                    fault_cycles, end_early);
+    head_fault_case("head_fault, reclaim, 2 MiB head step", 40'h0, 40'h48_0E06, 1'b1, 1'b0, 2'b10, 16, 1500,
+                    fault_cycles, end_early);
+    head_fault_case("head_fault, reclaim, 1 GiB head step", 40'h0, 40'h4C_0E06, 1'b1, 1'b1, 2'b10, 19, 1500,
+                    fault_cycles, end_early);
+    memory_latency_min = 20;
+    memory_latency_max = 60;
+  endtask
+
+  // An error response to a reclaim's head read after its flush ends it
+  // with MEMORY_ERROR and leaves the page busy, with the counts unchanged.
+  // The heads were never read since the cache was emptied, so the read goes
+  // to memory.
+  task automatic reclaim_head_read_error(string where, bit [39:0] base, bit [39:0] page, bit at_1g,
+                                         bit [1:0] response);
     bit [39:0]   head;
     bit [51:0]   head_address;
     bit [51:0]   page_address;
@@ -692,79 +1093,42 @@
     int          refused;
     bit          last_refused;
     bit          seen;
+    realtime     since;
 
     head         = at_1g ? head_1g(page) : head_2m(page);
     head_address = entry_address(base, head);
     page_address = entry_address(base, page);
-    reads_before = reads_log.size();
+    void'(config_write(REG_TABLE_BASE, base, ST_OK));
+    drain(where);
+    preload_page(base, page, 16'h0004, SIZE_4K, 40'h7_4006);
     given_before = r_errors_delivered;
-    u_memory.slow_read[page_address] = slow;
-    serial = send(assign_word(16'h0004, SIZE_4K, 1'b0, page, 40'h7_0006), ST_OK);
-
-    // The check step has read the head, so the next read of it is the count
-    // step's
-    wait_read(head_address, reads_before, 4000, seen);
-    if (!seen) begin
-      fail($sformatf("%s: the check step never read head %h", where, head));
-      return;
-    end
+    since  = $realtime;
+    serial = send(reclaim_word(16'h0, SIZE_4K, page), ST_MEMORY_ERROR, 0);
+    wait_writes(page_address, 1, since, 4000, seen);
+    reads_before = reads_log.size();
     u_memory.error_count[head_address] = 1;
     u_memory.error_code[head_address]  = response;
-    wait_read(page_address, reads_before, 4000, seen);
-    evict_set(set_of(head), batch);
     wait_done(serial, 8000);
     drain(where);
 
     reads_of(head_address, reads_before, total, refused, last_refused);
-    check_head_reads(where, head, total, refused, last_refused);
+    if (refused != 1 || total != 1) begin
+      fail($sformatf("%s: head %h was read %0d times with %0d refused after the busy write, one refused read was planned (a reclaim reads its heads once, after its flush, interface specification, section 4.2)",
+                     where, head, total, refused));
+    end
     if (r_errors_delivered - given_before != 1) begin
       fail($sformatf("%s: %0d error responses given, expected 1", where, r_errors_delivered - given_before));
     end
-    if (status_of(serial) != ST_OK) begin
-      fail($sformatf("%s: the assign completed with status %h: a head step after the commit reads its head again after an error response (interface specification, section 8.1)",
+    if (status_of(serial) != ST_MEMORY_ERROR) begin
+      fail($sformatf("%s: the reclaim completed with status %h, expected MEMORY_ERROR for the error response to its head read before the commit (interface specification, sections 4.2 and 8.1)",
                      where, status_of(serial)));
     end
+    check_owned(where, base, page, 1'b1, 1'b1);
     check_heads(where, base, page, 1, 1);
-    void'(send(assign_word(16'h0005, SIZE_2M, 1'b0, head_2m(page), 40'h7_0200), ST_OVERLAP));
+    void'(send(reclaim_word(16'h0, SIZE_4K, page), ST_OK));
     drain(where);
-  endtask
-
-  // The count step of a reclaim is refused once. The heads were never read
-  // since the cache was emptied, so the count step reads from memory.
-  task automatic reclaim_head_error(string where, bit [39:0] base, bit [39:0] page, bit at_1g, bit [1:0] response);
-    bit [39:0]   head;
-    bit [51:0]   head_address;
-    int unsigned serial;
-    int          reads_before;
-    int          given_before;
-    int          total;
-    int          refused;
-    bit          last_refused;
-
-    head         = at_1g ? head_1g(page) : head_2m(page);
-    head_address = entry_address(base, head);
-    preload_page(base, page, 16'h0004, SIZE_4K, 40'h7_1006);
-    reads_before = reads_log.size();
-    given_before = r_errors_delivered;
-    u_memory.error_count[head_address] = 1;
-    u_memory.error_code[head_address]  = response;
-    serial = send(reclaim_word(16'h0, SIZE_4K, page), ST_OK);
-    wait_done(serial, 8000);
-    drain(where);
-
-    reads_of(head_address, reads_before, total, refused, last_refused);
-    check_head_reads(where, head, total, refused, last_refused);
-    if (r_errors_delivered - given_before != 1) begin
-      fail($sformatf("%s: %0d error responses given, expected 1", where, r_errors_delivered - given_before));
-    end
-    if (status_of(serial) != ST_OK) begin
-      fail($sformatf("%s: the reclaim completed with status %h: a head step after the commit reads its head again after an error response (interface specification, section 8.1)",
-                     where, status_of(serial)));
-    end
     check_heads(where, base, page, 0, 0);
-    void'(send(reclaim_word(16'h0, SIZE_4K, page), ST_NOT_ASSIGNED));
-    void'(send(assign_word(16'h0005, SIZE_2M, 1'b0, head_2m(page), 40'h7_1200), ST_OK));
-    drain(where);
+    check_owned(where, base, page, 1'b0);
   endtask
 
   // An error before the commit ends the assign and changes nothing
@@ -905,8 +1269,9 @@
     bit [39:0] counted_before;
     bit [39:0] counted_after;
     int        given_before;
-    int        retries_before;
-    int        retries_at_c;
+    int        head_errors_before;
+    int        head_errors_at_c;
+    int        late_at_c;
     int        refusals_at_c;
 
     plain_bench("count_errors set-up");
@@ -917,17 +1282,28 @@
     void'(config_write(REG_TABLE_BASE, base, ST_OK));
     drain("count_errors set-up");
     read_register(REG_COUNT_ERRORS, counted_before);
-    given_before   = r_errors_delivered + b_errors_delivered;
-    retries_before = head_retries;
+    given_before       = r_errors_delivered + b_errors_delivered;
+    head_errors_before = reclaim_head_errors;
 
-    // Case a: SLVERR and DECERR on the count step of the 2 MiB head
-    assign_head_error("count_errors a, SLVERR on the 2 MiB count step", base, 40'h38_0E06, 1'b0, 2'b10, 0, 1500);
-    assign_head_error("count_errors a, DECERR on the 2 MiB count step", base, 40'h3C_0E06, 1'b0, 2'b11, 1, 1500);
+    // Case a: SLVERR and DECERR planted at the 2 MiB head before the commit,
+    // which the count step after it must not read
+    head_fault_case("count_errors a, SLVERR at the 2 MiB count step", base, 40'h38_0E06, 1'b0, 1'b0, 2'b10, 20,
+                    1500, 2500, 1'b1);
+    head_fault_case("count_errors a, DECERR at the 2 MiB count step", base, 40'h3C_0E06, 1'b0, 1'b0, 2'b11, 23,
+                    1500, 2500, 1'b1);
 
-    // Case b: the other count steps of assign and reclaim
-    reclaim_head_error("count_errors b, reclaim, 2 MiB count step", base, 40'h40_0E06, 1'b0, 2'b10);
-    assign_head_error("count_errors b, assign, 1 GiB count step", base, 40'h44_0E06, 1'b1, 2'b11, 2, 400);
-    reclaim_head_error("count_errors b, reclaim, 1 GiB count step", base, 40'h48_0E06, 1'b1, 2'b11);
+    // Case b: the other count steps of assign and reclaim, and a reclaim's
+    // head reads after its flush
+    head_fault_case("count_errors b, reclaim, 2 MiB count step", base, 40'h40_0E06, 1'b1, 1'b0, 2'b10, 26, 1500,
+                    2500, 1'b1);
+    head_fault_case("count_errors b, assign, 1 GiB count step", base, 40'h44_0E06, 1'b0, 1'b1, 2'b11, 29, 400,
+                    1400, 1'b1);
+    head_fault_case("count_errors b, reclaim, 1 GiB count step", base, 40'h48_0E06, 1'b1, 1'b1, 2'b11, 32, 1500,
+                    2500, 1'b1);
+    reclaim_head_read_error("count_errors b, reclaim, 2 MiB head read after the flush", base, 40'h54_0E06, 1'b0,
+                            2'b10);
+    reclaim_head_read_error("count_errors b, reclaim, 1 GiB head read after the flush", base, 40'h58_0E06, 1'b1,
+                            2'b11);
 
     // Errors before the commit
     assign_check_error("count_errors b, assign, 2 MiB check step", base, 40'h4C_0E06);
@@ -940,24 +1316,30 @@
     end
 
     // Case c: random traffic with read errors
-    counted_before = counted_after;
-    given_before   = r_errors_delivered + b_errors_delivered;
-    retries_at_c   = head_retries;
-    refusals_at_c  = status_seen[ST_MEMORY_ERROR];
+    counted_before   = counted_after;
+    given_before     = r_errors_delivered + b_errors_delivered;
+    head_errors_at_c = reclaim_head_errors;
+    late_at_c        = reads_after_commit;
+    refusals_at_c    = status_seen[ST_MEMORY_ERROR];
     error_traffic(base, 8, 30);
     read_register(REG_COUNT_ERRORS, counted_after);
     $display("FIGURE count_errors_random_responses %0d", r_errors_delivered + b_errors_delivered - given_before);
-    $display("FIGURE count_errors_head_retries %0d", head_retries - retries_at_c);
+    $display("FIGURE count_errors_reclaim_head_errors %0d", reclaim_head_errors - head_errors_at_c);
     $display("FIGURE count_errors_memory_errors %0d", status_seen[ST_MEMORY_ERROR] - refusals_at_c);
+    $display("FIGURE count_errors_reads_after_commit %0d", reads_after_commit - late_at_c);
     if (counted_after - counted_before != 40'(r_errors_delivered + b_errors_delivered - given_before)) begin
       fail($sformatf("count_errors c: COUNT_ERRORS rose by %0d for %0d error responses (every error response is counted, interface specification, section 8.1)",
                      counted_after - counted_before, r_errors_delivered + b_errors_delivered - given_before));
     end
-    if (head_retries == retries_at_c || status_seen[ST_MEMORY_ERROR] == refusals_at_c) begin
-      fail("count_errors c: the random errors met no head step after a commit or no step before one");
+    if (reclaim_head_errors == head_errors_at_c || status_seen[ST_MEMORY_ERROR] == refusals_at_c) begin
+      fail("count_errors c: the random errors met no head read of a reclaim after its flush or no step before a commit");
     end
-    if (head_retries == retries_before) begin
-      fail("count_errors: no error response met a head step after a commit");
+    if (reads_after_commit != late_at_c) begin
+      fail($sformatf("count_errors c: %0d reads of a transition's entries after its commit (no read is sent after a transition's commit, interface specification, section 8.1)",
+                     reads_after_commit - late_at_c));
+    end
+    if (reclaim_head_errors == head_errors_before) begin
+      fail("count_errors: no error response met a head read of a reclaim after its flush");
     end
     void'(config_write(REG_TABLE_BASE, 40'h0, ST_OK));
     drain("count_errors");

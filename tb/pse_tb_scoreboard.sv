@@ -65,8 +65,17 @@ package pse_tb_scoreboard_pkg;
   read_record_t error_reads [$];
   int unsigned  error_read_index [$];
   int unsigned  reads_scanned;
-  bit [51:0]    unretried [$];
-  int unsigned  head_retries;
+
+  // The transition being checked: its own entries and its commit
+  bit [51:0]    own_entries [$];
+  bit           own_committed;
+  realtime      own_commit_at;
+  realtime      own_last_write_at;
+
+  // Error responses to a reclaim's head reads after its flush, and reads of
+  // a transition's own entries after its commit, over the run
+  int unsigned  reclaim_head_errors;
+  int unsigned  reads_after_commit;
 
   // -------------------------------------------------------------------------
   // Transitions cut by a core reset
@@ -81,6 +90,9 @@ package pse_tb_scoreboard_pkg;
     bit [127:0]  data    [$];
     int          next;
     bit          finished;
+    bit [51:0]   own     [$];
+    realtime     commit_at;
+    realtime     last_write_at;
   } committed_t;
 
   typedef enum int {CUT_DROPPED, CUT_BUSY, CUT_COMMITTED, CUT_FINISHED} cut_t;
@@ -237,6 +249,9 @@ package pse_tb_scoreboard_pkg;
     foreach (writes_unclaimed[i]) begin
       if (writes_unclaimed[i].address == address) begin
         accepted_at = writes_unclaimed[i].accepted_at;
+        if (accepted_at > own_last_write_at) begin
+          own_last_write_at = accepted_at;
+        end
         if (writes_unclaimed[i].data != data) begin
           fail($sformatf("%s: memory write to %h is %h, expected %h", who, address,
                          writes_unclaimed[i].data, data));
@@ -299,88 +314,130 @@ package pse_tb_scoreboard_pkg;
     end
   endfunction
 
-  // Error responses to the command's own entries before its commit end it,
-  // and those after the commit are head steps that read again. A reclaim's
-  // page read after its busy write, or after its shootdown began, is the
-  // read of the unassigned step. Returns the errors after the commit, and
-  // lists in unretried the heads not read again after one.
-  function automatic int gather_faults(command_t command, realtime at);
+  // Error responses to the command's own entries before its commit end it.
+  // A reclaim's reads after its busy write, or after its shootdown began,
+  // are those of its heads and of its unassigned step, and an error there
+  // leaves the page busy. Reads after the commit are not classed here: no
+  // read follows a commit, and check_reads_after_commit fails every one.
+  function automatic void gather_faults(command_t command, realtime at);
     bit [39:0] page;
     bit [51:0] page_address;
-    bit [51:0] own [$];
-    realtime   commit_at;
     realtime   busy_at;
-    bit        has_commit;
     bit        has_busy;
     int        episode;
     bit        is_reclaim;
-    int        retries;
+    bit        mine;
 
-    retries = 0;
-    unretried.delete();
     collect_error_reads();
     model.clear_faults();
     page         = command.word[79:40];
     page_address = entry_address(command.table_base, page);
     is_reclaim   = (command.word[3:0] == OP_RECLAIM);
-    own.push_back(page_address);
+    own_entries.delete();
+    own_entries.push_back(page_address);
     if (command.word[3:0] != OP_VALIDATE) begin
-      own.push_back(entry_address(command.table_base, head_2m(page)));
-      own.push_back(entry_address(command.table_base, head_1g(page)));
+      own_entries.push_back(entry_address(command.table_base, head_2m(page)));
+      own_entries.push_back(entry_address(command.table_base, head_1g(page)));
     end
 
-    has_commit = 1'b0;
-    has_busy   = 1'b0;
-    commit_at  = at;
-    busy_at    = at;
+    own_committed     = 1'b0;
+    own_commit_at     = at;
+    own_last_write_at = 0.0;
+    has_busy = 1'b0;
+    busy_at  = at;
     foreach (writes_unclaimed[i]) begin
       if (writes_unclaimed[i].address == page_address && writes_unclaimed[i].accepted_at >= command.accepted_at) begin
-        if (is_reclaim && writes_unclaimed[i].data[3] && !has_busy && !has_commit) begin
+        if (is_reclaim && writes_unclaimed[i].data[3] && !has_busy && !own_committed) begin
           has_busy = 1'b1;
           busy_at  = writes_unclaimed[i].accepted_at;
         end
-        if (!has_commit && command.word[3:0] == OP_ASSIGN && writes_unclaimed[i].data[0]) begin
-          has_commit = 1'b1;
-          commit_at  = writes_unclaimed[i].accepted_at;
+        if (!own_committed && command.word[3:0] == OP_ASSIGN && writes_unclaimed[i].data[0]) begin
+          own_committed = 1'b1;
+          own_commit_at = writes_unclaimed[i].accepted_at;
         end
-        if (!has_commit && is_reclaim && !writes_unclaimed[i].data[0]) begin
-          has_commit = 1'b1;
-          commit_at  = writes_unclaimed[i].accepted_at;
+        if (!own_committed && is_reclaim && !writes_unclaimed[i].data[0]) begin
+          own_committed = 1'b1;
+          own_commit_at = writes_unclaimed[i].accepted_at;
         end
       end
     end
     episode = is_reclaim ? find_episode(page) : -1;
 
     foreach (error_reads[i]) begin
-      bit mine;
       mine = 1'b0;
-      foreach (own[k]) begin
-        mine = mine || (error_reads[i].address == own[k]);
+      foreach (own_entries[k]) begin
+        mine = mine || (error_reads[i].address == own_entries[k]);
       end
       if (error_reads[i].accepted_at < command.accepted_at || error_reads[i].accepted_at > at || !mine) begin
         continue;
       end
-      if (has_commit && error_reads[i].accepted_at > commit_at) begin
-        bit again;
-        again = 1'b0;
-        for (int r = error_read_index[i] + 1; r < reads_log.size(); r++) begin
-          again = again || (reads_log[r].address == error_reads[i].address && reads_log[r].accepted_at <= at);
-        end
-        if (!again) begin
-          unretried.push_back(error_reads[i].address);
-        end
-        retries++;
+      if (own_committed && error_reads[i].accepted_at > own_commit_at) begin
+        continue;
       end
-      else if (is_reclaim && ((has_busy && error_reads[i].accepted_at > busy_at) ||
-                              (!has_busy && episode >= 0 && error_reads[i].accepted_at > episodes[episode].rise_at))) begin
+      if (is_reclaim && ((has_busy && error_reads[i].accepted_at > busy_at) ||
+                         (!has_busy && episode >= 0 && error_reads[i].accepted_at > episodes[episode].rise_at))) begin
         model.clear_faulted = 1'b1;
+        if (error_reads[i].address != page_address) begin
+          reclaim_head_errors++;
+        end
       end
       else begin
         model.faulted[error_reads[i].address] = 1'b1;
       end
     end
-    head_retries += retries;
-    return retries;
+  endfunction
+
+  // First read log index accepted after a time
+  function automatic int first_read_after(realtime at);
+    int low;
+    int high;
+    int middle;
+    low  = 0;
+    high = reads_log.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (reads_log[middle].accepted_at > at) begin
+        high = middle;
+      end
+      else begin
+        low = middle + 1;
+      end
+    end
+    return low;
+  endfunction
+
+  // Reads of the transition's own entries from its commit to its last
+  // write. Commands to its region wait for it, so every such read is its own.
+  function automatic void check_reads_after_commit(string who);
+    int      count;
+    int      first;
+    bit      mine;
+    if (!own_committed || own_last_write_at <= own_commit_at) begin
+      return;
+    end
+    count = 0;
+    first = -1;
+    for (int r = first_read_after(own_commit_at); r < reads_log.size(); r++) begin
+      if (reads_log[r].accepted_at > own_last_write_at) begin
+        break;
+      end
+      mine = 1'b0;
+      foreach (own_entries[k]) begin
+        mine = mine || (reads_log[r].address == own_entries[k]);
+      end
+      if (mine) begin
+        count++;
+        if (first < 0) begin
+          first = r;
+        end
+      end
+    end
+    if (count > 0) begin
+      reads_after_commit += count;
+      fail($sformatf("%s: %0d reads of its own entries after its commit at %0t, the first of %h at %0t%s (no read is sent after a transition's commit, interface specification, sections 4.2 and 8.1)",
+                     who, count, own_commit_at, reads_log[first].address, reads_log[first].accepted_at,
+                     reads_log[first].error ? " answered with an error" : ""));
+    end
   endfunction
 
   // -------------------------------------------------------------------------
@@ -404,14 +461,7 @@ package pse_tb_scoreboard_pkg;
                      command.word[3:0], command.word[79:40]);
     page = command.word[79:40];
     mask = command.agent_mask;
-    if (gather_faults(command, at) > 0 && completion[23:16] == ST_MEMORY_ERROR) begin
-      fail($sformatf("%s: completed with MEMORY_ERROR after an error response to a head step after its commit, which must read its head again (interface specification, section 8.1)",
-                     who));
-    end
-    foreach (unretried[i]) begin
-      fail($sformatf("%s: completed without reading head %h again after an error response to its step after the commit (interface specification, section 8.1)",
-                     who, unretried[i]));
-    end
+    gather_faults(command, at);
 
     case (command.word[3:0])
       OP_ASSIGN:   model.evaluate_assign(command.word, command.table_base);
@@ -513,6 +563,7 @@ package pse_tb_scoreboard_pkg;
     for (int i = 0; i < model.write_address.size(); i++) begin
       void'(claim_write(model.write_address[i], model.write_data[i], at, who, accepted_at));
     end
+    check_reads_after_commit(who);
 
     status  = model.status;
     payload = model.payload;
@@ -788,6 +839,12 @@ package pse_tb_scoreboard_pkg;
       cut.finished = 1'b0;
       cut.address.delete();
       cut.data.delete();
+      cut.own.delete();
+      cut.own.push_back(entry_address(pending[i].table_base, pending[i].word[79:40]));
+      cut.own.push_back(entry_address(pending[i].table_base, head_2m(pending[i].word[79:40])));
+      cut.own.push_back(entry_address(pending[i].table_base, head_1g(pending[i].word[79:40])));
+      cut.commit_at     = writes_unclaimed[matched[model.commit_write]].accepted_at;
+      cut.last_write_at = cut.commit_at;
       for (int j = matched.size(); j < model.write_address.size(); j++) begin
         cut.address.push_back(model.write_address[j]);
         cut.data.push_back(model.write_data[j]);
@@ -838,12 +895,41 @@ package pse_tb_scoreboard_pkg;
                          committed_cut[c].serial, committed_cut[c].address[committed_cut[c].next],
                          writes_unclaimed[found].data, committed_cut[c].data[committed_cut[c].next]));
         end
+        committed_cut[c].last_write_at = writes_unclaimed[found].accepted_at;
         writes_unclaimed.delete(found);
         committed_cut[c].next++;
       end
-      if (committed_cut[c].next == committed_cut[c].address.size()) begin
+      if (!committed_cut[c].finished && committed_cut[c].next == committed_cut[c].address.size()) begin
         committed_cut[c].finished = 1'b1;
+        check_cut_reads(committed_cut[c], committed_cut[c].last_write_at);
       end
+    end
+  endfunction
+
+  // A committed transition reads no memory on either side of the core reset
+  // until its last head write
+  function automatic void check_cut_reads(committed_t cut, realtime window_end);
+    int count;
+    int first;
+    count = 0;
+    first = -1;
+    for (int r = first_read_after(cut.commit_at); r < reads_log.size(); r++) begin
+      if (reads_log[r].accepted_at > window_end) begin
+        break;
+      end
+      foreach (cut.own[k]) begin
+        if (reads_log[r].address == cut.own[k]) begin
+          count++;
+          first = (first < 0) ? r : first;
+          break;
+        end
+      end
+    end
+    if (count > 0) begin
+      reads_after_commit += count;
+      fail($sformatf("seq %0d %s of page %h, committed at %0t before the core reset: %0d reads of its own entries after its commit, the first of %h at %0t (no read is sent after a transition's commit, interface specification, sections 4.2 and 8.1)",
+                     cut.serial, cut.word[3:0] == OP_ASSIGN ? "assign" : "reclaim", cut.word[79:40], cut.commit_at,
+                     count, reads_log[first].address, reads_log[first].accepted_at));
     end
   endfunction
 
@@ -886,6 +972,7 @@ package pse_tb_scoreboard_pkg;
                        committed_cut[c].word[79:40], committed_cut[c].address[j], committed_cut[c].data[j]));
       end
       committed_cut[c].finished = 1'b1;
+      check_cut_reads(committed_cut[c], committed_cut[c].last_write_at);
     end
   endfunction
 

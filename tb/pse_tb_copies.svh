@@ -1,0 +1,701 @@
+  // ---------------------------------------------------------------------------
+  // pse_tb_copies.svh  Head copy slots, their frames and cut entries
+  // ---------------------------------------------------------------------------
+
+  // =========================================================================
+  // Frames and port records
+  // =========================================================================
+  function automatic int copy_slots();
+    return (TRACKER_DEPTH < 16) ? TRACKER_DEPTH : 16;
+  endfunction
+
+  // Validate page in region 700 whose entry lies in the given cache set
+  function automatic bit [39:0] spare_frame(int number, bit [7:0] set);
+    return (40'h700 << 18) + (40'(number) << 9) + 40'(set ^ 8'(number));
+  endfunction
+
+  // Log index of the first read of an entry at index from or later
+  function automatic int read_from(bit [51:0] address, int from);
+    for (int r = from; r < reads_log.size(); r++) begin
+      if (reads_log[r].address == address) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Reads of any of the entries accepted between two times
+  function automatic int reads_between(bit [51:0] address [$], realtime opened, realtime closed, output realtime first);
+    int count;
+    count = 0;
+    first = -1.0;
+    foreach (reads_log[r]) begin
+      if (reads_log[r].accepted_at <= opened || reads_log[r].accepted_at >= closed) begin
+        continue;
+      end
+      foreach (address[k]) begin
+        if (reads_log[r].address == address[k]) begin
+          count++;
+          first = (first < 0.0) ? reads_log[r].accepted_at : first;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // The accepted write that commits a transition on its page: assigned for
+  // an assign, unassigned for a reclaim
+  function automatic bit commit_accepted(bit [51:0] address, bit reclaim, realtime since, output realtime at);
+    at = -1.0;
+    foreach (writes_unclaimed[w]) begin
+      if (writes_unclaimed[w].address == address && writes_unclaimed[w].accepted_at > since &&
+          writes_unclaimed[w].data[0] == !reclaim) begin
+        at = writes_unclaimed[w].accepted_at;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int writes_since(bit [51:0] address, realtime since);
+    int count;
+    count = 0;
+    foreach (writes_unclaimed[w]) begin
+      count += (writes_unclaimed[w].address == address && writes_unclaimed[w].accepted_at > since);
+    end
+    return count;
+  endfunction
+
+  // A write of the entry presented on AW and W, with the assigned bit given
+  task automatic wait_presented(bit [51:0] address, bit assigned, int limit, output bit seen);
+    longint start;
+    start = core_cycle;
+    seen  = 1'b0;
+    while (core_cycle - start < limit) begin
+      @(posedge core_clk);
+      #(0.1);
+      if (axi_awvalid === 1'b1 && axi_awaddr == address && axi_wvalid === 1'b1 && axi_wdata[0] == assigned) begin
+        seen = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // =========================================================================
+  // core_cut e: every tracker entry index cut after its commit
+  // =========================================================================
+  // Rounds of as many transitions as there are head copies. Transition i has
+  // the 1 GiB region 600 + i, whose head is alone in cache set i. Validates
+  // with held reads keep the entries below a round busy, so the round takes
+  // the indices above them. The step of each transition that commits it
+  // misses with a slow read. Once every such read has gone, AR is held and
+  // two validates fill the read queue, which stops every lookup for want of
+  // read credits, although a count step reads nothing. The commits then
+  // land, no count step can look up, and one core reset cuts them all.
+  // The last four of a round are reclaims. A reclaim's page and 2 MiB head
+  // share a set whose other three ways are held by validates, so its head
+  // read takes the page's way and its unassigned step misses.
+  bit index_cut [int];
+
+  function automatic bit [39:0] index_head_1g(int index);
+    return 40'(16'h600 + index) << 18;
+  endfunction
+
+  // The 2 MiB head of transition index, in the given cache set
+  function automatic bit [39:0] index_head_2m(int index, bit [7:0] set);
+    return index_head_1g(index) + (40'(set ^ 8'(index)) << 9);
+  endfunction
+
+  task automatic cut_index_round(int round, int low, int count, int reclaims_wanted);
+    int          page_wait;
+    int          first_wait;
+    int          clear_wait;
+    int          hold_wait;
+    int          short_wait;
+    int          free_above;
+    int          shorts;
+    int          reclaims;
+    bit          holders_below;
+    bit          reclaim      [16];
+    bit [39:0]   page         [16];
+    bit [51:0]   page_address [16];
+    bit [51:0]   head_2m_address [16];
+    bit [51:0]   head_1g_address [16];
+    bit [127:0]  before_2m    [16];
+    bit [127:0]  before_1g    [16];
+    int unsigned serial       [16];
+    int          entry        [16];
+    int          page_reads   [16];
+    bit          issued       [16];
+    realtime     commit_at    [16];
+    bit [39:0]   below        [$];
+    int          below_wait   [$];
+    int unsigned below_serial [$];
+    bit [39:0]   holder       [$];
+    bit [39:0]   helper       [2];
+    bit [51:0]   address;
+    int          scanned;
+    int          from;
+    int          ready;
+    int          committed;
+    int          written;
+    realtime     since;
+    realtime     held_at;
+    realtime     found_at;
+    realtime     first_commit;
+    realtime     last_commit;
+    longint      start;
+    string       where;
+
+    where      = $sformatf("core_cut e, tracker entries %0d to %0d", low, low + count - 1);
+    page_wait  = 600;
+    first_wait = 100;
+    clear_wait = 400;
+    hold_wait  = 8000;
+    short_wait = 250;
+
+    // With no entry free above the round, two validates below it end early
+    // and leave their entries to the validates that fill the read queue
+    free_above    = TRACKER_DEPTH - low - count;
+    shorts        = (free_above < 2) ? 2 : 0;
+    reclaims      = reclaims_wanted;
+    holders_below = (low - shorts >= 3 * reclaims);
+    if (!holders_below && free_above < 3 * reclaims + 2) begin
+      reclaims      = 0;
+      holders_below = 1'b1;
+    end
+    if (low < shorts || count > 16) begin
+      fail($sformatf("%s: no room for the validates that the round needs", where));
+      return;
+    end
+
+    // Transitions, the reclaims last
+    for (int k = 0; k < count; k++) begin
+      reclaim[k] = (k >= count - reclaims);
+      if (reclaim[k]) begin
+        page[k] = index_head_2m(low + k, 8'h80 + 8'(k - count + reclaims)) + 40'h100;
+        preload_page(40'h0, page[k], 16'h0E00 + 16'(low + k), SIZE_4K, 40'hA_1006 + 40'(low + k));
+      end
+      else begin
+        page[k] = index_head_2m(low + k, 8'h40 + 8'(k)) + 40'h20;
+      end
+      page_address[k]    = entry_address(40'h0, page[k]);
+      head_2m_address[k] = entry_address(40'h0, head_2m(page[k]));
+      head_1g_address[k] = entry_address(40'h0, head_1g(page[k]));
+      before_2m[k]       = memory_peek(head_2m_address[k]);
+      before_1g[k]       = memory_peek(head_1g_address[k]);
+      u_memory.slow_read[page_address[k]] = reclaim[k] ? first_wait : page_wait;
+      entry[k]      = -1;
+      page_reads[k] = 0;
+      issued[k]     = 1'b0;
+      commit_at[k]  = -1.0;
+    end
+
+    // Validates below the round: the short ones, the holders of the
+    // reclaims' sets when there are enough, then the rest
+    for (int n = 0; n < low; n++) begin
+      if (n < shorts) begin
+        below.push_back(spare_frame(64 * round + n, 8'hC2 + 8'(n)));
+        below_wait.push_back(short_wait);
+      end
+      else if (holders_below && n - shorts < 3 * reclaims) begin
+        below.push_back(spare_frame(64 * round + n, 8'h80 + 8'((n - shorts) / 3)));
+        below_wait.push_back(hold_wait);
+      end
+      else begin
+        below.push_back(spare_frame(64 * round + n, 8'hA0 + 8'(n % 32)));
+        below_wait.push_back(hold_wait);
+      end
+    end
+    if (!holders_below) begin
+      for (int h = 0; h < 3 * reclaims; h++) begin
+        holder.push_back(spare_frame(64 * round + 48 + h, 8'h80 + 8'(h / 3)));
+      end
+    end
+    helper[0] = spare_frame(64 * round + 62, 8'hC0);
+    helper[1] = spare_frame(64 * round + 63, 8'hC1);
+
+    from = reads_log.size();
+    foreach (below[n]) begin
+      u_memory.slow_read[entry_address(40'h0, below[n])] = below_wait[n];
+      below_serial.push_back(send(validate_word(16'h0C02, SIZE_4K, 1'b1, below[n], 40'h0)));
+    end
+    start = core_cycle;
+    ready = 0;
+    while (ready < below.size() && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+      ready = 0;
+      foreach (below[n]) begin
+        ready += (read_from(entry_address(40'h0, below[n]), from) >= 0);
+      end
+    end
+    if (ready < below.size()) begin
+      fail($sformatf("%s: %0d of the %0d validates below the round had read", where, ready, below.size()));
+    end
+
+    since   = $realtime;
+    scanned = reads_log.size();
+    for (int k = 0; k < count; k++) begin
+      if (reclaim[k]) begin
+        serial[k] = send(reclaim_word(16'h0, SIZE_4K, page[k]));
+      end
+      else begin
+        serial[k] = send(assign_word(16'h0E00 + 16'(low + k), SIZE_4K, 1'b0, page[k], 40'hA_0006 + 40'(low + k)));
+      end
+    end
+    foreach (holder[h]) begin
+      u_memory.slow_read[entry_address(40'h0, holder[h])] = hold_wait;
+      void'(send(validate_word(16'h0C02, SIZE_4K, 1'b1, holder[h], 40'h0)));
+    end
+
+    // Every commit step issued, its entry known by arid. A reclaim's page
+    // read of its unassigned step is made slow once its first has gone.
+    start = core_cycle;
+    ready = 0;
+    while (core_cycle - start < 6000) begin
+      @(posedge core_clk);
+      #(0.1);
+      while (scanned < reads_log.size()) begin
+        address = reads_log[scanned].address;
+        for (int k = 0; k < count; k++) begin
+          if (address != page_address[k] && address != head_2m_address[k] && address != head_1g_address[k]) begin
+            continue;
+          end
+          if (entry[k] < 0) begin
+            entry[k] = reads_log[scanned].id;
+          end
+          else if (entry[k] != reads_log[scanned].id) begin
+            fail($sformatf("%s: seq %0d read %h with arid %0d, its first read had arid %0d", where, serial[k], address,
+                           reads_log[scanned].id, entry[k]));
+          end
+          if (address == page_address[k]) begin
+            page_reads[k]++;
+            if (reclaim[k] && page_reads[k] == 1) begin
+              u_memory.slow_read[address] = clear_wait;
+            end
+            issued[k] = (page_reads[k] == (reclaim[k] ? 2 : 1));
+          end
+        end
+        scanned++;
+      end
+      ready = 0;
+      for (int k = 0; k < count; k++) begin
+        ready += issued[k];
+      end
+      foreach (below_serial[n]) begin
+        ready += (n < shorts && completion_word.exists(below_serial[n]));
+      end
+      if (ready == count + shorts) begin
+        break;
+      end
+    end
+    if (ready < count + shorts) begin
+      fail($sformatf("%s: %0d of %0d commit steps had issued their reads, and %0d short validates were due", where,
+                     ready, count, shorts));
+    end
+
+    // Hold AR and fill the read queue
+    arready_percent = 0;
+    wait_core(2);
+    foreach (helper[n]) begin
+      void'(send(validate_word(16'h0C03, SIZE_4K, 1'b1, helper[n], 40'h0)));
+    end
+    start = core_cycle;
+    while (!(axi_arvalid === 1'b1 && axi_araddr == entry_address(40'h0, helper[0])) && core_cycle - start < 400) begin
+      @(posedge core_clk);
+    end
+    if (core_cycle - start >= 400) begin
+      fail($sformatf("%s: the read of the first validate that fills the read queue was never presented", where));
+    end
+    wait_core(16);
+    held_at = $realtime;
+
+    // Every commit, then time for any count lookup
+    committed = 0;
+    start     = core_cycle;
+    while (committed < count && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+      #(0.1);
+      for (int k = 0; k < count; k++) begin
+        if (commit_at[k] < 0.0 && commit_accepted(page_address[k], reclaim[k], since, found_at)) begin
+          commit_at[k] = found_at;
+          committed++;
+        end
+      end
+    end
+    wait_core(32);
+    written      = 0;
+    first_commit = $realtime;
+    last_commit  = 0.0;
+    for (int k = 0; k < count; k++) begin
+      if (commit_at[k] < 0.0) begin
+        fail($sformatf("%s: seq %0d never committed", where, serial[k]));
+        continue;
+      end
+      if (commit_at[k] < held_at) begin
+        fail($sformatf("%s: seq %0d committed at %0t, before every lookup was held at %0t", where, serial[k],
+                       commit_at[k], held_at));
+      end
+      first_commit = (commit_at[k] < first_commit) ? commit_at[k] : first_commit;
+      last_commit  = (commit_at[k] > last_commit) ? commit_at[k] : last_commit;
+      if (writes_since(head_2m_address[k], since) > 0 || writes_since(head_1g_address[k], since) > 0) begin
+        fail($sformatf("%s: seq %0d wrote a head before the reset", where, serial[k]));
+        written++;
+      end
+    end
+    $display("NOTE core_cut e: tracker entries %0d to %0d, lookups held %0d core cycles after the round began, %0d assigns and %0d reclaims committed from %0d core cycles later over %0d, %0d wrote a head",
+             low, low + count - 1, $rtoi((held_at - since) / core_period_ns), count - reclaims, reclaims,
+             $rtoi((first_commit - held_at) / core_period_ns), $rtoi((last_commit - first_commit) / core_period_ns),
+             written);
+    reset_pulse(RESET_CORE, MIN_RESET_NS, 0.0, 1'b0);
+    arready_percent = 100;
+
+    // The held reads that the reset dropped are disarmed
+    u_memory.slow_read.delete();
+
+    for (int k = 0; k < count; k++) begin
+      if (memory_peek(head_2m_address[k]) != before_2m[k] || memory_peek(head_1g_address[k]) != before_1g[k]) begin
+        fail($sformatf("%s: a head of seq %0d was written before the reset acted", where, serial[k]));
+        continue;
+      end
+      if (entry[k] != low + k) begin
+        fail($sformatf("%s: seq %0d had tracker entry %0d, the round needs entry %0d", where, serial[k], entry[k],
+                       low + k));
+        continue;
+      end
+      if (commit_at[k] >= 0.0) begin
+        index_cut[entry[k]] = 1'b1;
+      end
+    end
+    settle(where, 40);
+
+    for (int k = 0; k < count; k++) begin
+      expect_cut(where, serial[k], CUT_COMMITTED);
+      check_heads(where, 40'h0, page[k], reclaim[k] ? 0 : 1, reclaim[k] ? 0 : 1);
+      check_owned(where, 40'h0, page[k], !reclaim[k]);
+      if (reclaim[k]) begin
+        void'(send(reclaim_word(16'h0, SIZE_4K, page[k]), ST_NOT_ASSIGNED));
+      end
+      else begin
+        void'(send(assign_word(16'h0E00 + 16'(low + k), SIZE_4K, 1'b0, page[k], 40'hA_0006 + 40'(low + k)),
+                   ST_ALREADY_ASSIGNED));
+      end
+    end
+    drain(where);
+  endtask
+
+  task automatic cut_every_index();
+    int low;
+    int count;
+    int round;
+
+    index_cut.delete();
+    low   = 0;
+    round = 0;
+    while (low < TRACKER_DEPTH) begin
+      count = copy_slots();
+      if (count > TRACKER_DEPTH - low) begin
+        count = TRACKER_DEPTH - low;
+      end
+      if (low == 0 && TRACKER_DEPTH - count < 2) begin
+        count = TRACKER_DEPTH - 2;
+      end
+      cut_index_round(round, low, count, (count >= 8) ? 4 : 0);
+      low += count;
+      round++;
+    end
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      if (!index_cut.exists(i)) begin
+        fail($sformatf("core_cut e: tracker entry %0d never held a transition cut between its commit and its head writes",
+                       i));
+      end
+    end
+    $display("NOTE core_cut e: %0d of %0d tracker entries cut between the commit and the head writes, in %0d rounds",
+             index_cut.size(), TRACKER_DEPTH, round);
+  endtask
+
+  // =========================================================================
+  // copy_wait: every head copy slot taken
+  // =========================================================================
+  // Assigns with slow page reads take every slot. A 4 KiB and a 2 MiB assign
+  // and a 4 KiB reclaim sent then must wait for a slot before any head read,
+  // while a 1 GiB assign and validates behind them are taken and complete.
+  function automatic bit [39:0] slot_region(int number);
+    return 40'(16'h640 + number) << 18;
+  endfunction
+
+  task automatic test_copy_wait();
+    bit [39:0]   base;
+    int          slots;
+    int          slot_wait;
+    bit [39:0]   holder_page  [16];
+    int unsigned holder       [16];
+    bit [39:0]   page_4k;
+    bit [39:0]   page_2m;
+    bit [39:0]   page_reclaim;
+    bit [39:0]   page_1g;
+    bit [39:0]   validate_page [6];
+    int unsigned assign_4k;
+    int unsigned assign_2m;
+    int unsigned reclaim_4k;
+    int unsigned assign_1g;
+    int unsigned validate [6];
+    bit [51:0]   heads_4k      [$];
+    bit [51:0]   heads_2m      [$];
+    bit [51:0]   heads_reclaim [$];
+    bit [51:0]   probe         [$];
+    int          from;
+    int          ready;
+    int          late;
+    int          page_read;
+    realtime     full_at;
+    realtime     first_release;
+    realtime     first;
+    realtime     first_4k;
+    longint      start;
+    string       where;
+
+    where     = "copy_wait, every head copy in use";
+    base      = 40'hA0_0000;
+    slots     = copy_slots();
+    slot_wait = 1200;
+
+    // Below 26 entries the case needs more entries than the slots leave
+    if (TRACKER_DEPTH - slots < 10) begin
+      $display("NOTE copy_wait: not run, %0d tracker entries leave %0d beside %0d head copy slots and the case needs 10",
+               TRACKER_DEPTH, TRACKER_DEPTH - slots, slots);
+      return;
+    end
+    plain_bench(where);
+    normal_agents(2, 8);
+    memory_latency_min = 16;
+    memory_latency_max = 16;
+    void'(config_write(REG_TABLE_BASE, base, ST_OK));
+    drain(where);
+
+    // Slot holders: heads in sets 40 + h and 60 + h, pages in 70 + h
+    from = reads_log.size();
+    for (int h = 0; h < slots; h++) begin
+      holder_page[h] = slot_region(h) + (40'h20 << 9) + 40'h10;
+      u_memory.slow_read[entry_address(base, holder_page[h])] = slot_wait;
+      holder[h] = send(assign_word(16'h0C10, SIZE_4K, 1'b0, holder_page[h], 40'hB_0006 + 40'(h)), ST_OK);
+    end
+    start = core_cycle;
+    ready = 0;
+    while (ready < slots && core_cycle - start < 3000) begin
+      @(posedge core_clk);
+      ready = 0;
+      for (int h = 0; h < slots; h++) begin
+        ready += (read_from(entry_address(base, holder_page[h]), from) >= 0);
+      end
+    end
+    if (ready < slots) begin
+      fail($sformatf("%s: %0d of %0d assigns had taken a slot and read their page", where, ready, slots));
+    end
+    full_at = $realtime;
+
+    // Commands sent with every slot taken
+    page_4k      = slot_region(16) + (40'h25 << 9) + 40'h33;
+    page_2m      = slot_region(17) + (40'h37 << 9);
+    page_reclaim = slot_region(18) + (40'h29 << 9) + 40'h11;
+    page_1g      = slot_region(19);
+    preload_page(base, page_reclaim, 16'h0C20, SIZE_4K, 40'hB_2011);
+    for (int j = 0; j < 6; j++) begin
+      validate_page[j] = slot_region(20) + (40'(8'h10 + j) << 9) + 40'(j);
+      preload_page(base, validate_page[j], 16'h0C30, SIZE_4K, 40'hB_3000 + 40'(j));
+    end
+    assign_4k  = send(assign_word(16'h0C11, SIZE_4K, 1'b0, page_4k, 40'hB_1033), ST_OK);
+    assign_2m  = send(assign_word(16'h0C12, SIZE_2M, 1'b0, page_2m, 40'hB_1200), ST_OK);
+    reclaim_4k = send(reclaim_word(16'h0, SIZE_4K, page_reclaim), ST_OK);
+    assign_1g  = send(assign_word(16'h0C13, SIZE_1G, 1'b0, page_1g, 40'hC_0000), ST_OK);
+    for (int j = 0; j < 6; j++) begin
+      validate[j] = send(toggling_validate(base, validate_page[j], 1'b1), ST_OK);
+    end
+
+    // A holder completes, and frees its slot, once its last write, that of
+    // its 1 GiB head, is accepted
+    first_release = -1.0;
+    start         = core_cycle;
+    while (first_release < 0.0 && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+      #(0.1);
+      foreach (writes_unclaimed[w]) begin
+        for (int h = 0; h < slots; h++) begin
+          if (writes_unclaimed[w].address == entry_address(base, head_1g(holder_page[h])) &&
+              writes_unclaimed[w].accepted_at > full_at &&
+              (first_release < 0.0 || writes_unclaimed[w].accepted_at < first_release)) begin
+            first_release = writes_unclaimed[w].accepted_at;
+          end
+        end
+      end
+    end
+    if (first_release < 0.0) begin
+      fail($sformatf("%s: no assign holding a slot completed", where));
+      first_release = $realtime;
+    end
+    drain(where);
+
+    // Taken meanwhile
+    probe.delete();
+    probe.push_back(assign_1g);
+    foreach (validate[j]) begin
+      probe.push_back(validate[j]);
+    end
+    foreach (probe[p]) begin
+      if (!completion_at.exists(probe[p]) || completion_at[probe[p]] >= first_release) begin
+        fail($sformatf("%s: seq %0d, which needs no copy, did not complete while every slot was taken", where,
+                       probe[p]));
+      end
+    end
+
+    // No head read while waiting, and the first free slot taken at once
+    heads_4k.push_back(entry_address(base, head_1g(page_4k)));
+    heads_4k.push_back(entry_address(base, head_2m(page_4k)));
+    heads_4k.push_back(entry_address(base, page_4k));
+    heads_2m.push_back(entry_address(base, head_1g(page_2m)));
+    heads_2m.push_back(entry_address(base, page_2m));
+    heads_reclaim.push_back(entry_address(base, head_1g(page_reclaim)));
+    heads_reclaim.push_back(entry_address(base, head_2m(page_reclaim)));
+    late = reads_between(heads_4k, full_at, first_release, first) +
+           reads_between(heads_2m, full_at, first_release, first) +
+           reads_between(heads_reclaim, full_at, first_release, first);
+    if (late > 0) begin
+      fail($sformatf("%s: %0d head reads of the commands waiting for a slot before the first slot was free at %0t (interface specification, section 7.2)",
+                     where, late, first_release));
+    end
+    if (reads_between(heads_4k, first_release, first_release + 200 * core_period_ns, first_4k) == 0) begin
+      fail($sformatf("%s: the waiting 4 KiB assign did not read its heads within 200 core cycles of the first free slot at %0t",
+                     where, first_release));
+    end
+    probe.delete();
+    probe.push_back(entry_address(base, page_reclaim));
+    page_read = reads_between(probe, full_at, first_release, first);
+    if (page_read == 0) begin
+      fail($sformatf("%s: the reclaim made no page step while every slot was taken", where));
+    end
+    $display("NOTE copy_wait: %0d slots held for %0d core cycles, 3 commands waited, 7 were taken meanwhile, the first waiting assign read %0d core cycles after a slot was free",
+             slots, $rtoi((first_release - full_at) / core_period_ns), $rtoi((first_4k - first_release) / core_period_ns));
+  endtask
+
+  // =========================================================================
+  // copy_frames: count steps that take the copy, for each frame case
+  // =========================================================================
+  // The commit write is held on AW while six misses evict the line of the
+  // head that the first count step looks up, so that count step and any
+  // after it take the copy. The counters show which lookups hit.
+  function automatic bit [39:0] frame_case_page(int shape, int number);
+    bit [39:0] head;
+    head = 40'(16'h660 + number) << 18;
+    case (shape)
+      0:       return head + (40'h31 << 9);
+      1:       return head;
+      default: return head + 40'h5;
+    endcase
+  endfunction
+
+  task automatic copy_frame_case(int shape, bit reclaim, bit [39:0] base);
+    int          number;
+    int          hits_expected;
+    int          misses_expected;
+    bit [39:0]   page;
+    bit [51:0]   page_address;
+    bit [51:0]   entries [3];
+    bit [7:0]    evict_in;
+    bit [39:0]   hits_before;
+    bit [39:0]   misses_before;
+    bit [39:0]   hits_after;
+    bit [39:0]   misses_after;
+    int unsigned serial;
+    int unsigned miss;
+    bit          seen;
+    realtime     since;
+    realtime     at;
+    string       where;
+
+    number = 2 * shape + reclaim;
+    page   = frame_case_page(shape, number);
+    case (shape)
+      0:       where = "the page is its own 2 MiB head";
+      1:       where = "the page is its own 1 GiB head";
+      default: where = "the 2 MiB head is the 1 GiB head";
+    endcase
+    where = $sformatf("copy_frames, %s where %s", reclaim ? "reclaim" : "assign", where);
+
+    // Hits and misses of the transition's steps, before the six evictions
+    hits_expected   = (shape == 2) ? 1 + reclaim : 2 + reclaim;
+    misses_expected = (shape == 2) ? 4 : 3;
+    evict_in        = set_of((shape == 2) ? head_1g(page) : page);
+    page_address    = entry_address(base, page);
+    entries[0]      = page_address;
+    entries[1]      = entry_address(base, head_2m(page));
+    entries[2]      = entry_address(base, head_1g(page));
+
+    // A TABLE_BASE write empties the cache
+    void'(config_write(REG_TABLE_BASE, base, ST_OK));
+    drain(where);
+    if (reclaim) begin
+      preload_page(base, page, 16'h0C40 + 16'(number), SIZE_4K, 40'hB_4006 + 40'(number));
+    end
+    read_register(REG_COUNT_HITS, hits_before);
+    read_register(REG_COUNT_MISSES, misses_before);
+
+    since = $realtime;
+    if (!reclaim) begin
+      awready_percent = 0;
+      serial = send(assign_word(16'h0C40 + 16'(number), SIZE_4K, 1'b0, page, 40'hB_4006 + 40'(number)), ST_OK);
+    end
+    else begin
+      serial = send(reclaim_word(16'h0, SIZE_4K, page), ST_OK);
+      wait_writes(page_address, 1, since, 4000, seen);
+      if (!seen) begin
+        fail($sformatf("%s: the busy entry was never written", where));
+      end
+      awready_percent = 0;
+    end
+    wait_presented(page_address, !reclaim, 4000, seen);
+    if (!seen) begin
+      fail($sformatf("%s: the write that commits the transition was never presented", where));
+      awready_percent = 100;
+      drain(where);
+      return;
+    end
+
+    for (int e = 0; e < 6; e++) begin
+      miss = send(validate_word(16'h0C50, SIZE_4K, 1'b1, spare_frame(200 + 8 * number + e, evict_in), 40'h0),
+                  ST_NOT_ASSIGNED);
+      wait_done(miss);
+    end
+    if (commit_accepted(page_address, reclaim, since, at)) begin
+      fail($sformatf("%s: the commit was accepted at %0t while AW was held", where, at));
+    end
+    awready_percent = 100;
+    wait_done(serial);
+    drain(where);
+
+    read_register(REG_COUNT_HITS, hits_after);
+    read_register(REG_COUNT_MISSES, misses_after);
+    if (hits_after - hits_before != hits_expected || misses_after - misses_before != misses_expected + 6) begin
+      fail($sformatf("%s: %0d hits and %0d misses, expected %0d and %0d with every count step after the eviction taking the copy (interface specification, section 4.2)",
+                     where, hits_after - hits_before, misses_after - misses_before, hits_expected, misses_expected + 6));
+    end
+    foreach (entries[i]) begin
+      if (memory_peek(entries[i]) != model.peek(entries[i])) begin
+        fail($sformatf("%s: entry %h is %h in memory, the model holds %h", where, entries[i], memory_peek(entries[i]),
+                       model.peek(entries[i])));
+      end
+    end
+    check_heads(where, base, page, reclaim ? 0 : 1, reclaim ? 0 : 1);
+    check_owned(where, base, page, !reclaim);
+  endtask
+
+  task automatic test_copy_frames();
+    plain_bench("copy_frames set-up");
+    normal_agents(2, 8);
+    memory_latency_min = 16;
+    memory_latency_max = 16;
+    for (int shape = 0; shape < 3; shape++) begin
+      copy_frame_case(shape, 1'b0, 40'hA0_0000);
+      copy_frame_case(shape, 1'b1, 40'hA0_0000);
+    end
+    $display("NOTE copy_frames: 6 transitions whose count steps took the copy after the eviction of their head");
+  endtask
