@@ -191,9 +191,9 @@ test-floorplan-check: $(STAMPS)/place.done
 	tests/cases/floorplan_check_bad_inputs.sh $(BUILD)/mopti_pse.place.def $(BUILD)/tests \
 	    env CONFIG=$(CURDIR)/flow/config.mk $(call run_check_script,$(CURDIR)/scripts/check_floorplan.tcl)
 
-# The README's picture, written from the routed design at 0.7 um a pixel
+# The README's picture, written from the routed design at 0.75 um a pixel
 picture: $(LAYOUT_DONE)
-	DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/layout$(GRADE_SUFFIX).png RESOLUTION=0.7 \
+	DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE=$(CURDIR)/runs/layout$(GRADE_SUFFIX).png RESOLUTION=0.75 \
 	    $(call run_picture_script,$(CURDIR)/scripts/picture.tcl)
 	test $$(stat -c %s runs/layout$(GRADE_SUFFIX).png) -lt 100000
 
