@@ -125,8 +125,8 @@ run records in ``runs/``.
      - Not fixed, and the target is not met. The round trip stays the
        requirements' 160 core cycles from AR to the data. The entry is also
        held for the engine's own P = 10 cycles, so misses retire one every
-       (160 + P)/N cycles, 3.543 at N = 48 against 3.33, in release 1.3's
-       sign-off runs (run record "Release 1.3", section 5, and specification
+       (160 + P)/N cycles, 3.543 at N = 48 against 3.33, in release 1.4's
+       sign-off runs (run record "Release 1.4", section 4, and specification
        3.3).
      - ``misses``
      -

@@ -17,7 +17,7 @@ interface specification, and the clocks, floorplan and power grid in the
 Mopti-PSE specification. These notes give what the logic around the block,
 the chip floorplan and software must do for the block to work as specified.
 
-Release 1.3 ships both speed grades laid out from RTL that holds functional
+Release 1.4 ships both speed grades laid out from RTL that holds functional
 ECO 1 (Mopti-PSE specification, section 10) and the repairs of the Mopti-PSE
 interface specification, sections 4.2, 7, 8.1 and 10.2. ECO 1 changes what
 software learns from a failed command to an immutable page (section 4), and
@@ -441,8 +441,8 @@ rests.
 ====================
 
 The figures of this section are those of the release 1.1 layouts. The
-layouts of release 1.3 are held to the same limits, and their timing, power
-and drop figures stand in the record of release 1.3.
+layouts of release 1.4 are held to the same limits, and their timing, power
+and drop figures stand in the record of release 1.4.
 Sections 10.1 and 10.2 give release 1.0, and section 10.3 the 900 MHz grade.
 The figures of sections 10.1 and 10.2 come from the whole sign-off run (``make
 signoff``) of the release 1.0 layout, which a clean checkout of commit

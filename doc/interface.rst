@@ -16,7 +16,7 @@ every agent's translations (TLB shootdown) and from the caches (flush-by-key)
 before it completes.
 
 This document specifies what is seen at the ports. It is the reference for the
-testbench and for the reference model. It gives the rules of release 1.3,
+testbench and for the reference model. It gives the rules of release 1.4,
 whose RTL holds functional ECO 1 (Mopti-PSE specification, section 10) and the
 repairs of sections 4.2, 7, 8.1 and 10.2. ECO 1 changes only the order of the page checks of a validate and
 a reclaim (section 4.2) and the payload of a command that fails on an
@@ -670,7 +670,7 @@ the design does not meet it. A miss holds its tracker entry for that round trip
 and for ``P``, the engine's own share of a miss, so misses retire one every
 ``(160 + P) / TRACKER_DEPTH`` core cycles. At ``TRACKER_DEPTH`` 48 the
 testbench measures one every 3.543 core cycles against the target's 3.33, in
-release 1.3's sign-off runs (run record "Release 1.3", section 5).
+release 1.4's sign-off runs (run record "Release 1.4", section 4).
 
 ``P`` is made of 3 cycles from allocation to ``axi_arvalid``, 5 cycles from the
 read data to the release, and up to 2 cycles in which the allocation and the

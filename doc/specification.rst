@@ -34,7 +34,7 @@ sign-off of the block. Its main figures are listed below.
    Tracker depth N                  48 (planned 32, allowed 16 to 48)
    Validate hit interval            2 core cycles
    Miss interval                    3.543 core cycles at N = 48 (run record
-                                    "Release 1.3", section 5) against a
+                                    "Release 1.4", section 4) against a
                                     target of 160/N at a 160-cycle memory round
                                     trip, not met (section 3.3)
    Validate hit latency             8 core cycles, limit 8
@@ -168,9 +168,9 @@ allocation to ``axi_arvalid``, those from the read data to release, and the
 waits for even slots in a stream of misses. ``P`` is 10 core cycles (Mopti-PSE
 interface specification, section 12), so with N entries busy one miss retires
 every (160 + P)/N cycles. At N = 48 the testbench measures 3.543 cycles against
-the target's 3.33, in release 1.3's sign-off runs (run record "Release 1.3",
-section 5), and 10.419 at N = 16 in a copy of the RTL and testbench at that
-depth (the same record, section 3).
+the target's 3.33, in release 1.4's sign-off runs (run record "Release 1.4",
+section 4), and 10.419 at N = 16 in a copy of the RTL and testbench at that
+depth (the same record, section 2).
 
 A miss uses one lookup cycle and, when its data returns, the write cycle of a
 later lookup that missed. In a stream of misses every lookup leaves its write
@@ -573,7 +573,10 @@ and macro placement, the rule of section 6.4 holds with the worst bump at
 6.33 mW at virus power, again the VDD bump at (75, 175), against 6.9 mW. The
 block total is 26.92 mW against 41.4 mW. These figures come from the own
 checks beside the whole sign-off run of that layout, which ended SIGNOFF
-PASS. They rest on the macro power of section 4 and are estimates.
+PASS. They rest on the macro power of section 4 and are estimates. Release
+1.4's layout of the same floorplan misses the rule at that bump, with 7.56 mW,
+4.91 mW of it macros, and its block total is 29.43 mW; the drop map of the
+same run stays at 1.07% and 1.09% of 0.7 V against 3% (section 6.3).
 
 7. Test
 =======
