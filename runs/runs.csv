@@ -43,3 +43,7 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 27,release_1_3.rst,1f2fafb,sign-off (release 1.0's layout of release 1.3 on the working build; goals open on the miss target),47.1,0,12.4 (FF),3 on 3 edges,0,17773,62132
 28,release_1_3.rst,1f2fafb,sign-off (900 MHz grade of release 1.3 on the working build; goals open on the miss target; mutants failed during a bench edit),60.5,0,8.9 (FF),9 on 9 edges,0,17901,63926
 29,release_1_3.rst,1f2fafb,whole sign-off of the 900 MHz grade at ce21dea with the committed bench (SIGNOFF OPEN on the miss goal; record 43 of 43),60.5,0,8.9 (FF),9 on 9 edges,0,17901,63926
+30,release_1_4.rst,85d4135,sign-off (release 1.0's layout of release 1.4 at 5555e88 on the first build; goals open on the miss target),69.2,0,13.4 (FF),48 on 46 edges,0,19759,73040
+31,release_1_4.rst,85d4135,global route (release 1.0 trial 1: cell density capped at 40% under the VDD bump at (75; 175); estimated bump load 6.62 mW; not taken),26.6,0,not judged,298 on 264 edges,not routed,not recorded,not counted
+32,release_1_4.rst,85d4135,global route (release 1.0 trial 2: cell density capped at 50% under the VDD bump at (75; 175); estimated bump load 6.79 mW; not taken),25.1,0,not judged,64 on 58 edges,not routed,19839,not counted
+33,release_1_4.rst,85d4135,sign-off (900 MHz grade of release 1.4 at 5555e88 on the second build; goals open on the miss target),43.4,0,12.9 (FF),42 on 42 edges,0,19943,75421

@@ -4,16 +4,17 @@ mopti_pse,bench_conflict_release_cycles,6
 mopti_pse,bench_core_cut_assign_cuts,80
 mopti_pse,bench_core_cut_assign_life_cycles,63
 mopti_pse,bench_core_cut_reclaim_cuts,107
-mopti_pse,bench_core_cut_reclaim_life_cycles,85
-mopti_pse,bench_count_errors_head_retries,4
-mopti_pse,bench_count_errors_memory_errors,11
-mopti_pse,bench_count_errors_random_responses,18
+mopti_pse,bench_core_cut_reclaim_life_cycles,93
+mopti_pse,bench_count_errors_memory_errors,17
+mopti_pse,bench_count_errors_random_responses,20
+mopti_pse,bench_count_errors_reads_after_commit,0
+mopti_pse,bench_count_errors_reclaim_head_errors,3
 mopti_pse,bench_error_burst_counted,48
 mopti_pse,bench_hit_completion_latency_ns,18
 mopti_pse,bench_hit_interval_cycles,2
 mopti_pse,bench_hit_interval_port_cycles,1.999
 mopti_pse,bench_hit_latency_port_cycles,10.55
-mopti_pse,bench_hol_wait_cycles,572.8
+mopti_pse,bench_hol_wait_cycles,607.2
 mopti_pse,bench_miss_interval_2m_cycles,3.329
 mopti_pse,bench_miss_interval_at_port_cycles,3.543
 mopti_pse,bench_miss_interval_cycles,3.329
@@ -23,38 +24,39 @@ mopti_pse,bench_virus_from_ns,359.4
 mopti_pse,bench_virus_mean_reads_outstanding,44.33
 mopti_pse,bench_virus_miss_interval_cycles,2.251
 mopti_pse,bench_virus_to_ns,25358.7
-mopti_pse,bench_workload_core_cycles,50651
+mopti_pse,bench_workload_core_cycles,54280
 mopti_pse,bench_workload_from_ns,698.1
-mopti_pse,bench_workload_to_ns,64011.9
-mopti_pse,cell_area_um2,10041.8
+mopti_pse,bench_workload_to_ns,68548.1
+mopti_pse,cell_area_um2,12027.7
 mopti_pse,core_area_um2,28613.1
 mopti_pse,die_area_um2,29386.6
-mopti_pse,excepted_endpoints,43364
+mopti_pse,excepted_endpoints,53312
 mopti_pse,exceptions,18
-mopti_pse,hold_slack_ns,0.012395
+mopti_pse,hold_slack_ns,0.013382
 mopti_pse,max_delays_ns,11
 mopti_pse,miss_interval_times_depth,170.064
 mopti_pse,period_ns,1.25
-mopti_pse,power_mw,56.3978
-mopti_pse,setup_slack_ns,0.047115
-mopti_pse,synth_cells,51752
-mopti_pse,timed_endpoints,91579
-mopti_pse,wire_length_um,629206
+mopti_pse,power_mw,57.9743
+mopti_pse,setup_slack_ns,0.069156
+mopti_pse,synth_cells,60149
+mopti_pse,timed_endpoints,114687
+mopti_pse,wire_length_um,733223
 mopti_pse_900,bench_bist_ns,4144.3
 mopti_pse_900,bench_conflict_release_cycles,6
 mopti_pse_900,bench_core_cut_assign_cuts,80
 mopti_pse_900,bench_core_cut_assign_life_cycles,63
 mopti_pse_900,bench_core_cut_reclaim_cuts,107
-mopti_pse_900,bench_core_cut_reclaim_life_cycles,85
-mopti_pse_900,bench_count_errors_head_retries,4
-mopti_pse_900,bench_count_errors_memory_errors,11
-mopti_pse_900,bench_count_errors_random_responses,18
+mopti_pse_900,bench_core_cut_reclaim_life_cycles,93
+mopti_pse_900,bench_count_errors_memory_errors,17
+mopti_pse_900,bench_count_errors_random_responses,20
+mopti_pse_900,bench_count_errors_reads_after_commit,0
+mopti_pse_900,bench_count_errors_reclaim_head_errors,3
 mopti_pse_900,bench_error_burst_counted,48
 mopti_pse_900,bench_hit_completion_latency_ns,18
 mopti_pse_900,bench_hit_interval_cycles,2
 mopti_pse_900,bench_hit_interval_port_cycles,1.999
 mopti_pse_900,bench_hit_latency_port_cycles,10.55
-mopti_pse_900,bench_hol_wait_cycles,572.8
+mopti_pse_900,bench_hol_wait_cycles,607.2
 mopti_pse_900,bench_miss_interval_2m_cycles,3.329
 mopti_pse_900,bench_miss_interval_at_port_cycles,3.543
 mopti_pse_900,bench_miss_interval_cycles,3.329
@@ -64,23 +66,23 @@ mopti_pse_900,bench_virus_from_ns,359.4
 mopti_pse_900,bench_virus_mean_reads_outstanding,44.33
 mopti_pse_900,bench_virus_miss_interval_cycles,2.251
 mopti_pse_900,bench_virus_to_ns,25358.7
-mopti_pse_900,bench_workload_core_cycles,50651
+mopti_pse_900,bench_workload_core_cycles,54280
 mopti_pse_900,bench_workload_from_ns,698.1
-mopti_pse_900,bench_workload_to_ns,64011.9
-mopti_pse_900,cell_area_um2,10169.5
+mopti_pse_900,bench_workload_to_ns,68548.1
+mopti_pse_900,cell_area_um2,12211.8
 mopti_pse_900,core_area_um2,28613.1
 mopti_pse_900,die_area_um2,29386.6
-mopti_pse_900,excepted_endpoints,43364
+mopti_pse_900,excepted_endpoints,53312
 mopti_pse_900,exceptions,18
-mopti_pse_900,hold_slack_ns,0.008948
+mopti_pse_900,hold_slack_ns,0.012915
 mopti_pse_900,max_delays_ns,11
 mopti_pse_900,miss_interval_times_depth,170.064
 mopti_pse_900,period_ns,1.111
-mopti_pse_900,power_mw,63.0321
-mopti_pse_900,setup_slack_ns,0.060516
-mopti_pse_900,synth_cells,51752
-mopti_pse_900,timed_endpoints,91555
-mopti_pse_900,wire_length_um,648207
+mopti_pse_900,power_mw,64.7984
+mopti_pse_900,setup_slack_ns,0.043387
+mopti_pse_900,synth_cells,60149
+mopti_pse_900,timed_endpoints,114689
+mopti_pse_900,wire_length_um,798632
 mopti_pse_900_eco1,bench_bist_ns,4144.3
 mopti_pse_900_eco1,bench_conflict_release_cycles,6
 mopti_pse_900_eco1,bench_error_burst_counted,48

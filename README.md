@@ -6,7 +6,7 @@ copies. It checks and rewrites the 128-bit ownership entry of every 4 KiB page
 on assign, validate and reclaim commands, caches the entries in a 4-way cache
 of ten SRAM macros, writes every change through to memory over AXI4, and
 removes reclaimed pages from 16 agents' TLBs and from the caches. It is one
-flat ASAP7 block of 51,752 synthesized cells (tracker depth 48) with an
+flat ASAP7 block of 60,149 synthesized cells (tracker depth 48) with an
 800 MHz core clock, or 900 MHz in its faster grade, and a 1 GHz fabric
 clock. The documents are in `doc/`, starting with the specification.
 
@@ -19,65 +19,64 @@ keep-out, macros, grid and bumps, so either fits the same slot
 (specification, section 9). The grade's layout is in
 `runs/layout_900.png`.
 
-Release 1.3 mends five defects of release 1.2's RTL and lays both grades out
-anew from it: a transition cut by a core reset or by an error response after
-its page write now finishes its head counts, reclaims shoot down in the order
-in which they became ready, completions leave in turn by tracker index, and a
-fabric reset at the end of a shootdown no longer flushes without every
-acknowledgement (interface specification, sections 4.2, 7, 8.1 and 10.2;
-`runs/release_1_3.rst`). The RTL holds functional ECO 1 itself, so no
-functional ECO follows the layout, and the repair stage on the routed
-database found nothing to repair in either grade. The scripts and patches of
-ECO 1 stay in `eco/`, outside the build and CI, and run at commit 2cfb585.
+Release 1.4 mends one defect of release 1.3's RTL and lays both grades out
+once from it: a head read that kept failing after a transition's commit held
+the command and every command behind it. The tracker now keeps copies of the
+heads that a transition reads before its commit, for up to 16 transitions at
+a time, so no read follows a commit (interface specification, sections 4.2,
+7.2 and 8.1; `runs/release_1_4.rst`). Release 1.3 had mended five defects of
+release 1.2 (`runs/release_1_3.rst`). The RTL holds functional ECO 1 itself,
+and the repair stage on the routed database found nothing to repair in
+either grade. The scripts and patches of ECO 1 stay in `eco/`, outside the
+build and CI, and run at commit 2cfb585.
 
 ## Targets
 
-The figures below come from one `make signoff SIGNOFF_FLAGS=--record` on the
-working build, at commit b951e32 for everything it judges (the layouts come
-from the RTL of commit 1f2fafb, unchanged since), with the views and their
-checks from `make views views-readback test-views-checks` on the same build
-(`runs/release_1_3.rst`). Later commits add bench case `core_cut` d and
-change records and documents; the grade's mutant check was run again on
-that bench (section 5 of the record). IR and power figures rest on the
-abstract SRAM models and are estimates.
+The figures below come from two whole sign-off runs, `make signoff-grade
+SIGNOFF_FLAGS=--record`, of commit 5555e88 in a clean worktree, each with
+its own checks beside it: release 1.0's on a first build of the layouts and
+the grade's on a second build from an empty folder, whose repair-stage and
+own check figures equal the first's. The views and their checks come from
+`make views views-readback test-views-checks` and the DRC window figures
+from `make drc-windows` on the second build (`runs/release_1_4.rst`).
+Later commits change records, documents and the pictures' scale only. IR
+and power figures rest on the abstract SRAM models and are estimates.
 
 | Target | Limit | Release 1.0 (1.25 ns) | 900 MHz grade (1.111 ns) | Run |
 |---|---|---|---|---|
-| Setup at SS, every mode | met | +47.1 ps (func, bist) | +60.5 ps (func, bist) | sign-off |
-| Hold at SS and FF, every mode | met | +12.4 ps (FF) | +8.9 ps (FF) | sign-off |
-| Skew at port registers | 5% of the period | 16.4 ps | 37.3 ps (limit 55.6) | sign-off |
-| Skew within each domain | 80 ps | 47.8 ps (core, slow) | 53.5 ps (core, slow) | own checks |
-| SLVT share of cells | 35% | 1.5% | 5.9% | own checks |
-| Static IR drop at virus power | 2.4% | VDD 1.55%, VSS 1.94% | VDD 1.67%, VSS 2.04% | sign-off |
-| Static IR drop at 1.25 times virus power | 3% | VDD 0.77%, VSS 1.12% | VDD 1.06%, VSS 1.19% | own checks |
-| Power, virus run at the grade's clock | recorded | 56.4 mW (macros 47.0) | 63.0 mW (macros 52.0) | sign-off |
-| Virus to workload standard-cell power | at least 1.2 | 2.05 | 2.06 | own checks |
+| Setup at SS, every mode | met | +69.2 ps (func, bist) | +43.4 ps (func) | sign-off |
+| Hold at SS and FF, every mode | met | +13.4 ps (FF) | +12.9 ps (FF) | sign-off |
+| Skew at port registers | 5% of the period | 27.0 ps | 20.8 ps (limit 55.6) | sign-off |
+| Skew within each domain | 80 ps | 54.8 ps (core, slow) | 65.8 ps (core, slow) | own checks |
+| SLVT share of cells | 35% | 2.3% | 7.2% | own checks |
+| Static IR drop at virus power | 2.4% | VDD 1.57%, VSS 1.89% | VDD 1.67%, VSS 2.12% | sign-off |
+| Static IR drop at 1.25 times virus power | 3% | VDD 1.07%, VSS 1.09% | VDD 1.02%, VSS 1.14% | own checks |
+| Per-bump load at virus power | 6.9 mW | 7.56 mW at VDD (75, 175): not met | 8.47 mW, not judged (the drop map decides) | own checks |
+| Power, virus run at the grade's clock | recorded | 58.0 mW (macros 47.0) | 64.8 mW (macros 52.0) | sign-off |
+| Virus to workload standard-cell power | at least 1.2 | 2.02 | 2.03 | own checks |
 | Validate hit interval | 2 core cycles | 2.000 | 2.000 | bench |
+| Validate hit latency | 8 core cycles | 8 | 8 | own checks |
 | Miss interval times depth, memory at 160 cycles after AR | 160 core cycles | 170.06 (3.543 cycles at N = 48): not met | the same bench | bench |
 | Equivalence of the layout with the RTL | proved | 6 of 6 | 6 of 6 | sign-off |
-| Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20 (bench before `core_cut` d); 7 of 7 faults caught | the same; mutants 28 of 30 and 19 of 20 with the committed bench (check run again); 7 of 7 faults caught | sign-off |
+| Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20; 8 of 8 faults caught | the same | sign-off |
 | DRC and LVS | clean | clean (stock markers aside) | clean (stock markers aside) | sign-off |
 | DRC on every 10 um window | clean | all 294 windows and latch-up over the die (stock markers aside) | the same | own check |
-| Timing models against flat timing | within 5 ps | within 5 ps | within 5 ps | views read-back |
-| Abstract of the grade | release 1.0's slot | 814 pins, 54 obstructions | same outline, pins and obstructions | views |
-| Global route overflow | none | 3 edges of one track | 9 edges of one track | own checks |
+| Timing models against flat timing | within 5 ps | within 5 ps | optimistic by 5.0 ps at two ports at SS (axi_rdata[77], fk_ready): not met | views read-back |
+| Global route overflow | none | 46 edges of one or two tracks | 42 edges of one track | own checks |
 
 ## Status
 
-Release 1.3 is not signed off. Release 1.0's sign-off run ends SIGNOFF OPEN
-with 28 checks passing and the goals check open on the miss target alone,
-which `signoff/pending` lists. The grade's run in `make signoff` ended
-SIGNOFF FAIL on the mutant check, whose clean run of the resets test failed
-because bench case `core_cut` d was being added to the working copy during
-that run. A whole sign-off run of the grade at commit ce21dea, with the
-committed bench, then ended SIGNOFF OPEN with 29 checks passing (record 43
-of 43 against `runs/signoff.csv`, mutants 28 of 30 and 19 of 20) and the
-goals check open on the miss target alone. Both own check runs are open on
-the listed overflow alone.
+Release 1.4 is not signed off. Both sign-off runs end SIGNOFF OPEN with 28
+checks passing and the goals check open on the miss target alone, which
+`signoff/pending` lists, as in release 1.3. Release 1.0's own checks are
+open on the listed overflow and per-bump load, the grade's on the listed
+overflow.
 
-The five repairs each have a bench test that fails on release 1.2's RTL and
-passes now, and a planted fault that sign-off's faults check sees caught
-(`runs/release_1_3.rst`, section 2).
+The repair has a bench test that fails on release 1.3's RTL and passes now,
+four more cases of the head copies, and two planted faults that sign-off's
+faults check sees caught (`runs/release_1_4.rst`, section 2). The hit and
+miss figures are those of release 1.3: a hit every 2 core cycles, 8 cycles
+of hit latency and 3.543 cycles a miss at N = 48.
 
 Still open:
 
@@ -86,31 +85,45 @@ Still open:
   per N against 160) and 10.419 at N = 16, because a miss holds its tracker
   entry for the engine's own 10 or so cycles on top of the round trip
   (specification, section 3.3; `signoff/pending`).
+- Per-bump load: in release 1.0's layout the VDD bump at (75, 175) feeds
+  7.56 mW at virus power against 6.9 mW (release 1.3: 6.33 mW). The drop map
+  stays at 1.07% and 1.09% against 3%. Two placement trials that capped the
+  cell density under that bump met the load on an estimate but raised the
+  overflow, and were not taken (`runs/release_1_4.rst`, section 5).
+- Global route overflow: 46 gcell edges in release 1.0's layout and 42 in
+  the grade's, against 3 and 9 in release 1.3, mostly at the West and pin
+  edges of the upper central data bank; the netlist has about 9,000 more
+  cells in the same floorplan. Detailed routing ends with no violation. No
+  floorplan trial was run for it (`signoff/pending`).
 - DRC windows: sign-off's deck runs on 59 of the die's 294 windows a run (a
   `tool:` row in `signoff/pending`). The own check stands in, and passed on
   all 294 windows of both layouts and the latch-up rule over the whole die,
   with no marker but those in the rules that the kit's stock blocks break.
-- Global route overflow: 3 gcell edges of one track in release 1.0's layout
-  and 9 in the grade's, beside the upper central data bank and, in the
-  grade, below the upper tag banks. Detailed routing ends with no violation.
-  No floorplan trial was run on this netlist (`signoff/pending`).
-- Bench: two reclaims that become ready in one core cycle (the shootdown
-  order's tie rule) are never seen at the ports, and the two lines of the
-  tracker that take the second of them are the only RTL lines left
-  uncovered. The hit latency check judges the lone validate hit of the hits
-  run.
+- Bench: the workload takes 7.2% more core cycles than in release 1.3, and
+  a validate behind a reclaim with a slow agent waits 607.2 cycles against
+  572.8; no run traced the cause. Two reclaims that become ready in one
+  core cycle are never seen at the ports, and the two tracker lines that
+  take the second of them are the only RTL lines left uncovered. The hit
+  latency check judges the lone validate hit of the hits run. At tracker
+  depth 16 the `ordering` run ends on its watchdog, on release 1.3's RTL
+  too.
+- Timing models: the grade's slow Liberty view reads setup 5.0 ps better
+  than flat timing at `axi_rdata[77]` and `fk_ready`, over the 5 ps that
+  the read-back allows, so its read-back fails; release 1.3's grade passed.
+  The cause was not traced (`runs/release_1_4.rst`, section 6).
 - Mutants: sign-off's draw leaves survivors in the shootdown request's
-  ready during a core reset, the BIST march state and a field that the
-  operand arm never writes (record, section 5). No survivor is proved
-  equivalent.
+  ready during a core reset, the BIST march state, the clock of one head
+  copy register and a field that the operand arm never writes
+  (`runs/release_1_4.rst`, section 4). No survivor is proved equivalent.
 - The sign-off power check charges the macros the fakeram Liberty power plus
   the configured macro powers, so its macro figure is the higher.
 
-Closed: the five RTL repairs with their tests and faults, both layouts from
-the RTL, equivalence, DRC on every window, the RTL match, gate-level simulation, coverage,
-crossings, placement, grid, routing, static drop, DRC and LVS of sign-off,
-timing in every mode and corner of both grades, clocks, electrical,
-constraints, the hit interval goal, and the hand-off views of both grades.
+Closed: the repair of the head reads after a commit with its tests and
+faults, both layouts from the RTL, equivalence, the RTL match, gate-level
+simulation, coverage, crossings, placement, grid, routing, static drop,
+DRC and LVS of sign-off, DRC on every window, timing in every mode and corner of both grades,
+clocks, electrical, constraints, the hit interval goal and the hand-off
+views of release 1.0.
 
 ## Building
 
