@@ -328,4 +328,7 @@ stock markers in its 59 windows).
   ``signoff/pending``.
 * Release 1.0's sign-off report of the first build was not kept; its
   figures are those that the run wrote to ``runs/signoff.csv``.
-* ``make ci`` was not run on this release's commit in a fresh clone.
+* ``make ci`` ran in a fresh clone of commit f9d3e90 with an empty HOME on
+  15 processors and passed 11 of 11 steps in 1,278 s; the package step of
+  ``.ci/run`` was not run there.
+* The grade's views read-back is open (section 6).
