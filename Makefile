@@ -74,8 +74,8 @@ endef
 
 $(eval $(call content_hash,synth,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(SYNTH_STAMPS)))
 $(eval $(call content_hash,floorplan,$(SYNTH_STAMPS)/synth.done $(NETLIST) flow/config.mk $(GRADE_INPUTS) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl flow/setrc.tcl))
-$(eval $(call content_hash,place,$(STAMPS)/floorplan.done flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl flow/scan_stitch.tcl $(GRADE_PINS)))
-$(eval $(call content_hash,cts,$(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl))
+$(eval $(call content_hash,place,$(STAMPS)/floorplan.done flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl flow/port_buffers.tcl flow/scan_stitch.tcl $(GRADE_PINS)))
+$(eval $(call content_hash,cts,$(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl flow/port_buffers.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl))
 $(eval $(call content_hash,grt,$(STAMPS)/cts.done))
 $(eval $(call content_hash,route,$(STAMPS)/grt.done))
 $(eval $(call content_hash,gds,$(STAMPS)/route.done))

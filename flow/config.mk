@@ -65,6 +65,10 @@ export PLAN_INGRESS_WIDTH   = 18
 export PLAN_DATA_CHANNEL    = 30
 export PLAN_DATA_GAP        = 8
 export PLAN_MACRO_SPACING   = 18
+# North tag pair: the channel between its banks, and its distance above the
+# upper queue bank
+export PLAN_TAG_NORTH_CHANNEL = 9.72
+export PLAN_TAG_NORTH_GAP   = 10
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
@@ -118,6 +122,7 @@ export SCAN_REORDER_TCL       = $(FLOW_DIR)/scan_reorder.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 70
+export CLOCK_PORT_BUFFER_CELL = BUFx12f_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Repair and routing

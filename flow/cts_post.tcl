@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# cts_post.tcl  SRAM clocks, port budgets and repair after the tree
+# cts_post.tcl  SRAM and port clocks, port budgets and repair after the tree
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -58,6 +58,26 @@ dict for {pin flops} $::sram_clock_pins {
         [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
     incr count
 }
+
+# A buffer at each clock pin, ahead of the tree's root. The root stands among
+# its sinks, up to 70 um from the pin, and a Liberty pin is one lumped
+# capacitance: a timing model then put the clock several ps later than flat
+# timing did, behind the same driver.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    set port [get_full_name [get_property $clock sources]]
+    set bterm [$block findBTerm $port]
+    set pin [$bterm getBBox]
+    set master [$db findMaster $::env(CLOCK_PORT_BUFFER_CELL)]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(CLOCK_PORT_BUFFER_CELL) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_port_$port -net_name clock_port_${port}_net]
+    set_dont_touch $buffer
+    puts "Clock port $port buffered by [get_full_name $buffer]"
+}
+
 global_connect
 detailed_placement
 
@@ -76,5 +96,10 @@ source [file join [file dirname [info script]] sram_clocks.tcl]
 size_sram_clock_buffers 0.0
 
 repair_timing_helper
+
+# Repair may place a crowded die again, which draws the held port buffers
+# back towards their loads.
+source [file join [file dirname [info script]] port_buffers.tcl]
+move_port_buffers_to_pins
 detailed_placement
 check_placement -verbose

@@ -87,10 +87,9 @@ place_on_grid [lindex $data_banks 3] $east_x $upper_y R0
 # Tag banks
 # ---------------------------------------------------------------------------
 
-# Two banks North and two South of the tracker, which sits round the
-# keep-out, clear of the queue banks at mid-height and apart from the data
-# columns. Each pair stands back to back: the West bank faces West and the
-# East bank faces East towards the tracker and the data channel.
+# Two banks South of the tracker, which sits round the keep-out, apart from
+# the data columns, back to back: the West bank faces West and the East bank
+# faces East towards the tracker and the data channel.
 lassign [macro_size [lindex $tag_banks 0]] tag_width tag_height
 set tag_east_x [expr {floor(($west_x - $::env(PLAN_MACRO_SPACING) - $tag_width) / 0.432) * 0.432}]
 set tag_west_x [expr {$tag_east_x - $tag_width}]
@@ -98,12 +97,21 @@ set west_room  [expr {$tag_west_x - $core_x0}]
 if {$west_room < $::env(PLAN_MACRO_SPACING)} {
     error [format "macros.tcl: tag banks leave %.1f um to the West edge, less than %.1f" $west_room $::env(PLAN_MACRO_SPACING)]
 }
-set north_y [expr {floor(($core_y1 - $tag_height) / 2.16) * 2.16}]
 set south_y [expr {ceil($core_y0 / 2.16) * 2.16}]
 place_on_grid [lindex $tag_banks 0] $tag_west_x $south_y R0
 place_on_grid [lindex $tag_banks 1] $tag_east_x $south_y MY
-place_on_grid [lindex $tag_banks 2] $tag_west_x $north_y R0
-place_on_grid [lindex $tag_banks 3] $tag_east_x $north_y MY
+
+# Two banks in the North-West, above the upper queue bank, facing each other
+# across a channel for their compare logic. At the North edge beside the
+# upper West data bank, the pair put the VDD bump at (75, 175) over its
+# budget, since that bank already gives the bump most of its power.
+set queue_top [ord::dbu_to_microns [[[lindex $queue_banks 0] getBBox] yMax]]
+set north_y [expr {ceil(($queue_top + $::env(PLAN_TAG_NORTH_GAP)) / 2.16) * 2.16}]
+if {$north_y + $tag_height > $core_y1} {
+    error [format "macros.tcl: the North tag pair at y %.2f overruns the core" $north_y]
+}
+lassign [place_on_grid [lindex $tag_banks 2] $core_x0 $north_y MY] north_west_x
+place_on_grid [lindex $tag_banks 3] [expr {$north_west_x + $tag_width + $::env(PLAN_TAG_NORTH_CHANNEL)}] $north_y R0
 
 foreach inst [concat $queue_banks $data_banks $tag_banks] {
     set box [$inst getBBox]

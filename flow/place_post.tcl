@@ -8,11 +8,7 @@
 # better than flat timing. Each buffer is put at the core point nearest its
 # pin, and detailed placement legalizes it there.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
-set width [$buffer_master getWidth]
-set height [$buffer_master getHeight]
-set moved 0
 
 # With PORT_BUFFER_EVERY_INPUT set, an input that the port buffering skipped,
 # because one of its loads is held, gets its buffer here.
@@ -42,23 +38,5 @@ if {[info exists ::env(PORT_BUFFER_EVERY_INPUT)] && $::env(PORT_BUFFER_EVERY_INP
     puts "Port buffers added to inputs that had none: [llength $added]"
 }
 
-set directions INPUT
-if {[info exists ::env(PORT_BUFFER_OUTPUTS_AT_PINS)] && $::env(PORT_BUFFER_OUTPUTS_AT_PINS)} {
-    lappend directions OUTPUT
-}
-
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ni $directions || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
-    set pin [$bterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
-    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $height)}]
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getMaster] ne $buffer_master} continue
-        $inst setLocation $x $y
-        incr moved
-    }
-}
-puts "Port buffers moved to their pins ([join $directions {, }]): $moved"
+source [file join [file dirname [info script]] port_buffers.tcl]
+move_port_buffers_to_pins
