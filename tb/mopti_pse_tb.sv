@@ -2808,9 +2808,10 @@ module mopti_pse_tb;
       "workload":  fork test_workload(); join
       "virus":     fork test_virus(); join
       "hits":      fork test_hits(); join
-      "misses":    fork begin test_misses(); test_copy_wait(); test_copy_frames(); end join
+      "misses":    fork begin test_misses(); test_copy_wait(); test_copy_frames(); test_copy_slots(); end join
       "copy_wait":    fork test_copy_wait(); join
       "copy_frames":  fork test_copy_frames(); join
+      "copy_slots":   fork test_copy_slots(); join
       "rules":     fork begin test_rules(); test_count_errors(); test_head_fault(30000, 1'b1); end join
       "immutable": fork test_immutable(); join
       "shootdown": fork begin test_shootdown(); test_sd_order(); end join

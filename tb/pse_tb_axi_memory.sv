@@ -130,6 +130,15 @@ module pse_tb_axi_memory (
     fault_code.delete();
   endfunction
 
+  // A slow read already taken is answered from this cycle on
+  function automatic void answer_now(bit [51:0] address);
+    foreach (reads[i]) begin
+      if (reads[i].address == address && reads[i].due > cycle) begin
+        reads[i].due = cycle;
+      end
+    end
+  endfunction
+
   initial begin
     aw_ready    = 1'b0;
     w_ready     = 1'b0;

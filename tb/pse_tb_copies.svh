@@ -699,3 +699,198 @@
     end
     $display("NOTE copy_frames: 6 transitions whose count steps took the copy after the eviction of their head");
   endtask
+
+  // =========================================================================
+  // copy_slots: both copies of every slot, the 1 GiB copy taken at once
+  // =========================================================================
+  // Slot s serves an assign and then a reclaim of one page while assigns
+  // with held page reads keep slots 0 to s - 1, since a transition takes the
+  // first free slot. Even slots take a page whose 2 MiB head is its 1 GiB
+  // head, odd slots a page that is its own heads. The commit write is held
+  // on AW while six misses evict the head's line, so both count steps take
+  // the copy. The 2 MiB count step loads the 1 GiB copy that the next count
+  // step takes, as soon as the pipeline lets it. A validate of the head must
+  // then read it from memory, which shows that no count step wrote the line.
+  function automatic bit [39:0] slot_case_head(int slot);
+    return 40'(16'h680 + slot) << 18;
+  endfunction
+
+  function automatic bit [39:0] slot_case_page(int slot);
+    return slot_case_head(slot) + ((slot % 2 == 0) ? 40'h45 : 40'h0);
+  endfunction
+
+  // Heads in sets A0 + h and D0 + h, page in set F0 + h
+  function automatic bit [39:0] slot_holder_page(int holder);
+    return (40'(16'h6A0 + holder) << 18) + (40'h70 << 9) + 40'h20;
+  endfunction
+
+  task automatic copy_slot_case(int slot, bit reclaim, bit [39:0] base, inout int spacing [$]);
+    bit          own_heads;
+    bit [39:0]   head;
+    bit [39:0]   page;
+    bit [51:0]   head_address;
+    bit [51:0]   page_address;
+    bit [51:0]   entries [2];
+    int unsigned serial;
+    int unsigned miss;
+    int unsigned probe;
+    int          writes_expected;
+    int          from;
+    bit          seen;
+    longint      start;
+    longint      head_writes [$];
+    realtime     since;
+    realtime     at;
+    string       where;
+
+    own_heads    = (slot % 2 == 1);
+    head         = slot_case_head(slot);
+    page         = slot_case_page(slot);
+    head_address = entry_address(base, head);
+    page_address = entry_address(base, page);
+    entries[0]   = page_address;
+    entries[1]   = head_address;
+    where = $sformatf("copy_slots, slot %0d, %s of a page that is %s", slot, reclaim ? "reclaim" : "assign",
+                      own_heads ? "its own heads" : "not a head");
+
+    // Commit write held on AW
+    since = $realtime;
+    if (!reclaim) begin
+      awready_percent = 0;
+      serial = send(assign_word(16'h0C60 + 16'(slot), SIZE_4K, 1'b0, page, 40'hB_6006 + 40'(slot)), ST_OK);
+    end
+    else begin
+      serial = send(reclaim_word(16'h0, SIZE_4K, page), ST_OK);
+      wait_writes(page_address, 1, since, 4000, seen);
+      if (!seen) begin
+        fail($sformatf("%s: the busy entry was never written", where));
+      end
+      awready_percent = 0;
+    end
+    wait_presented(page_address, !reclaim, 4000, seen);
+    if (!seen) begin
+      fail($sformatf("%s: the write that commits the transition was never presented", where));
+      awready_percent = 100;
+      wait_done(serial);
+      return;
+    end
+
+    // Head line evicted
+    for (int e = 0; e < 6; e++) begin
+      miss = send(validate_word(16'h0C50, SIZE_4K, 1'b1, spare_frame(256 + 16 * slot + 8 * reclaim + e, set_of(head)),
+                                40'h0), ST_NOT_ASSIGNED);
+      wait_done(miss);
+    end
+    if (commit_accepted(page_address, reclaim, since, at)) begin
+      fail($sformatf("%s: the commit was accepted at %0t while AW was held", where, at));
+    end
+
+    // Count steps, with the core cycle of each head write handshake. AW is
+    // opened just after an edge, so that the memory raises awready at the next
+    // one and the first handshake falls inside the watch.
+    @(posedge core_clk);
+    #(0.1);
+    awready_percent = 100;
+    start = core_cycle;
+    while (!completion_word.exists(serial) && core_cycle - start < 4000) begin
+      @(posedge core_clk);
+      #(0.1);
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awaddr == head_address) begin
+        head_writes.push_back(core_cycle);
+      end
+    end
+    if (!completion_word.exists(serial)) begin
+      fail($sformatf("%s: no completion within 4000 core cycles of the commit", where));
+      return;
+    end
+    writes_expected = own_heads ? 3 : 2;
+    if (head_writes.size() != writes_expected) begin
+      fail($sformatf("%s: %0d writes of head %h after the commit was released, expected %0d", where,
+                     head_writes.size(), head, writes_expected));
+    end
+    else begin
+      spacing.push_back(int'(head_writes[writes_expected - 1] - head_writes[writes_expected - 2]));
+    end
+
+    // The line was not written back, so the head is read again
+    from  = reads_log.size();
+    probe = send(validate_word(16'h0C50, SIZE_4K, 1'b1, head, 40'h0),
+                 (own_heads && !reclaim) ? ST_WRONG_OWNER : ST_NOT_ASSIGNED);
+    wait_done(probe);
+    if (read_from(head_address, from) < 0) begin
+      fail($sformatf("%s: a validate of head %h after the transition hit, so a count step wrote its line and did not take the copy (interface specification, section 4.2)",
+                     where, head));
+    end
+
+    foreach (entries[i]) begin
+      if (memory_peek(entries[i]) != model.peek(entries[i])) begin
+        fail($sformatf("%s: entry %h is %h in memory, the model holds %h", where, entries[i], memory_peek(entries[i]),
+                       model.peek(entries[i])));
+      end
+    end
+    check_heads(where, base, page, reclaim ? 0 : 1, reclaim ? 0 : 1);
+    check_owned(where, base, page, !reclaim);
+  endtask
+
+  task automatic test_copy_slots();
+    bit [39:0]   base;
+    int          slots;
+    int          served;
+    bit [39:0]   holder_page [16];
+    bit [51:0]   holder_address [16];
+    int unsigned holder [16];
+    int          spacing [$];
+    int          from;
+    bit          seen;
+    string       where;
+
+    where  = "copy_slots";
+    slots  = copy_slots();
+    served = (TRACKER_DEPTH - 2 < slots) ? TRACKER_DEPTH - 2 : slots;
+    plain_bench(where);
+    normal_agents(2, 8);
+    memory_latency_min = 16;
+    memory_latency_max = 16;
+    base = 40'hA0_0000;
+    void'(config_write(REG_TABLE_BASE, base, ST_OK));
+    drain(where);
+
+    for (int s = 0; s < served; s++) begin
+      copy_slot_case(s, 1'b0, base, spacing);
+      copy_slot_case(s, 1'b1, base, spacing);
+      for (int h = 0; h < s; h++) begin
+        if (completion_word.exists(holder[h])) begin
+          fail($sformatf("%s: the assign holding slot %0d completed before slot %0d was served", where, h, s));
+        end
+      end
+      if (s == served - 1) begin
+        break;
+      end
+
+      // Slot s held from here on
+      holder_page[s]    = slot_holder_page(s);
+      holder_address[s] = entry_address(base, holder_page[s]);
+      from = reads_log.size();
+      u_memory.slow_read[holder_address[s]] = 1000000;
+      holder[s] = send(assign_word(16'h0C70, SIZE_4K, 1'b0, holder_page[s], 40'hB_7006 + 40'(s)), ST_OK);
+      wait_read(holder_address[s], from, 2000, seen);
+      if (!seen) begin
+        fail($sformatf("%s: the assign that holds slot %0d never read its page", where, s));
+      end
+    end
+
+    // Holders released
+    for (int h = 0; h < served - 1; h++) begin
+      u_memory.answer_now(holder_address[h]);
+    end
+    drain(where);
+    for (int h = 0; h < served - 1; h++) begin
+      check_heads(where, base, holder_page[h], 1, 1);
+      check_owned(where, base, holder_page[h], 1'b1);
+    end
+    spacing.sort();
+    if (spacing.size() > 0) begin
+      $display("NOTE copy_slots: slots 0 to %0d each served an assign and a reclaim whose count steps took both copies, the 1 GiB count write %0d to %0d core cycles after the 2 MiB one",
+               served - 1, spacing[0], spacing[spacing.size() - 1]);
+    end
+  endtask
