@@ -134,6 +134,13 @@ if [ "$test_name" = virus ]; then
     fi
 fi
 
+# Identifiers that the timer's reader misreads
+if ! LC_ALL=C awk -f scripts/vcd_ids.awk "$vcd" > "$vcd.ids" || ! mv "$vcd.ids" "$vcd"; then
+    rm -f "$vcd" "$vcd.ids"
+    echo "activity_power: FAIL cannot rename the identifiers of $vcd"
+    exit 1
+fi
+
 # Power from that activity
 power_run > "$prefix.power.log" 2>&1
 status=$?

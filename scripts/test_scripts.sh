@@ -35,6 +35,10 @@ expect_fail() {
 expect_fail slvt_share "FAIL SLVT 40.0%" \
     scripts/slvt_share.py $cases/slvt_heavy.v
 
+# VCD identifiers renamed for the timer
+expect_fail vcd_ids "FAIL identifier !!!!! of 5 characters" \
+    env LC_ALL=C awk -f scripts/vcd_ids.awk $cases/vcd_ids_long.vcd
+
 # Bump budget
 expect_fail ir_budget "FAIL worst bump VDD (75,75)" \
     scripts/ir_budget.py $cases/ir_budget_crowded.def --cell-estimate-mw 5
