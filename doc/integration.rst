@@ -23,8 +23,10 @@ interface specification, sections 4.2, 7, 8.1 and 10.2. ECO 1 changes what
 software learns from a failed command to an immutable page (section 4), and
 after a core reset software sends again each command that had no completion.
 The ports, pins, outline, abstract, clocks, modes and port budgets are those
-of release 1.1. The figures in these notes were measured on the release 1.1
-layouts (section 10).
+of release 1.1. Release 1.4's layouts move two tag banks inside the block
+(section 9) and put a buffer at each clock pin (section 8). The figures in
+these notes were measured on the release 1.1 layouts (section 10), except
+those that name release 1.4's layouts.
 
 2. Scheduler and cache
 ======================
@@ -122,27 +124,26 @@ The functional constraints bound each reset by 1 ns up to those first stages,
 their setup time included, and the block and the level above share that
 bound. The block's share is the delay from its pin to a first stage plus
 that stage's setup time, the larger of the two stages. The figures below come
-from flat timing of the final netlist and parasitics of the release 1.0
-layout, built from commit c7c3244, in the ``make views-readback`` run on its
-views. The level above must bring each reset from its source to the block's
-pin within the rest.
+from flat timing of the final netlist and parasitics of release 1.4's release
+1.0 layout, built from commit e47c4e3, in the ``make views-readback`` run on
+its views at commit 0890837. The level above must bring each reset from its
+source to the block's pin within the rest.
 
-.. table:: Shares of the 1 ns reset bound, release 1.0 layout (commit c7c3244)
+.. table:: Shares of the 1 ns reset bound, release 1.4's release 1.0 layout (commit e47c4e3)
 
    ================  ======  ==============  ===========  ====================
    Port              Corner  Delay in block  Block share  Left for level above
    ================  ======  ==============  ===========  ====================
-   ``core_rst_n``    SS      244.4 ps        260.5 ps     739.5 ps
-   ``core_rst_n``    TT      171.7 ps        180.9 ps     819.1 ps
-   ``core_rst_n``    FF      124.0 ps        139.8 ps     860.2 ps
-   ``fabric_rst_n``  SS      59.1 ps         103.4 ps     896.6 ps
-   ``fabric_rst_n``  TT      39.0 ps         66.8 ps      933.2 ps
-   ``fabric_rst_n``  FF      28.2 ps         48.8 ps      951.2 ps
+   ``core_rst_n``    SS      185.5 ps        202.3 ps     797.7 ps
+   ``core_rst_n``    TT      132.4 ps        141.6 ps     858.4 ps
+   ``core_rst_n``    FF      100.7 ps        109.6 ps     890.4 ps
+   ``fabric_rst_n``  SS      127.7 ps        155.2 ps     844.8 ps
+   ``fabric_rst_n``  TT      85.4 ps         102.9 ps     897.1 ps
+   ``fabric_rst_n``  FF      61.5 ps         76.8 ps      923.2 ps
    ================  ======  ==============  ===========  ====================
 
 The port buffer of ``core_rst_n`` stands at its pin on the East edge, and the
-reset synchronizers by the West edge. That reset therefore crosses the block,
-about 135 um, behind its port buffer and one repeater, which gives it the
+reset synchronizers lie across the block from it, which gives that reset the
 larger share.
 
 6. Port budgets
@@ -329,37 +330,50 @@ cells.
 A Liberty input pin is one lumped capacitance, so a driver outside the block
 would see the whole wire from the pin to the block's port buffer at once,
 where flat timing sees that wire's resistance shield part of it. The layout
-therefore puts every input port buffer at the core point nearest its pin. In
-the final DEF of the release 1.0 layout the farthest stands 30 um from its
-pin, and the largest input pin capacitance of its slow model is 6.9 fF
-(``axi_rdata[63]``). The 900 MHz grade also puts a held buffer at the pin of
-every output. Its farthest input buffer stands 37.4 um from its pin and its
-farthest output buffer 49.2 um, both where the pin lies behind an East data
-bank.
+therefore puts every input port buffer at the core point nearest its pin,
+after global placement and again after the repair that follows the clock
+tree, which may place the die again and draw the buffers towards their
+loads. In the final DEF of release 1.4's release 1.0 layout the farthest
+stands 24.0 um from its pin (``axi_rdata[78]``, Manhattan distance), and the
+largest input pin capacitance of its slow model is 6.0 fF
+(``axi_rdata[86]``). The 900 MHz grade also puts a held buffer at the pin of
+every output. In its layout the farthest input buffer stands 27.8 um from
+its pin and the farthest output buffer 28.7 um, both where the pin lies
+behind an East data bank.
 
-On the views of the release 1.0 layout, built from commit c7c3244, every port
-of every model lies within 5 ps of flat timing or reads pessimistic at SS, TT
-and FF, and ``make views-readback`` passes. The table below gives, model
-minus flat, the most optimistic port of each figure in that run. A higher
-slack or a later earliest output in the model is optimistic, and so is an
-earlier latest output. The earliest clock-to-output of the model lies up to
-4.6 ps later than flat timing, so at least 5 ps of hold margin must be kept
-on paths from the block's outputs.
+Each clock port likewise drives a buffer at its pin, ahead of the root of
+its tree, which stands among the sinks up to 70 um away. Before release 1.4's
+final layouts the root took the port net directly; the lumped pin
+capacitance then made the read-back's driver slower than in flat timing, and
+the model's clock arrived 3.5 to 5 ps late, which read setup at the core
+clock's inputs up to 5.0 ps optimistic.
 
-.. table:: Model minus flat timing at the most optimistic port, release 1.0 layout (commit c7c3244)
+On the views of release 1.4's release 1.0 layout, built from commit e47c4e3
+and read back at commit 0890837, every port of every model lies within
+5 ps of flat timing or reads pessimistic at SS, TT and FF, and ``make
+views-readback`` passes. The table below gives, model minus flat, the most
+optimistic port of each figure in that run. A higher slack or a later
+earliest output in the model is optimistic, and so is an earlier latest
+output.
 
-   ==================================  ============================  ============================  ===========================
+.. table:: Model minus flat timing at the most optimistic port, release 1.4's release 1.0 layout (commit e47c4e3)
+
+   ==================================  ============================  ============================  ============================
    Figure                              SS                            TT                            FF
-   ==================================  ============================  ============================  ===========================
-   Setup slack at an input             +4.8 ps (``axi_rdata[63]``)   +4.0 ps (``axi_rdata[63]``)   +3.6 ps (``axi_rid[0]``)
-   Hold slack at an input              +0.6 ps (``scan_in[15]``)     +0.3 ps (``scan_in[15]``)     +0.1 ps (``scan_in[15]``)
-   Clock to output, earliest           +4.6 ps (``axi_awaddr[47]``)  +3.9 ps (``scan_out[13]``)    +3.5 ps (``axi_awaddr[51]``)
-   Clock to output, latest             -0.9 ps (``sd_page[28]``)     -0.6 ps (``sd_page[16]``)     -0.4 ps (``sd_page[3]``)
-   ==================================  ============================  ============================  ===========================
+   ==================================  ============================  ============================  ============================
+   Setup slack at an input             +0.9 ps (``axi_rdata[65]``)   +0.7 ps (``axi_rdata[65]``)   +0.6 ps (``fk_ready``)
+   Hold slack at an input              +1.1 ps (``axi_rdata[86]``)   +0.9 ps (``axi_rdata[86]``)   +0.7 ps (``axi_rdata[86]``)
+   Clock to output, earliest           +0.4 ps (``fk_page[32]``)     +0.5 ps (``axi_wdata[10]``)   +0.5 ps (``axi_wdata[127]``)
+   Clock to output, latest             -0.8 ps (``fk_page[3]``)      -0.2 ps (``fk_page[3]``)      -0.1 ps (``sd_valid``)
+   ==================================  ============================  ============================  ============================
 
-At SS, setup at every input of the core clock reads 4.0 to 4.8 ps optimistic,
-and at every fabric input at most 1.1 ps. The cause of the larger figure in
-the core domain was not traced.
+The 900 MHz grade's views, built from commit e47c4e3 and read back at
+commit 0890837, pass the same check at all three corners. Its most
+optimistic ports at SS read setup +0.9 ps (``axi_arready``) and hold +2.9 ps
+(``fk_ready``, +2.2 ps at FF), and its clock-to-output delays lie within
+0.5 ps of flat timing. On the grade's first layout of release 1.4, without
+the clock port buffers, setup at ``axi_rdata[77]`` and ``fk_ready`` read
+5.0 ps optimistic at SS and the check failed.
 
 9. Memory footprints
 ====================
@@ -367,7 +381,9 @@ the core domain was not traced.
 The ten SRAMs of the block are the kit's fakeram abstracts. The layout was
 placed, routed and timed with their LEF and Liberty views, but they have no
 layout, so their cells in the GDS are empty. The footprints are listed below,
-from the DEF of the release 1.0 layout. FN is the DEF name of the orientation
+from the DEF of release 1.4's layouts (commit e47c4e3), the same in both
+grades; until release 1.4 tag banks 2 and 3 stood at the North edge, at
+(38.880, 166.320) and (47.952, 166.320). FN is the DEF name of the orientation
 mirrored about the vertical axis (MY in LEF).
 
 .. table:: Memory footprints (lower-left corner)
@@ -379,8 +395,8 @@ mirrored about the vertical axis (MY in LEF).
    ``u_cmd_queue.u_ram_hi``            fakeregfile_64x64  N       (19.008, 108.000)   8.36 x 28.0
    ``u_core.u_entry_cache.u_tag[0]``   fakeram7_256x34    N       (38.880, 2.160)     8.93 x 42.0
    ``u_core.u_entry_cache.u_tag[1]``   fakeram7_256x34    FN      (47.952, 2.160)     8.93 x 42.0
-   ``u_core.u_entry_cache.u_tag[2]``   fakeram7_256x34    N       (38.880, 166.320)   8.93 x 42.0
-   ``u_core.u_entry_cache.u_tag[3]``   fakeram7_256x34    FN      (47.952, 166.320)   8.93 x 42.0
+   ``u_core.u_entry_cache.u_tag[2]``   fakeram7_256x34    FN      (1.296, 146.880)    8.93 x 42.0
+   ``u_core.u_entry_cache.u_tag[3]``   fakeram7_256x34    N       (19.872, 146.880)   8.93 x 42.0
    ``u_core.u_entry_cache.u_data[0]``  fakeram_256x128    FN      (75.168, 17.280)    16.72 x 84.0
    ``u_core.u_entry_cache.u_data[1]``  fakeram_256x128    FN      (75.168, 108.000)   16.72 x 84.0
    ``u_core.u_entry_cache.u_data[2]``  fakeram_256x128    N       (121.824, 17.280)   16.72 x 84.0

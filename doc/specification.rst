@@ -354,23 +354,29 @@ registers and the BIST controller sit around the keep-out, where the page
 compares meet the command register. The four data banks stand in two columns
 in the East half, facing a channel 30 um wide that holds the way select, the
 update unit and the AXI port registers. The tag banks stand apart from the
-data columns, a pair North and a pair South of the tracker, so that the data
-band carries only the data banks' 12 mW. The flush-by-key logic sits by the
-East edge, the shootdown logic by the North edge and the scan ports on the
-South edge.
+data columns, a pair South of the tracker and a pair North-West of it, above
+the upper queue macro, so that the data band carries only the data banks'
+12 mW and the North-middle bump region of section 6.4 no tag bank's power.
+The flush-by-key logic sits by the East edge, the shootdown logic by the
+North edge and the scan ports on the South edge.
 
 Macros are R0 or MY only, with their pin edge facing the logic that they
-serve. The planned positions at 136 x 204 um are given below, with the frozen
-ones from the final DEF of the release 1.0 layout (commit c7c3244). The
-floorplan script puts every macro on a 0.432 x 2.16 um grid, the East data
-column flush with the core edge and each tag pair back to back at the South
-and North core edges, its West bank facing West and its East bank facing
-East.
+serve. The planned positions at 136 x 204 um are given below, with the placed
+ones from the final DEF of release 1.4's layouts (commit e47c4e3), which
+equal those of the release 1.0 layout (commit c7c3244) but for the North-West
+tag pair. The floorplan script puts every macro on a 0.432 x 2.16 um grid and
+the East data column flush with the core edge. The South tag pair stands
+back to back at the South core edge, its West bank facing West and its East
+bank facing East. The North-West pair stands 10 um or more above the upper
+queue macro, its West bank flush with the core edge, the two facing each
+other across a compare channel of 9.72 um. Until release 1.4 that pair stood
+back to back at the North edge, at (38.880, 166.320) and (47.952, 166.320),
+where it put the VDD bump at (75, 175) over its budget (section 6.4).
 
 .. table:: Macro placement (orientation, lower-left corner)
 
    ===========================  ===================  =====================  ==================================
-   Instance                     Planned (um)         Frozen (um)            Planned rule
+   Instance                     Planned (um)         Placed (um)            Planned rule
    ===========================  ===================  =====================  ==================================
    ``u_cmd_queue.u_ram_lo``     R0 (10.00, 74.00)    R0 (19.008, 75.600)    10 um from West, pins face the
                                                                             ingress, stacked on mid-height
@@ -378,8 +384,9 @@ East.
    ``u_entry_cache.u_tag[0]``   MY (20.00, 140.00)   R0 (38.880, 2.160)     North pair, pins face each other
                                                                             across a 10 um compare channel
    ``u_entry_cache.u_tag[1]``   R0 (38.93, 140.00)   MY (47.952, 2.160)     the same
-   ``u_entry_cache.u_tag[2]``   MY (20.00, 20.00)    R0 (38.880, 166.320)   South pair, the same
-   ``u_entry_cache.u_tag[3]``   R0 (38.93, 20.00)    MY (47.952, 166.320)   the same
+   ``u_entry_cache.u_tag[2]``   MY (20.00, 20.00)    MY (1.296, 146.880)    North-West pair, pins face each
+                                                                            other across a 9.72 um channel
+   ``u_entry_cache.u_tag[3]``   R0 (38.93, 20.00)    R0 (19.872, 146.880)   the same
    ``u_entry_cache.u_data[0]``  MY (67.56, 18.00)    MY (75.168, 17.280)    West column, pins face the channel
    ``u_entry_cache.u_data[1]``  MY (67.56, 102.00)   MY (75.168, 108.000)   the same
    ``u_entry_cache.u_data[2]``  R0 (114.28, 18.00)   R0 (121.824, 17.280)   East column, 5 um from East, pins
@@ -564,19 +571,24 @@ leaves the VDD bump at (75, 175) alone in the North row.
 Spread evenly over the free area, 23.0 mW of cells would draw 1.15 W/mm2,
 more than seven of the twelve bumps allow. The VDD bump at (75, 175) binds
 first, at 15.1 mW of evenly spread cell power for the whole block, well below
-the block total of 23.0 mW. The North-middle region, which holds only the
-shootdown logic and the tops of the West data column and the North tag pair,
-must therefore stay light.
+the block total of 23.0 mW. The North-middle region, which holds the
+shootdown logic and the top of the West data column, must therefore stay
+light; until release 1.4 it held the North tag pair too.
 
 On the release 1.0 layout, built from commit c7c3244, with the frozen outline
 and macro placement, the rule of section 6.4 holds with the worst bump at
 6.33 mW at virus power, again the VDD bump at (75, 175), against 6.9 mW. The
 block total is 26.92 mW against 41.4 mW. These figures come from the own
 checks beside the whole sign-off run of that layout, which ended SIGNOFF
-PASS. They rest on the macro power of section 4 and are estimates. Release
-1.4's layout of the same floorplan misses the rule at that bump, with 7.56 mW,
-4.91 mW of it macros, and its block total is 29.43 mW; the drop map of the
-same run stays at 1.07% and 1.09% of 0.7 V against 3% (section 6.3).
+PASS. They rest on the macro power of section 4 and are estimates. A first
+layout of release 1.4, with about 9,000 more cells in the same floorplan,
+missed the rule at that bump with 7.56 mW, 4.91 mW of it macros. Release
+1.4's layout moves the North tag pair out of that bump's region (section
+5.4): built from commit e47c4e3, it holds the rule with the worst bump at
+6.00 mW, again the VDD bump at (75, 175), and a block total of 29.50 mW. The
+drop map of the same run is VDD 0.99% and VSS 1.34% of 0.7 V against 3%
+(section 6.3). These figures come from the own checks of commit 0890837 on
+that layout (run record "Release 1.4", section 10) and are estimates.
 
 7. Test
 =======
