@@ -47,3 +47,9 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 31,release_1_4.rst,85d4135,global route (release 1.0 trial 1: cell density capped at 40% under the VDD bump at (75; 175); estimated bump load 6.62 mW; not taken),26.6,0,not judged,298 on 264 edges,not routed,not recorded,not counted
 32,release_1_4.rst,85d4135,global route (release 1.0 trial 2: cell density capped at 50% under the VDD bump at (75; 175); estimated bump load 6.79 mW; not taken),25.1,0,not judged,64 on 58 edges,not routed,19839,not counted
 33,release_1_4.rst,85d4135,sign-off (900 MHz grade of release 1.4 at 5555e88 on the second build; goals open on the miss target),43.4,0,12.9 (FF),42 on 42 edges,0,19943,75421
+34,release_1_4.rst,85d4135,repair stage (release 1.0 trial 1: North tag pair back to back at the West edge above the upper queue bank; clock port buffers; estimated worst bump 6.38 mW; not taken),38.9,0,12.0,161 edges,0,not recorded,not counted
+35,release_1_4.rst,85d4135,repair stage (release 1.0 trial 2: trial 1 with the port buffers put back at their pins after the repair behind the tree; estimated worst bump 6.38 mW; not taken),34.6,0,13.6,72 on 71 edges,0,not recorded,not counted
+36,release_1_4.rst,85d4135,repair stage (900 MHz grade trial 2; not taken),18.0,0,12.4,239 on 215 edges,0,not recorded,not counted
+37,release_1_4.rst,85d4135,clock tree (release 1.0 trial 4: North tag pair facing across a channel in the North-West corner at the North edge; stopped: no SRAM clock buffer within 45.1 ps),not timed,not timed,not timed,not routed,not routed,not recorded,not counted
+38,release_1_4.rst,85d4135,sign-off (release 1.0's second layout of release 1.4 at e47c4e3 (trial 3); whole run at 5259c71; goals open on the miss target),55.0,0,10.4 (FF),87 on 82 edges,0,19918,74710
+39,release_1_4.rst,85d4135,sign-off (900 MHz grade's second layout of release 1.4 at e47c4e3 (trial 3); whole run at 0890837; goals open on the miss target),24.2,0,10.3 (FF),33 on 30 edges,0,19882,74947

@@ -27,20 +27,20 @@ mopti_pse,bench_virus_to_ns,25358.7
 mopti_pse,bench_workload_core_cycles,54280
 mopti_pse,bench_workload_from_ns,698.1
 mopti_pse,bench_workload_to_ns,68548.1
-mopti_pse,cell_area_um2,12027.7
+mopti_pse,cell_area_um2,12196
 mopti_pse,core_area_um2,28613.1
 mopti_pse,die_area_um2,29386.6
 mopti_pse,excepted_endpoints,53312
 mopti_pse,exceptions,18
-mopti_pse,hold_slack_ns,0.013382
+mopti_pse,hold_slack_ns,0.010445
 mopti_pse,max_delays_ns,11
 mopti_pse,miss_interval_times_depth,170.064
 mopti_pse,period_ns,1.25
-mopti_pse,power_mw,57.9743
-mopti_pse,setup_slack_ns,0.069156
+mopti_pse,power_mw,58.0418
+mopti_pse,setup_slack_ns,0.054967
 mopti_pse,synth_cells,60149
-mopti_pse,timed_endpoints,114687
-mopti_pse,wire_length_um,733223
+mopti_pse,timed_endpoints,114686
+mopti_pse,wire_length_um,785876
 mopti_pse_900,bench_bist_ns,4144.3
 mopti_pse_900,bench_conflict_release_cycles,6
 mopti_pse_900,bench_core_cut_assign_cuts,80
@@ -69,20 +69,20 @@ mopti_pse_900,bench_virus_to_ns,25358.7
 mopti_pse_900,bench_workload_core_cycles,54280
 mopti_pse_900,bench_workload_from_ns,698.1
 mopti_pse_900,bench_workload_to_ns,68548.1
-mopti_pse_900,cell_area_um2,12211.8
+mopti_pse_900,cell_area_um2,12160.6
 mopti_pse_900,core_area_um2,28613.1
 mopti_pse_900,die_area_um2,29386.6
 mopti_pse_900,excepted_endpoints,53312
 mopti_pse_900,exceptions,18
-mopti_pse_900,hold_slack_ns,0.012915
+mopti_pse_900,hold_slack_ns,0.010294
 mopti_pse_900,max_delays_ns,11
 mopti_pse_900,miss_interval_times_depth,170.064
 mopti_pse_900,period_ns,1.111
-mopti_pse_900,power_mw,64.7984
-mopti_pse_900,setup_slack_ns,0.043387
+mopti_pse_900,power_mw,64.7004
+mopti_pse_900,setup_slack_ns,0.024166
 mopti_pse_900,synth_cells,60149
-mopti_pse_900,timed_endpoints,114689
-mopti_pse_900,wire_length_um,798632
+mopti_pse_900,timed_endpoints,114672
+mopti_pse_900,wire_length_um,790969
 mopti_pse_900_eco1,bench_bist_ns,4144.3
 mopti_pse_900_eco1,bench_conflict_release_cycles,6
 mopti_pse_900_eco1,bench_error_burst_counted,48
