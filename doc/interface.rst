@@ -187,12 +187,13 @@ then holds the page's own fields and the counts of its regions.
 
 A transition reads and rewrites one or more entries, one step after another.
 Every step reads the entry from the entry cache or from memory and, when the
-entry changes, writes it to the cache and to memory. The step that reads the
-command's own page ``P`` and makes its checks is the page step, and a step
-that reads the 2 MiB or 1 GiB head of ``P`` is a head step. The checks are
-made in the order listed, and the first that fails gives the status. A command
-that fails a check changes nothing, except a reclaim that has already written
-``busy``.
+entry changes, writes it to the cache and to memory, except a head step after
+the commit whose line is not in the cache, which takes a copy instead (end of
+this section). The step that reads the command's own page ``P`` and makes its
+checks is the page step, and a step that reads the 2 MiB or 1 GiB head of ``P``
+is a head step. The checks are made in the order listed, and the first that
+fails gives the status. A command that fails a check changes nothing, except a
+reclaim that has already written ``busy``.
 
 Assign (opcode 1), page ``P`` of size ``S``:
 
@@ -258,14 +259,18 @@ that an agent may still reach from passing to a new owner.
 The write of ``P`` in step 3 of an assign and the write of the unassigned entry
 in step 4 of a reclaim commit the transition: once the scheduler has accepted
 that write, the head steps that follow it always finish, so the counts of the
-heads match the owned pages. The engine keeps a copy of every head that a
-transition reads before its commit, and of every write that the transition
-makes to it, from its first head read until it completes, for up to 16
-transitions at a time (section 7.2). A head step after the commit rewrites the
-cached line when the line is in the entry cache, and the copy when it is not,
-so it reads no memory. It therefore finishes while reads of its head fail, and
-after a core reset (section 10.2). A failed check or an error response before
-the commit changes nothing, but for the busy entry of a reclaim.
+heads match the owned pages. Each tracker entry keeps a copy of every head that
+its transition reads before the commit, and of every write that the transition
+makes to that head, from its first head read until it completes, so no
+transition waits for a copy. A head step after the commit rewrites the cached
+line when the line is in the entry cache. When it is not, the step takes the
+copy and reads no memory. It then writes the changed entry to memory alone,
+takes no way of the cache, leaves the set's pseudo-LRU order as it was (section
+7.2), and counts as a miss in ``COUNT_MISSES``. If its line lies in a way that
+another command holds for a fill, it waits for that command first, as any
+lookup does. It therefore finishes while reads of its head fail, and after a
+core reset (section 10.2). A failed check or an error response before the
+commit changes nothing, but for the busy entry of a reclaim.
 
 4.3 Status codes
 ----------------
@@ -437,9 +442,6 @@ The outcome where requests meet on one resource is listed below.
                                         that missed, or the next free one. After 8
                                         cycles without one it stops one lookup
    Two fills ready                      lower tracker index first
-   Head copies all in use               an assign or reclaim waits in the tracker
-                                        before its first head read until a copy
-                                        is free. Later commands are still taken
    Two reclaims ready to shoot down     one at a time, in the order in which they
                                         became ready. Two that became ready in
                                         one core cycle go lower tracker index
@@ -462,8 +464,10 @@ The entry cache shows at the ports only through the ``COUNT_HITS`` and
 The entry of frame ``F`` lives in set ``F[7:0] ^ F[16:9] ^ F[25:18]``. A miss
 takes the lowest invalid way of its set that no other command holds, else the
 way that the set's tree pseudo-LRU names, else the lowest way that no other
-command holds. While no way of the set is held, a miss therefore never
-replaces the line of its set that was used last.
+command holds. While no way of the set is held, a miss therefore never replaces
+the line of its set that was used last. A head step after the commit that takes
+its copy (section 4.2) takes no way and leaves the pseudo-LRU bits as they
+were.
 
 8. Memory and agent traffic
 ===========================
@@ -473,14 +477,16 @@ replaces the line of its set that was used last.
 
 Every read and write is one 128-bit beat: ``axlen`` 0, ``axsize`` 4,
 ``axburst`` INCR and ``wstrb`` all ones, ``wlast`` 1. A read that misses in the
-entry cache carries the tracker index as ``arid``. Up to ``TRACKER_DEPTH`` reads
-are outstanding. Every write carries ``awid`` 0, so the scheduler keeps the
-order of all entry writes. The engine asserts ``axi_awvalid`` and
-``axi_wvalid`` in the same cycle, and ``axi_bready`` and ``axi_rready`` are high
-whenever the engine can take a response. A read with ``rresp`` other than OKAY
-leaves the line invalid and completes its command with ``MEMORY_ERROR``. No
-read is sent after a transition's commit (section 4.2). Every read or write
-response other than OKAY is counted in ``COUNT_ERRORS``.
+entry cache carries the tracker index as ``arid``. Up to ``TRACKER_DEPTH``
+reads are outstanding. Every write carries ``awid`` 0, so the scheduler keeps
+the order of all entry writes. The engine asserts ``axi_awvalid`` and
+``axi_wvalid`` in the same cycle, and ``axi_bready`` and ``axi_rready`` are
+high whenever the engine can take a response. A read with ``rresp`` other than
+OKAY leaves the line invalid and completes its command with ``MEMORY_ERROR``.
+No read is sent after a transition's commit: a head step after the commit whose
+line is not in the entry cache sends only the write of its entry, built from
+the transition's copy of the head (section 4.2). Every read or write response
+other than OKAY is counted in ``COUNT_ERRORS``.
 
 A transition completes once the scheduler has accepted the write of its last
 changed entry (both the AW and the W handshake). It does not wait for the B

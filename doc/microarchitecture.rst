@@ -88,16 +88,12 @@ A transition of several steps (section 4.2 of the interface specification)
 keeps its tracker entry and looks up again for each step. Replays have priority
 over new commands at C3.
 
-The tracker holds 16 head copy slots (fewer when ``TRACKER_DEPTH`` is below
-16). An assign or reclaim of 4 KiB or 2 MiB takes a slot when its first head
-lookup issues, and gives it back in the cycle after it completes. Each slot
-holds two 91-bit copies, one of the 1 GiB head and one of the 2 MiB head,
-loaded at C6 from the bank write data of every step that leaves the entry of
-that head, written or not. A count step takes the copy at C4 when its lookup
-does not hit, unless the line is in a way held by a fill. It then reads no
-memory and writes no bank, and is counted as a miss. A command that finds every
-slot taken is allocated without a lookup and waits in the tracker until a slot
-is free. It holds no way meanwhile, so no fill waits for it.
+Each tracker entry has two 91-bit head copies, one of the 1 GiB head and one of
+the 2 MiB head, loaded at C6 from the bank write data of every step that leaves
+the entry of that head, written or not. A count step takes the copy at C4 when
+its lookup does not hit, unless the line is in a way held by a fill. It then
+reads no memory and writes no bank, and is counted as a miss. The copy is
+picked by the tracker index of the replay, so no entry waits for a copy.
 
 3. Unit boundaries
 ==================
@@ -169,10 +165,10 @@ command channel stays closed while a full queue holds the BIST completion back.
 ``fabric_rst`` in their own domains, and ``core_rst_fabric`` and
 ``fabric_rst_core``, the other domain's reset seen in each. Units of one domain
 are reset by that domain's reset. The halves of each crossing are reset by
-either reset, in their own clock. ``TABLE_BASE``, the tracker's count of
-head steps that each entry still owes and its copy slots are reset only while ``core_rst`` and
-``fabric_rst_core`` are both high, so that a core reset alone keeps the
-transitions that it cut after their commit. The shootdown result and the
-acknowledged set on the fabric side are not reset at all: they are loaded by
-the handshake and held through either reset until the core side has taken
-them.
+either reset, in their own clock. ``TABLE_BASE`` and the tracker's count of
+head steps that each entry still owes are reset only while ``core_rst`` and
+``fabric_rst_core`` are both high, and the head copies have no reset, so that a
+core reset alone keeps the transitions that it cut after their commit. The
+shootdown result and the acknowledged set on the fabric side are not reset at
+all: they are loaded by the handshake and held through either reset until the
+core side has taken them.

@@ -124,7 +124,6 @@ module pse_core
   logic [7:0]   new_set;
   logic         new_slot_ok;
   logic         new_take;
-  logic         new_lookup;
 
   logic         replay_any;
   logic         replay_go;
@@ -272,7 +271,6 @@ module pse_core
     .new_set          (new_set),
     .new_slot_ok      (new_slot_ok),
     .new_take         (new_take),
-    .new_lookup       (new_lookup),
     .replay_any       (replay_any),
     .replay_go        (replay_go),
     .lookup_index     (lookup_index),
@@ -347,7 +345,7 @@ module pse_core
     .replay_any       (replay_any),
     .replay_go        (replay_go),
     .new_slot_ok      (new_slot_ok),
-    .new_lookup       (new_lookup),
+    .new_take         (new_take),
     .fill_urgent      (fill_urgent),
     .read_count       (read_count),
     .write_count      (write_count),

@@ -23,7 +23,7 @@ module pse_entry_cache
   input  logic         replay_any,
   output logic         replay_go,
   output logic         new_slot_ok,
-  input  logic         new_lookup,
+  input  logic         new_take,
   input  logic         fill_urgent,
   input  logic [1:0]   read_count,
   input  logic [2:0]   write_count,
@@ -148,7 +148,7 @@ module pse_entry_cache
     if (core_rst) begin
       c3_valid <= 1'b0;
     end else begin
-      c3_valid <= replay_go || new_lookup;
+      c3_valid <= replay_go || new_take;
     end
   end
 

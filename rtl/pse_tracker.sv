@@ -28,7 +28,6 @@ module pse_tracker
   input  logic [7:0]   new_set,
   input  logic         new_slot_ok,
   output logic         new_take,
-  output logic         new_lookup,
 
   // Replays and the lookup request into C3
   output logic         replay_any,
@@ -198,40 +197,6 @@ module pse_tracker
   assign allocate = new_take ? free_first : '0;
 
   // ---------------------------------------------------------------------------
-  // Head copies
-  // ---------------------------------------------------------------------------
-  // A transition that reads heads takes a copy slot when its first head
-  // lookup issues. With every slot taken it is allocated without a lookup
-  // and waits in READY, holding no way, until a slot is free.
-  localparam int COPIES = (N < 16) ? N : 16;
-
-  logic [COPIES-1:0] copy_taken;
-  logic [5:0]        copy_owner [COPIES];
-  logic              copy_free;
-  logic [COPIES-1:0] copy_free_first;
-  logic [3:0]        copy_free_index;
-  logic              new_needs_copy;
-  logic              park_new;
-  logic [N-1:0]      has_copy;
-  logic [3:0]        copy_slot [N];
-  logic [N-1:0]      needs_copy;
-  logic [N-1:0]      replay_ok;
-  logic [N-1:0]      active;
-
-  assign copy_free = (copy_taken != '1);
-  assign copy_free_first = COPIES'(first_one(64'(~copy_taken)));
-  assign copy_free_index = 4'(onehot_index(64'(copy_free_first)));
-  assign new_needs_copy = (new_step == STEP_G_CHECK);
-  assign park_new = new_needs_copy && !copy_free;
-  assign new_lookup = new_take && !park_new;
-
-  for (genvar n = 0; n < N; n++) begin : g_copy_need
-    assign needs_copy[n] = !has_copy[n] && (entry_step[n] == STEP_G_CHECK);
-    assign replay_ok[n] = is_ready[n] && (!needs_copy[n] || copy_free);
-    assign active[n] = !is_free[n] && !is_complete[n];
-  end
-
-  // ---------------------------------------------------------------------------
   // Read ports
   // ---------------------------------------------------------------------------
   // The replay pick reads only the page and step it needs for the lookup.
@@ -242,26 +207,19 @@ module pse_tracker
   logic [39:0]  replay_page;
   logic [2:0]   replay_step;
 
-  assign replay_first = N'(first_one(64'(replay_ok)));
-  assign replay_any = (replay_ok != '0);
+  assign replay_first = N'(first_one(64'(is_ready)));
+  assign replay_any = (is_ready != '0);
 
   for (genvar n = 0; n < N; n++) begin : g_operand_select
     assign operand_select[n] = (operand_index == 6'(n));
   end
 
-  logic [3:0] replay_copy_slot;
-  logic       replay_needs_copy;
-
   always_comb begin
     replay_page = '0;
     replay_step = '0;
-    replay_copy_slot = '0;
-    replay_needs_copy = 1'b0;
     for (int n = 0; n < N; n++) begin
       replay_page = replay_page | (replay_first[n] ? entry_page[n] : '0);
       replay_step = replay_step | (replay_first[n] ? entry_step[n] : '0);
-      replay_copy_slot = replay_copy_slot | (replay_first[n] ? copy_slot[n] : '0);
-      replay_needs_copy = replay_needs_copy | (replay_first[n] && needs_copy[n]);
     end
   end
 
@@ -305,63 +263,21 @@ module pse_tracker
   assign lookup_set = replay_go ? set_index(replay_frame[25:0]) : new_set;
 
   // ---------------------------------------------------------------------------
-  // Copy slots
+  // Head copies
   // ---------------------------------------------------------------------------
-  // A slot is free again in the cycle after its owner completes or leaves.
-  // Slots are kept through a core reset, with the entries that owe counts.
-  logic        reserve;
-  logic [5:0]  reserve_index;
-  logic [63:0] active_padded;
-
-  assign reserve = (new_take && new_needs_copy && copy_free) || (replay_go && replay_needs_copy);
-  assign reserve_index = replay_go ? onehot_index(64'(replay_first)) : allocate_index;
-  assign active_padded = 64'(active);
-
-  always_ff @(posedge core_clk) begin
-    if (both_rst) begin
-      copy_taken <= '0;
-    end else begin
-      for (int c = 0; c < COPIES; c++) begin
-        if (reserve && (copy_free_index == 4'(c))) begin
-          copy_taken[c] <= 1'b1;
-        end else if (!active_padded[copy_owner[c]]) begin
-          copy_taken[c] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < COPIES; c++) begin
-      if (reserve && (copy_free_index == 4'(c))) begin
-        copy_owner[c] <= reserve_index;
-      end
-    end
-  end
-
-  // Capture at C6 of every entry that the operand's step leaves in a head
-  // frame: the head reads, the page write of a page that is its own head, and
-  // the 2 MiB count of a 2 MiB head that is its own 1 GiB head. A count step
-  // never loads its own copy, because after a core reset that cut its write
-  // before acceptance the step runs again from that copy.
-  logic       operand_has_copy;
-  logic [3:0] operand_copy_slot;
+  // Each entry keeps its own copy of both heads. Capture at C6 of every
+  // entry that the operand's step leaves in a head frame: the head reads,
+  // the page write of a page that is its own head, and the 2 MiB count of a
+  // 2 MiB head that is its own 1 GiB head. A count step never loads its own
+  // copy, because after a core reset that cut its write before acceptance
+  // the step runs again from that copy.
   logic       step_2m;
   logic       step_own;
   logic       frame_is_1g;
   logic       frame_is_2m;
   logic       capture_1g;
   logic       capture_2m;
-  logic [3:0] capture_slot;
-
-  always_comb begin
-    operand_has_copy = 1'b0;
-    operand_copy_slot = '0;
-    for (int n = 0; n < N; n++) begin
-      operand_has_copy = operand_has_copy | (operand_select[n] && has_copy[n]);
-      operand_copy_slot = operand_copy_slot | (operand_select[n] ? copy_slot[n] : '0);
-    end
-  end
+  logic [5:0] capture_index;
 
   assign step_2m = (read_step == STEP_M_CHECK) || (read_step == STEP_M_COUNT);
   assign step_own = (read_step == STEP_PAGE) || (read_step == STEP_CLEAR);
@@ -372,15 +288,15 @@ module pse_tracker
                         (step_own && (read_page[8:0] == '0)));
 
   always_ff @(posedge core_clk) begin
-    capture_1g <= operand_valid && !operand_error && operand_has_copy && frame_is_1g;
-    capture_2m <= operand_valid && !operand_error && operand_has_copy && frame_is_2m;
-    capture_slot <= operand_copy_slot;
+    capture_1g <= operand_valid && !operand_error && frame_is_1g;
+    capture_2m <= operand_valid && !operand_error && frame_is_2m;
+    capture_index <= operand_index;
   end
 
-  logic [90:0] copy_1g [COPIES];
-  logic [90:0] copy_2m [COPIES];
+  logic [90:0] copy_1g [N];
+  logic [90:0] copy_2m [N];
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+  for (genvar n = 0; n < N; n++) begin : g_copy
     logic        clock_1g;
     logic        clock_2m;
     logic [90:0] held_1g;
@@ -388,14 +304,14 @@ module pse_tracker
 
     pse_clock_gate u_gate_1g (
       .clk         (core_clk),
-      .enable      (capture_1g && (capture_slot == 4'(c))),
+      .enable      (capture_1g && (capture_index == 6'(n))),
       .test_enable (scan_en),
       .gated_clk   (clock_1g)
     );
 
     pse_clock_gate u_gate_2m (
       .clk         (core_clk),
-      .enable      (capture_2m && (capture_slot == 4'(c))),
+      .enable      (capture_2m && (capture_index == 6'(n))),
       .test_enable (scan_en),
       .gated_clk   (clock_2m)
     );
@@ -408,17 +324,17 @@ module pse_tracker
       held_2m <= {written_entry[92:8], written_entry[5:0]};
     end
 
-    assign copy_1g[c] = held_1g;
-    assign copy_2m[c] = held_2m;
+    assign copy_1g[n] = held_1g;
+    assign copy_2m[n] = held_2m;
   end
 
   // Copy read for a count step, picked at issue and read at C4
   logic       copy_c3_use;
   logic       copy_c3_2m;
-  logic [3:0] copy_c3_slot;
+  logic [5:0] copy_c3_index;
   logic       copy_c4_use;
   logic       copy_c4_2m;
-  logic [3:0] copy_c4_slot;
+  logic [5:0] copy_c4_index;
   logic       replay_counts;
 
   assign replay_counts = (replay_step == STEP_M_COUNT) || (replay_step == STEP_G_COUNT);
@@ -435,18 +351,18 @@ module pse_tracker
 
   always_ff @(posedge core_clk) begin
     copy_c3_2m <= (replay_step == STEP_M_COUNT);
-    copy_c3_slot <= replay_copy_slot;
+    copy_c3_index <= lookup_index;
     copy_c4_2m <= copy_c3_2m;
-    copy_c4_slot <= copy_c3_slot;
+    copy_c4_index <= copy_c3_index;
   end
 
   logic [90:0] copy_fields;
 
   always_comb begin
     copy_fields = '0;
-    for (int c = 0; c < COPIES; c++) begin
-      if (copy_c4_slot == 4'(c)) begin
-        copy_fields = copy_c4_2m ? copy_2m[c] : copy_1g[c];
+    for (int n = 0; n < N; n++) begin
+      if (copy_c4_index == 6'(n)) begin
+        copy_fields = copy_c4_2m ? copy_2m[n] : copy_1g[n];
       end
     end
   end
@@ -712,9 +628,7 @@ module pse_tracker
       next_state = entry_state[n];
       case (entry_state[n])
         FREE: begin
-          if (allocate[n] && park_new) begin
-            next_state = READY;
-          end else if (allocate[n]) begin
+          if (allocate[n]) begin
             next_state = PIPE;
           end
         end
@@ -903,23 +817,6 @@ module pse_tracker
         status <= '0;
       end
     end
-
-    // Copy slot, taken at allocation or at the replay of the first head step
-    logic       holds_copy;
-    logic [3:0] slot;
-
-    always_ff @(posedge core_clk) begin
-      if (allocate[n]) begin
-        holds_copy <= new_needs_copy && copy_free;
-        slot <= copy_free_index;
-      end else if (replay[n] && needs_copy[n]) begin
-        holds_copy <= 1'b1;
-        slot <= copy_free_index;
-      end
-    end
-
-    assign has_copy[n] = holds_copy;
-    assign copy_slot[n] = slot;
 
     assign entry_step[n] = step;
     assign entry_asid[n] = asid;
