@@ -10,12 +10,13 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. A second review of the
 same plan added the cases S1 to S6, and the testbench found D1 and D2 in the
-design and the mutant check D3 in the specification during the first full
-pass. The latency check of the queues found D4 in the specification. The
-review of the 900 MHz speed grade added R12 to R16, and that of functional
-ECO 1 added R17 to R20. Probes of release 1.2's RTL found R21 to R25, and one of release 1.3's R26. Every finding was fixed in the plan and the
-specifications, or kept with its reason, but for R9, whose target is not met. Later changes to the architecture
-are reviewed the same way.
+design and the mutant check D3 in the specification during the first full pass.
+The latency check of the queues found D4 in the specification. The review of
+the 900 MHz speed grade added R12 to R16, and that of functional ECO 1 added
+R17 to R20. Probes of release 1.2's RTL found R21 to R25, one of release 1.3's
+R26, and one of release 1.4's R27. Every finding was fixed in the plan and the
+specifications, or kept with its reason, but for R9, whose target is not met.
+Later changes to the architecture are reviewed the same way.
 
 The recomputed figures of the plan held: macro area 7,586 um2, a core of about
 27,500 um2 (136 x 204 um), the keep-out at x 46.9 to 61.9 um and y 94.5 to
@@ -303,13 +304,25 @@ run records in ``runs/``.
        a configuration read behind it completed, and a fault that does not
        end held them for ever.
      - high
-     - The engine keeps a copy of every head that a transition reads before
-       its commit. A reclaim reads its heads after the flush and before the
-       unassigned write. Up to 16 transitions hold copies at a time, and one
-       that finds none free waits before its first head read (interface 4.2
-       and 7.2).
+          - The engine keeps a copy of every head that a transition reads before
+       its commit, in the transition's own tracker entry (R27). A reclaim
+       reads its heads after the flush and before the unassigned write
+       (interface 4.2).
      - ``rules``, ``resets``
      - faults ``head_error_ends``, ``head_copy_frames``
+   * - R27
+     - At tracker depth 48, R26's fix shared 16 head copies among the 48
+       entries. Four reclaims holding the ways of one set and sixteen assigns
+       holding every copy while they waited for the first reclaim never
+       completed. A transition waiting for a copy was passed by 752 later
+       assigns in a stream of 800, and the misses of assigns retired one read
+       every 10.665 core cycles against 5.508 in release 1.3.
+     - high
+     - Every tracker entry has its own copies of both heads, so no transition
+       waits for a copy (interface 4.2 and 7.2).
+     - ``misses`` (``copy_deadlock``, ``copy_wait_bound``,
+       ``copy_miss_rate``)
+     - none
    * - S1
      - After the 2 MiB page at frame 0x200 is assigned to guest A, an assign
        of the 4 KiB frame 0x205 to guest B reads only its own unowned entry

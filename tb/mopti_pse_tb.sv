@@ -2808,7 +2808,11 @@ module mopti_pse_tb;
       "workload":  fork test_workload(); join
       "virus":     fork test_virus(); join
       "hits":      fork test_hits(); join
-      "misses":    fork begin test_misses(); test_copy_wait(); test_copy_frames(); test_copy_slots(); end join
+      "misses":    fork begin test_copy_deadlock(); test_copy_wait_bound(); test_copy_miss_rate(); test_misses();
+                          test_copy_wait(); test_copy_frames(); test_copy_slots(); end join
+      "copy_deadlock":   fork test_copy_deadlock(); join
+      "copy_wait_bound": fork test_copy_wait_bound(); join
+      "copy_miss_rate":  fork test_copy_miss_rate(); join
       "copy_wait":    fork test_copy_wait(); join
       "copy_frames":  fork test_copy_frames(); join
       "copy_slots":   fork test_copy_slots(); join

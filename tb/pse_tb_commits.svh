@@ -399,7 +399,8 @@
   // evicted meanwhile, so the page read of the unassigned step is slow. With
   // all 16 copies taken, further assigns wait in the tracker before their
   // first head read, and the reclaims' holders sent behind them are still
-  // taken. The reset drops the holders and the waiting assigns.
+  // taken. The reset drops the holders and the waiting assigns. With a copy
+  // in every tracker entry no assign waits, so none is sent.
   function automatic int full_groups();
     return (TRACKER_DEPTH / 8 < 4) ? TRACKER_DEPTH / 8 : 4;
   endfunction
@@ -502,7 +503,7 @@
 
     where       = "core_cut d, every head copy cut between its commit and its head writes";
     cuts        = 4 * full_groups();
-    waiters     = (cuts == 16) ? TRACKER_DEPTH - 2 * cuts : 0;
+    waiters     = (cuts == 16 && copy_slots() == cuts) ? TRACKER_DEPTH - 2 * cuts : 0;
     holder_slow = 8000;
     page_slow   = 1500;
     clear_slow  = 3000;
@@ -663,8 +664,10 @@
       fail($sformatf("%s: %0d reads for the assigns sent with every head copy in use, the first of %h at %0t (an assign waits before its first head read while all 16 copies are in use, interface specification, section 7.2)",
                      where, late, reads_log[first].address, reads_log[first].accepted_at));
     end
-    $display("NOTE core_cut d: %0d assigns and 4 reclaims committed over %0d core cycles, %0d holders, %0d assigns waiting for a copy, %0d tracker entries seen",
-             cuts - 4, $rtoi((last_commit - first_commit) / core_period_ns), cuts, waiters, entry_seen.size());
+    $display("NOTE core_cut d: %0d assigns and 4 reclaims committed over %0d core cycles, %0d holders, %0d assigns waiting for a copy, %0d tracker entries seen%s",
+             cuts - 4, $rtoi((last_commit - first_commit) / core_period_ns), cuts, waiters, entry_seen.size(),
+             (waiters == 0 && cuts == 16) ? $sformatf(", the waiting part not run as %0d head copies leave none to wait for",
+                                                      copy_slots()) : "");
     reset_pulse(RESET_CORE, MIN_RESET_NS, 0.0, 1'b0);
 
     // The holders' slow reads that the reset dropped are disarmed

@@ -5,13 +5,15 @@
   // =========================================================================
   // Frames and port records
   // =========================================================================
+  // Every tracker entry keeps its own copy of both heads
   function automatic int copy_slots();
-    return (TRACKER_DEPTH < 16) ? TRACKER_DEPTH : 16;
+    return TRACKER_DEPTH;
   endfunction
 
-  // Validate page in region 700 whose entry lies in the given cache set
+  // Validate page in region 700 whose entry lies in the given cache set.
+  // Numbers from 512 carry into the region bits, which the set folds in.
   function automatic bit [39:0] spare_frame(int number, bit [7:0] set);
-    return (40'h700 << 18) + (40'(number) << 9) + 40'(set ^ 8'(number));
+    return (40'h700 << 18) + (40'(number) << 9) + 40'(set ^ 8'(number) ^ 8'(number >> 9));
   endfunction
 
   // Log index of the first read of an entry at index from or later
@@ -84,14 +86,15 @@
   // =========================================================================
   // core_cut e: every tracker entry index cut after its commit
   // =========================================================================
-  // Rounds of as many transitions as there are head copies. Transition i has
-  // the 1 GiB region 600 + i, whose head is alone in cache set i. Validates
-  // with held reads keep the entries below a round busy, so the round takes
-  // the indices above them. The step of each transition that commits it
-  // misses with a slow read. Once every such read has gone, AR is held and
-  // two validates fill the read queue, which stops every lookup for want of
-  // read credits, although a count step reads nothing. The commits then
-  // land, no count step can look up, and one core reset cuts them all.
+  // Rounds of at most 16 transitions, as many as the round's cache sets and
+  // records allow. Transition i has the 1 GiB region 600 + i, whose head is
+  // alone in cache set i. Validates with held reads keep the entries below
+  // a round busy, so the round takes the indices above them. The step of
+  // each transition that commits it misses with a slow read. Once every
+  // such read has gone, AR is held and two validates fill the read queue,
+  // which stops every lookup for want of read credits, although a count
+  // step reads nothing. The commits then land, no count step can look up,
+  // and one core reset cuts them all.
   // The last four of a round are reclaims. A reclaim's page and 2 MiB head
   // share a set whose other three ways are held by validates, so its head
   // read takes the page's way and its unassigned step misses.
@@ -393,7 +396,7 @@
     low   = 0;
     round = 0;
     while (low < TRACKER_DEPTH) begin
-      count = copy_slots();
+      count = (copy_slots() < 16) ? copy_slots() : 16;
       if (count > TRACKER_DEPTH - low) begin
         count = TRACKER_DEPTH - low;
       end
@@ -428,8 +431,8 @@
     bit [39:0]   base;
     int          slots;
     int          slot_wait;
-    bit [39:0]   holder_page  [16];
-    int unsigned holder       [16];
+    bit [39:0]   holder_page  [TRACKER_DEPTH];
+    int unsigned holder       [TRACKER_DEPTH];
     bit [39:0]   page_4k;
     bit [39:0]   page_2m;
     bit [39:0]   page_reclaim;
@@ -460,7 +463,8 @@
     slots     = copy_slots();
     slot_wait = 1200;
 
-    // Below 26 entries the case needs more entries than the slots leave
+    // The case needs 10 entries beside the slots, which a copy per entry
+    // never leaves
     if (TRACKER_DEPTH - slots < 10) begin
       $display("NOTE copy_wait: not run, %0d tracker entries leave %0d beside %0d head copy slots and the case needs 10",
                TRACKER_DEPTH, TRACKER_DEPTH - slots, slots);
@@ -719,9 +723,11 @@
     return slot_case_head(slot) + ((slot % 2 == 0) ? 40'h45 : 40'h0);
   endfunction
 
-  // Heads in sets A0 + h and D0 + h, page in set F0 + h
+  // Holders take regions above those of the slots, with the 1 GiB head in
+  // set B0 + h and the 2 MiB head and page in sets below 80, clear of the
+  // slots' heads in sets 80 to AD
   function automatic bit [39:0] slot_holder_page(int holder);
-    return (40'(16'h6A0 + holder) << 18) + (40'h70 << 9) + 40'h20;
+    return (40'(16'h6B0 + holder) << 18) + (40'hF0 << 9) + 40'h20;
   endfunction
 
   task automatic copy_slot_case(int slot, bit reclaim, bit [39:0] base, inout int spacing [$]);
@@ -836,9 +842,9 @@
     bit [39:0]   base;
     int          slots;
     int          served;
-    bit [39:0]   holder_page [16];
-    bit [51:0]   holder_address [16];
-    int unsigned holder [16];
+    bit [39:0]   holder_page [TRACKER_DEPTH];
+    bit [51:0]   holder_address [TRACKER_DEPTH];
+    int unsigned holder [TRACKER_DEPTH];
     int          spacing [$];
     int          from;
     bit          seen;
@@ -893,4 +899,224 @@
       $display("NOTE copy_slots: slots 0 to %0d each served an assign and a reclaim whose count steps took both copies, the 1 GiB count write %0d to %0d core cycles after the 2 MiB one",
                served - 1, spacing[0], spacing[spacing.size() - 1]);
     end
+  endtask
+
+  // =========================================================================
+  // copy_deadlock: reclaims holding a set while assigns take every copy
+  // =========================================================================
+  // Four reclaims hold the four ways of set 35 and sixteen assigns, whose
+  // 1 GiB heads all lie in set 35, are sent right behind them. With fewer
+  // head copies than entries the assigns take every copy and wait for a way,
+  // while the reclaims wait for a copy after their flush. The test keeps its
+  // own limit so that a deadlock fails the run instead of hanging it.
+  function automatic bit [39:0] set_35_page(int region, bit [17:0] offset);
+    return (40'(16'h35 + 16'(256 * region)) << 18) + 40'(offset);
+  endfunction
+
+  // Entries of a page and its heads cleared, and the cache emptied
+  task automatic forget_pages(bit [39:0] pages [$], string where);
+    foreach (pages[p]) begin
+      preload(entry_address(40'h0, pages[p]), '0);
+      preload(entry_address(40'h0, head_2m(pages[p])), '0);
+      preload(entry_address(40'h0, head_1g(pages[p])), '0);
+    end
+    void'(config_write(REG_TABLE_BASE, 40'h0, ST_OK));
+    drain(where);
+
+    // Memory back at its power-on latency for the tests that follow
+    memory_latency_min = 20;
+    memory_latency_max = 60;
+  endtask
+
+  task automatic test_copy_deadlock();
+    bit [39:0]   reclaimed [4];
+    bit [39:0]   assigned  [16];
+    bit [39:0]   touched   [$];
+    int unsigned serial    [$];
+    int          limit;
+    int          done;
+    longint      start;
+    longint      last;
+    string       where;
+
+    where = "copy_deadlock";
+    limit = 20000;
+    plain_bench(where);
+    normal_agents(2, 8);
+    memory_latency_min   = 160;
+    memory_latency_max   = 160;
+    latency_from_arvalid = 1'b1;
+
+    // Reclaimed pages, each in set 35 and its own 1 GiB region
+    for (int k = 0; k < 4; k++) begin
+      reclaimed[k] = set_35_page(20 + k, 18'h201);
+      touched.push_back(reclaimed[k]);
+      wait_done(send(assign_word(16'h0001, SIZE_4K, 1'b0, reclaimed[k], 40'hD_0000 + 40'(k)), ST_OK));
+    end
+    for (int i = 0; i < 16; i++) begin
+      assigned[i] = set_35_page(i + 1, 18'h605);
+      touched.push_back(assigned[i]);
+    end
+    void'(config_write(REG_TABLE_BASE, 40'h0, ST_OK));
+    drain(where);
+
+    // Twenty transitions back to back
+    foreach (reclaimed[k]) begin
+      serial.push_back(send(reclaim_word(16'h0, SIZE_4K, reclaimed[k]), ST_OK));
+    end
+    foreach (assigned[i]) begin
+      serial.push_back(send(assign_word(16'h0002, SIZE_4K, 1'b0, assigned[i], 40'hD_1000 + 40'(i)), ST_OK));
+    end
+    start = core_cycle;
+    last  = start;
+    done  = 0;
+    while (done < serial.size() && core_cycle - start < limit) begin
+      @(posedge core_clk);
+      done = 0;
+      foreach (serial[s]) begin
+        done += completion_word.exists(serial[s]);
+      end
+      last = core_cycle;
+    end
+    if (done < serial.size()) begin
+      fail($sformatf("%s: %0d of the 4 reclaims and 16 assigns completed within %0d core cycles, the rest are deadlocked on the head copies (interface specification, section 4.2)",
+                     where, done, limit));
+      return;
+    end
+    drain(where);
+    foreach (touched[p]) begin
+      check_owned(where, 40'h0, touched[p], p >= 4);
+    end
+    $display("NOTE copy_deadlock: 4 reclaims holding set 35 and 16 assigns with 1 GiB heads in set 35 completed within %0d core cycles",
+             last - start);
+    forget_pages(touched, where);
+  endtask
+
+  // =========================================================================
+  // copy_wait_bound and copy_miss_rate: a long stream of cold assigns
+  // =========================================================================
+  // Every assign of the stream has its own 1 GiB region, so all of its head
+  // and page reads miss and no two transitions overlap.
+  function automatic bit [39:0] stream_page(int index);
+    return (40'(index + 1) << 18) + 40'h401 + 40'((37 * index) % 255);
+  endfunction
+
+  task automatic cold_assign_stream(string where, int count, output int unsigned serial [$], output int first_read);
+    plain_bench(where);
+    normal_agents(2, 8);
+    memory_latency_min   = 160;
+    memory_latency_max   = 160;
+    latency_from_arvalid = 1'b1;
+    void'(config_write(REG_TABLE_BASE, 40'h0, ST_OK));
+    drain(where);
+
+    serial.delete();
+    first_read = reads_log.size();
+    for (int i = 0; i < count; i++) begin
+      serial.push_back(send(assign_word(16'h0001, SIZE_4K, 1'b0, stream_page(i), 40'hE_0000 + 40'(i)), ST_OK));
+    end
+    drain(where);
+  endtask
+
+  task automatic forget_stream(int count, string where);
+    bit [39:0] pages [$];
+    for (int i = 0; i < count; i++) begin
+      pages.push_back(stream_page(i));
+    end
+    forget_pages(pages, where);
+  endtask
+
+  // Completions picked in turn by tracker index put at most TRACKER_DEPTH - 1
+  // others ahead of a ready completion, and no more than TRACKER_DEPTH
+  // transitions are in flight. An assign that waits only for its own steps
+  // is therefore passed by at most the tracker's worth of later commands
+  // that enter and finish during its steps plus those picked ahead of its
+  // completion, so more than 2 x TRACKER_DEPTH later completions ahead of it
+  // show a wait on something other than the transitions in the tracker.
+  task automatic test_copy_wait_bound();
+    int unsigned serial [$];
+    int          count;
+    int          bound;
+    int          first_read;
+    int          passed;
+    int          worst_passed;
+    int          worst_index;
+    int          over;
+    real         wait_cycles;
+    real         worst_wait;
+    string       where;
+
+    where = "copy_wait_bound";
+    count = 800;
+    bound = 2 * TRACKER_DEPTH;
+    cold_assign_stream(where, count, serial, first_read);
+
+    worst_passed = 0;
+    worst_index  = 0;
+    worst_wait   = 0.0;
+    over         = 0;
+    foreach (serial[i]) begin
+      if (!completion_at.exists(serial[i])) begin
+        fail($sformatf("%s: assign %0d (seq %0d) never completed", where, i, serial[i]));
+        continue;
+      end
+      passed = 0;
+      for (int j = i + 1; j < serial.size(); j++) begin
+        passed += (completion_at.exists(serial[j]) && completion_at[serial[j]] < completion_at[serial[i]]);
+      end
+      wait_cycles = (completion_at[serial[i]] - cmd_accept_at[serial[i]]) / core_period_ns;
+      worst_wait  = (wait_cycles > worst_wait) ? wait_cycles : worst_wait;
+      if (passed > worst_passed) begin
+        worst_passed = passed;
+        worst_index  = i;
+      end
+      if (passed > bound) begin
+        over++;
+        if (over <= 4) begin
+          fail($sformatf("%s: assign %0d (seq %0d) waited %0.0f core cycles and was passed by %0d later commands, the bound is %0d (interface specification, section 7)",
+                         where, i, serial[i], wait_cycles, passed, bound));
+        end
+      end
+    end
+    $display("NOTE copy_wait_bound: %0d assigns, %0d passed by more than %0d later commands, at most %0d (assign %0d), longest wait %0.0f core cycles",
+             count, over, bound, worst_passed, worst_index, worst_wait);
+    forget_stream(count, where);
+  endtask
+
+  // Reads accepted on AR between the 20th and the 90th percent of the
+  // stream's reads, in core cycles per read. The limit is the interval of
+  // release 1.3, which had no head copies.
+  task automatic test_copy_miss_rate();
+    int unsigned serial [$];
+    int          count;
+    int          first_read;
+    int          reads;
+    int          opened;
+    int          closed;
+    real         interval;
+    real         limit;
+    string       where;
+
+    where = "copy_miss_rate";
+    count = 800;
+    limit = 5.508;
+    cold_assign_stream(where, count, serial, first_read);
+
+    reads  = reads_log.size() - first_read;
+    opened = first_read + reads / 5;
+    closed = first_read + reads - reads / 10;
+    if (reads < 3 * count) begin
+      fail($sformatf("%s: %0d reads for %0d cold assigns, expected at least %0d", where, reads, count, 3 * count));
+    end
+    if (closed <= opened) begin
+      fail($sformatf("%s: no window of reads to measure", where));
+      return;
+    end
+    interval = (reads_log[closed].accepted_at - reads_log[opened].accepted_at) / core_period_ns / real'(closed - opened);
+    $display("FIGURE copy_stream_read_interval_cycles %0.3f", interval);
+    if (interval > limit) begin
+      fail($sformatf("%s: one read every %0.3f core cycles over reads %0d to %0d of the stream, the limit is %0.3f",
+                     where, interval, opened - first_read, closed - first_read, limit));
+    end
+    forget_stream(count, where);
   endtask
