@@ -304,7 +304,7 @@ run records in ``runs/``.
        a configuration read behind it completed, and a fault that does not
        end held them for ever.
      - high
-          - The engine keeps a copy of every head that a transition reads before
+     - The engine keeps a copy of every head that a transition reads before
        its commit, in the transition's own tracker entry (R27). A reclaim
        reads its heads after the flush and before the unassigned write
        (interface 4.2).
