@@ -16,7 +16,7 @@ every agent's translations (TLB shootdown) and from the caches (flush-by-key)
 before it completes.
 
 This document specifies what is seen at the ports. It is the reference for the
-testbench and for the reference model. It gives the rules of release 1.4,
+testbench and for the reference model. It gives the rules of release 1.5,
 whose RTL holds functional ECO 1 (Mopti-PSE specification, section 10) and the
 repairs of sections 4.2, 7, 8.1 and 10.2. ECO 1 changes only the order of the page checks of a validate and
 a reclaim (section 4.2) and the payload of a command that fails on an

@@ -576,19 +576,23 @@ shootdown logic and the top of the West data column, must therefore stay
 light; until release 1.4 it held the North tag pair too.
 
 On the release 1.0 layout, built from commit c7c3244, with the frozen outline
-and macro placement, the rule of section 6.4 holds with the worst bump at
-6.33 mW at virus power, again the VDD bump at (75, 175), against 6.9 mW. The
-block total is 26.92 mW against 41.4 mW. These figures come from the own
-checks beside the whole sign-off run of that layout, which ended SIGNOFF
-PASS. They rest on the macro power of section 4 and are estimates. A first
-layout of release 1.4, with about 9,000 more cells in the same floorplan,
-missed the rule at that bump with 7.56 mW, 4.91 mW of it macros. Release
-1.4's layout moves the North tag pair out of that bump's region (section
-5.4): built from commit e47c4e3, it holds the rule with the worst bump at
-6.00 mW, again the VDD bump at (75, 175), and a block total of 29.50 mW. The
-drop map of the same run is VDD 0.99% and VSS 1.34% of 0.7 V against 3%
-(section 6.3). These figures come from the own checks of commit 0890837 on
-that layout (run record "Release 1.4", section 10) and are estimates.
+and macro placement, the rule of section 6.4 holds with the worst bump at 6.33
+mW at virus power, again the VDD bump at (75, 175), against 6.9 mW. The block
+total is 26.92 mW against 41.4 mW. These figures come from the own checks
+beside the whole sign-off run of that layout, which ended SIGNOFF PASS. They
+rest on the macro power of section 4 and are estimates. A first layout of
+release 1.4, with about 9,000 more cells in the same floorplan, missed the rule
+at that bump with 7.56 mW, 4.91 mW of it macros. Release 1.4's layout moves the
+North tag pair out of that bump's region (section 5.4): built from commit
+e47c4e3, it holds the rule with the worst bump at 6.00 mW, again the VDD bump
+at (75, 175), and a block total of 29.50 mW. The drop map of the same run is
+VDD 0.99% and VSS 1.34% of 0.7 V against 3% (section 6.3). Release 1.5's
+layouts, with 7,729 more synthesized cells for the head copies of every tracker
+entry in the same floorplan, miss the rule again: release 1.0's worst bump is
+the VDD bump at (25, 125), over the queue banks of the West edge, with 7.20 mW
+and a block total of 30.68 mW, while the drop map is VDD 1.20% and VSS 1.39%.
+These figures come from the own checks beside the whole sign-off run of commit
+17cad46 (run record "Release 1.5", section 4) and are estimates.
 
 7. Test
 =======

@@ -1,6 +1,7 @@
 name,figure,value
 mopti_pse,bench_bist_ns,4144.3
 mopti_pse,bench_conflict_release_cycles,6
+mopti_pse,bench_copy_stream_read_interval_cycles,5.288
 mopti_pse,bench_core_cut_assign_cuts,80
 mopti_pse,bench_core_cut_assign_life_cycles,63
 mopti_pse,bench_core_cut_reclaim_cuts,107
@@ -27,20 +28,20 @@ mopti_pse,bench_virus_to_ns,25358.7
 mopti_pse,bench_workload_core_cycles,54280
 mopti_pse,bench_workload_from_ns,698.1
 mopti_pse,bench_workload_to_ns,68548.1
-mopti_pse,cell_area_um2,12196
+mopti_pse,cell_area_um2,14747
 mopti_pse,core_area_um2,28613.1
 mopti_pse,die_area_um2,29386.6
-mopti_pse,excepted_endpoints,53312
+mopti_pse,excepted_endpoints,69938
 mopti_pse,exceptions,18
-mopti_pse,hold_slack_ns,0.010445
+mopti_pse,hold_slack_ns,0.008908
 mopti_pse,max_delays_ns,11
 mopti_pse,miss_interval_times_depth,170.064
 mopti_pse,period_ns,1.25
-mopti_pse,power_mw,58.0418
-mopti_pse,setup_slack_ns,0.054967
-mopti_pse,synth_cells,60149
-mopti_pse,timed_endpoints,114686
-mopti_pse,wire_length_um,785876
+mopti_pse,power_mw,59.5662
+mopti_pse,setup_slack_ns,0.043367
+mopti_pse,synth_cells,67868
+mopti_pse,timed_endpoints,153270
+mopti_pse,wire_length_um,822597
 mopti_pse_900,bench_bist_ns,4144.3
 mopti_pse_900,bench_conflict_release_cycles,6
 mopti_pse_900,bench_core_cut_assign_cuts,80
