@@ -103,6 +103,16 @@ expect_fail drc_windows_wire_over_cell "M1.S.1: 1 markers in 1 windows" \
 expect_fail route_overflow "FAIL 1 gcell edges over capacity" \
     scripts/route_overflow.py $cases/route_overflow/grt_stage.txt
 
+# Floorplan check logs that CI must not take as open: a failed target that
+# signoff/pending does not list, a log without its count, a row that is missing
+expect_fail listed_open_unlisted "failed targets not open in signoff/pending: keep-out" \
+    scripts/listed_open.py $cases/floorplan_unlisted.txt --pending signoff/pending --row floorplan --target utilization
+expect_fail listed_open_ended_early "has 0 lines counting failed targets" \
+    scripts/listed_open.py $cases/floorplan_ended_early.txt --pending signoff/pending --row floorplan --target utilization
+expect_fail listed_open_row "has no row floorplan_missing" \
+    scripts/listed_open.py $cases/floorplan_unlisted.txt --pending signoff/pending --row floorplan_missing \
+    --target utilization --target keep-out
+
 # Abstract view of the planned outline, one pin short, against the frozen outline
 expect_fail check_lef_outline "FAIL  size         LEF 136.000 x 204.000 um, DEF die area 139.968 x 209.952 um" \
     scripts/check_lef.py $cases/check_lef_planned.lef $cases/check_lef_block.def
