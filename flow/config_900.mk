@@ -37,3 +37,10 @@ export PLACE_DENSITY = 0.66
 # Only the root level gets the wide clock rule, since upper clock nets that
 # crossed a data bank took two of the six tracks that M6 has there.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 70 -apply_ndr root_only
+
+# The buffer that feeds the copy of a leaf buffer at an SRAM clock pin is
+# sized for the copy's load too (flow/sram_clocks.tcl). A BUFx2 above the
+# leaf that clocks the first two tag banks drove both copies at 112 ps of
+# slew at SS, and the two banks took their clock 25 ps after the latest
+# register, 89 ps of skew against the limit of 80 ps.
+export SRAM_CLOCK_PARENTS = 1

@@ -95,6 +95,11 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_clocks.tcl]
 size_sram_clock_buffers 0.0
 
+# The buffers that feed the copies, where a grade asks for it
+if {[info exists ::env(SRAM_CLOCK_PARENTS)] && $::env(SRAM_CLOCK_PARENTS)} {
+    size_sram_clock_parents
+}
+
 repair_timing_helper
 
 # Repair may place a crowded die again, which draws the held port buffers
