@@ -44,6 +44,7 @@ mopti_pse,timed_endpoints,153270
 mopti_pse,wire_length_um,822597
 mopti_pse_900,bench_bist_ns,4144.3
 mopti_pse_900,bench_conflict_release_cycles,6
+mopti_pse_900,bench_copy_stream_read_interval_cycles,5.288
 mopti_pse_900,bench_core_cut_assign_cuts,80
 mopti_pse_900,bench_core_cut_assign_life_cycles,63
 mopti_pse_900,bench_core_cut_reclaim_cuts,107
@@ -70,20 +71,20 @@ mopti_pse_900,bench_virus_to_ns,25358.7
 mopti_pse_900,bench_workload_core_cycles,54280
 mopti_pse_900,bench_workload_from_ns,698.1
 mopti_pse_900,bench_workload_to_ns,68548.1
-mopti_pse_900,cell_area_um2,12160.6
+mopti_pse_900,cell_area_um2,14746.8
 mopti_pse_900,core_area_um2,28613.1
 mopti_pse_900,die_area_um2,29386.6
-mopti_pse_900,excepted_endpoints,53312
+mopti_pse_900,excepted_endpoints,69938
 mopti_pse_900,exceptions,18
-mopti_pse_900,hold_slack_ns,0.010294
+mopti_pse_900,hold_slack_ns,0.013855
 mopti_pse_900,max_delays_ns,11
 mopti_pse_900,miss_interval_times_depth,170.064
 mopti_pse_900,period_ns,1.111
-mopti_pse_900,power_mw,64.7004
-mopti_pse_900,setup_slack_ns,0.024166
-mopti_pse_900,synth_cells,60149
-mopti_pse_900,timed_endpoints,114672
-mopti_pse_900,wire_length_um,790969
+mopti_pse_900,power_mw,66.7815
+mopti_pse_900,setup_slack_ns,0.046107
+mopti_pse_900,synth_cells,67868
+mopti_pse_900,timed_endpoints,153313
+mopti_pse_900,wire_length_um,891754
 mopti_pse_900_eco1,bench_bist_ns,4144.3
 mopti_pse_900_eco1,bench_conflict_release_cycles,6
 mopti_pse_900_eco1,bench_error_burst_counted,48
