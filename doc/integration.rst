@@ -17,16 +17,16 @@ interface specification, and the clocks, floorplan and power grid in the
 Mopti-PSE specification. These notes give what the logic around the block,
 the chip floorplan and software must do for the block to work as specified.
 
-Release 1.4 ships both speed grades laid out from RTL that holds functional
+Release 1.5 ships both speed grades laid out from RTL that holds functional
 ECO 1 (Mopti-PSE specification, section 10) and the repairs of the Mopti-PSE
 interface specification, sections 4.2, 7, 8.1 and 10.2. ECO 1 changes what
 software learns from a failed command to an immutable page (section 4), and
 after a core reset software sends again each command that had no completion.
 The ports, pins, outline, abstract, clocks, modes and port budgets are those
-of release 1.1. Release 1.4's layouts move two tag banks inside the block
-(section 9) and put a buffer at each clock pin (section 8). The figures in
-these notes were measured on the release 1.1 layouts (section 10), except
-those that name release 1.4's layouts.
+of release 1.1. Since release 1.4 two tag banks stand inside the block
+(section 9) and a buffer stands at each clock pin (section 8). The timing
+and power figures of section 10 were measured on release 1.5's layouts.
+Other figures name the layouts they were measured on.
 
 2. Scheduler and cache
 ======================
@@ -444,32 +444,28 @@ therefore what the block assumed of each memory at every corner.
 
 A real memory comes with its own slow and fast views, and the block must be
 timed again with them. The margins that it has against the views above are
-those of section 10.1. In the sign-off run of section 10, the tightest hold
-path into a memory ends at a write data input of a data bank (``u_data[3]``,
-+21.0 ps at FF in func and shift). In bist the tightest ends at an address
-input of the same bank (+23.2 ps at FF), driven by the BIST controller. A
-memory that needs more than 21 ps of hold beyond the view's 50 ps at the fast
-corner therefore breaks those paths. Its power must stay within the macro
+those of section 10.1. In the sign-off run of release 1.1's layout, the
+tightest hold path into a memory ends at a write data input of a data bank
+(``u_data[3]``, +21.0 ps at FF in func and shift). In bist the tightest ends
+at an address input of the same bank (+23.2 ps at FF), driven by the BIST
+controller. A memory that needs more than 21 ps of hold beyond the view's
+50 ps at the fast corner therefore broke those paths there. The paths into
+the memories of release 1.5's layouts were not listed. Its power must stay within the macro
 power of the Mopti-PSE specification, section 4, on which the IR analysis
 rests.
 
 10. Timing and power
 ====================
 
-The figures of this section are those of the release 1.1 layouts. The
-layouts of release 1.4 are held to the same limits, and their timing, power
-and drop figures stand in the record of release 1.4.
-Sections 10.1 and 10.2 give release 1.0, and section 10.3 the 900 MHz grade.
-The figures of sections 10.1 and 10.2 come from the whole sign-off run (``make
-signoff``) of the release 1.0 layout, which a clean checkout of commit
-c7c3244 built from an empty build folder. That run ended SIGNOFF PASS. It was
-not run with the release bars. Of the 13 own checks that ran beside it, 12
-passed. The check of global route overflow failed on one gcell edge, one
-track over capacity after the last global route at the South-West corner of
-the keep-out (x 47.9 um, y 96.9 um), an open item of the layout.
-The run of release 1.1 (commit 9692949) on the same routed layout gave the
-same figures. The setup slack at TT and FF in section 10.1 comes from it,
-since the figures first given there were those of an earlier layout.
+The figures of this section are those of release 1.5's layouts. Sections
+10.1 and 10.2 give release 1.0, and section 10.3 the 900 MHz grade. Release
+1.0's figures come from the whole sign-off run (``make signoff-grade``) of
+its layout at commit 17cad46, and the grade's from that of its layout at
+commit 0d48b03. Both runs ended SIGNOFF OPEN with the goals check open on
+the miss target alone, and neither was run with the release bars. The own
+checks beside them failed on the items that ``signoff/pending`` lists: the
+placed utilization, the global route overflow, and release 1.0's bump at
+(25, 125).
 
 10.1 Timing
 -----------
@@ -482,27 +478,24 @@ the slow corner (0.63 V, 100 C), TT the typical and FF the fast one. The
 macro arcs rest on the typical-only views of section 9, so the slow and fast
 figures of paths through the macros are estimates.
 
-.. table:: Worst slack, sign-off of the release 1.0 layout (commit c7c3244)
+.. table:: Worst slack, sign-off of the release 1.0 layout (commit 17cad46)
 
    =======  ======  ==========  =========
    Mode     Corner  Setup       Hold
    =======  ======  ==========  =========
-   func     SS      +66.5 ps    +18.1 ps
-   func     TT      +260.2 ps   +16.2 ps
-   func     FF      +353.1 ps   +10.7 ps
-   shift    SS      +515.5 ps   +18.1 ps
-   shift    TT      +678.1 ps   +16.2 ps
-   shift    FF      +766.4 ps   +10.7 ps
-   bist     SS      +69.8 ps    +18.1 ps
-   bist     TT      +261.4 ps   +17.2 ps
-   bist     FF      +353.1 ps   +13.3 ps
+   func     SS      +43.4 ps    +21.9 ps
+   func     TT      +221.1 ps   +21.0 ps
+   func     FF      +286.5 ps   +8.9 ps
+   shift    SS      +582.1 ps   +21.9 ps
+   shift    TT      +724.4 ps   +21.0 ps
+   shift    FF      +800.1 ps   +8.9 ps
+   bist     SS      +43.7 ps    +34.4 ps
+   bist     TT      +221.1 ps   +21.0 ps
+   bist     FF      +286.5 ps   +8.9 ps
    =======  ======  ==========  =========
 
-At SS the worst hold path of every mode runs from the input ``sd_ack[6]`` to
-its register in the flush sequencer, and so does that of bist at TT. In func
-and shift at TT and FF it is a scan link between two tracker registers, and
-in bist at FF the path from the input ``axi_rdata[78]`` to a fill buffer
-register of the AXI4 master. None of them ends at a memory.
+The skew at the core port registers is 32.5 ps, against 5% of the 1.25 ns
+period (62.5 ps).
 
 10.2 Power
 ----------
@@ -515,74 +508,73 @@ typical only. The own power check takes the macro power from those views
 alone. Sign-off adds to it the macro power of the Mopti-PSE specification,
 section 4 (18.4 mW for the ten macros), so its macro figure is the higher.
 
-.. table:: Power, typical corner, release 1.0 layout (commit c7c3244, estimates)
+.. table:: Power, typical corner, release 1.0 layout (commit 17cad46, estimates)
 
    ========  =========  ==============  ========  ========  ===========
    Run       Source     Standard cells  Macros    Total     Macro share
    ========  =========  ==============  ========  ========  ===========
-   workload  own check  3.85 mW         28.2 mW   32.1 mW   88.0%
-   virus     own check  8.51 mW         28.4 mW   36.9 mW   76.9%
-   virus     sign-off   8.40 mW         46.99 mW  55.39 mW  84.8%
+   workload  own check  5.48 mW         28.2 mW   33.7 mW   83.8%
+   virus     own check  12.28 mW        28.4 mW   40.6 mW   69.8%
+   virus     sign-off   12.56 mW        47.01 mW  59.57 mW  78.9%
    ========  =========  ==============  ========  ========  ===========
 
 The own check is ``scripts/activity_power.sh`` on the final netlist and
 parasitics of the same layout, and its rows come from the run of that script
-among the own checks beside the sign-off run. Its standard-cell figures give a
-virus to workload ratio of 2.21. The standard-cell figure of each source is
+among the own checks of the same commit. Its standard-cell figures give a
+virus to workload ratio of 2.24. The standard-cell figure of each source is
 the sum of its sequential, combinational and clock power. The static drop of
 sign-off at virus power, which rests on its macro power, is 1.56% on VDD and
-1.91% on VSS against 2.4%.
+2.01% on VSS against 2.4%, and the project's map at 1.25 times the virus
+power gives 1.20% and 1.39% against 3%.
 
 10.3 The 900 MHz grade
 ----------------------
 
-The grade's figures come from the sign-off run of its layout with
-``signoff/mopti_pse_900.toml`` and the release bars, in a fresh clone of
-release 1.1 (commit 9692949, ``runs/release_1_1.rst``), which ended SIGNOFF
-PASS. The table gives the worst slack of every mode and corner in the same
+The table gives the grade's worst slack of every mode and corner in the same
 form as section 10.1.
 
-.. table:: Worst slack, sign-off of the 900 MHz grade
+.. table:: Worst slack, sign-off of the 900 MHz grade (commit 0d48b03)
 
    =======  ======  ==========  =========
    Mode     Corner  Setup       Hold
    =======  ======  ==========  =========
-   func     SS      +26.9 ps    +17.3 ps
-   func     TT      +199.0 ps   +14.2 ps
-   func     FF      +280.1 ps   +12.1 ps
-   shift    SS      +580.2 ps   +17.3 ps
-   shift    TT      +718.7 ps   +14.2 ps
-   shift    FF      +795.5 ps   +12.1 ps
-   bist     SS      +26.9 ps    +17.3 ps
-   bist     TT      +197.7 ps   +14.2 ps
-   bist     FF      +279.3 ps   +12.1 ps
+   func     SS      +46.1 ps    +29.2 ps
+   func     TT      +197.9 ps   +19.6 ps
+   func     FF      +272.2 ps   +13.9 ps
+   shift    SS      +555.3 ps   +29.2 ps
+   shift    TT      +714.8 ps   +19.6 ps
+   shift    FF      +800.5 ps   +13.9 ps
+   bist     SS      +48.4 ps    +29.2 ps
+   bist     TT      +198.4 ps   +19.6 ps
+   bist     FF      +272.6 ps   +13.9 ps
    =======  ======  ==========  =========
 
-The skew at the core port registers is 40.7 ps at SS, against 5% of the
-1.111 ns period (55.6 ps). The power of the grade's virus run, at the
-grade's core clock (1.112 ns in the testbench, whose clock steps are 1 ps),
-is given below in the form of section 10.2.
+The skew at the core port registers is 27.1 ps, against 5% of the 1.111 ns
+period (55.6 ps). The power of the grade's virus run, at the grade's core
+clock (1.112 ns in the testbench, whose clock steps are 1 ps), is given below
+in the form of section 10.2.
 
-.. table:: Power, typical corner, 900 MHz grade (estimates)
+.. table:: Power, typical corner, 900 MHz grade (commit 0d48b03, estimates)
 
    ========  =========  ==============  ========  ========  ===========
    Run       Source     Standard cells  Macros    Total     Macro share
    ========  =========  ==============  ========  ========  ===========
-   workload  own check  4.14 mW         30.9 mW   35.1 mW   88.2%
-   virus     own check  9.50 mW         31.1 mW   40.6 mW   76.6%
-   virus     sign-off   9.36 mW         52.01 mW  61.37 mW  84.7%
+   workload  own check  6.45 mW         30.9 mW   37.4 mW   82.7%
+   virus     own check  14.48 mW        31.1 mW   45.5 mW   68.2%
+   virus     sign-off   14.74 mW        52.05 mW  66.78 mW  77.9%
    ========  =========  ==============  ========  ========  ===========
 
-The virus to workload ratio of the standard cells is 2.30. The static drop
-of sign-off at virus power is 1.66% on VDD and 2.03% on VSS against 2.4%,
-and the project's map at 1.25 times the virus power gives 1.13% and 1.17%
+The virus to workload ratio of the standard cells is 2.25. The static drop
+of sign-off at virus power is 1.70% on VDD and 2.17% on VSS against 2.4%,
+and the project's map at 1.25 times the virus power gives 1.16% and 1.53%
 against 3%.
 
 The two grades differ as follows. The grade's outputs each have a held port
 buffer at the pin, where release 1.0 leaves five outputs driven by cells deep
-in the block, and its clock tree gives the wide clock rule to the root level
-only. The grade has more LVT and SLVT cells (5.5% SLVT against 2.3%), so its
-leakage is higher, and its skew within the core domain is 78.3 ps against
-53.5 ps, close to the 80 ps limit. The grade's views read back within 2.2 ps
-of flat timing at every port, and release 1.0's within 4.8 ps.
+in the block. Its clock tree gives the wide clock rule to the root level
+only, and sizes the buffer above each SRAM clock copy for the copy's load.
+The grade has more LVT and SLVT cells (6.5% SLVT against 2.2%), so its
+leakage is higher, and its skew within the core domain is 57.9 ps against
+69.4 ps. The grade's views read back within 1.2 ps of flat timing at every
+port, and release 1.0's within 1.0 ps.
 

@@ -766,6 +766,8 @@ obstructions.
    Placement density               0.66             the fewest bank crossings over capacity at global route
    Wide clock rule                 root level only  upper clock nets that crossed a data bank took two of
                                                     the six M6 tracks there
+   SRAM clock copy drivers         sized for them   a BUFx2 above one leaf drove the clock copies of two tag
+                                                    banks at 112 ps of slew, 89 ps of core skew at SS
    ==============================  ===============  =======================================================
 
 9.4 Power and IR drop

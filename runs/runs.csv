@@ -54,5 +54,6 @@ run,record,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,a
 38,release_1_4.rst,85d4135,sign-off (release 1.0's second layout of release 1.4 at e47c4e3 (trial 3); whole run at 5259c71; goals open on the miss target),55.0,0,10.4 (FF),87 on 82 edges,0,19918,74710
 39,release_1_4.rst,85d4135,sign-off (900 MHz grade's second layout of release 1.4 at e47c4e3 (trial 3); whole run at 0890837; goals open on the miss target),24.2,0,10.3 (FF),33 on 30 edges,0,19882,74947
 40,release_1_5.rst,f66873f,sign-off (release 1.0's layout of release 1.5; whole run at 17cad46; goals open on the miss target),43.4,0,8.9 (FF),16 on 16 edges,0,not recorded,85163
-41,release_1_5.rst,f66873f,slack and electrical (900 MHz grade's layout of release 1.5; whole run not ended at this record),28.9,0,9.4 (FF),304 on 301 edges,not judged,not recorded,not counted
+41,release_1_5.rst,f66873f,sign-off (900 MHz grade's first layout of release 1.5; whole run at 17cad46; goals open on the miss target; own check clock_skew failed at 89.3 ps; replaced by run 43),28.9,0,9.4 (FF),304 on 301 edges,0,not recorded,85285
 42,release_1_5.rst,f66873f,detailed route (900 MHz grade trial at release 1.0's density setting; same layout as run 41; not taken),not timed,not timed,not timed,304 on 301 edges,0,not recorded,not counted
+43,release_1_5.rst,f66873f,sign-off (900 MHz grade's second layout of release 1.5 at 0d48b03 with the SRAM clock copies' drivers sized; whole run at 0d48b03; goals open on the miss target),46.1,0,13.9 (FF),216 on 209 edges,0,not recorded,84927
