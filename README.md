@@ -65,6 +65,7 @@ models and are estimates.
 | Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20; 8 of 8 faults caught | the same | sign-off |
 | DRC and LVS | clean | clean (stock markers aside) | clean (stock markers aside) | sign-off |
 | DRC on every 10 um window | clean | clean (stock markers aside) | clean (stock markers aside) | own check |
+| Starting utilization, synthesized cells and macros over the core | 53% | 66.5%: not met (53% at RTL freeze) | 66.5%: not met | synthesis, floorplan |
 | Placed utilization | 70% (own check's ceiling) | 74.7%: not met | 75.0%: not met | own checks, CI |
 | Global route overflow | none | 16 edges of one track | 209 edges, 216 tracks | own checks |
 
