@@ -40,7 +40,8 @@ workload = "test=virus"
 
 # Each patch undoes one rule of the RTL, which the bench must catch: the two
 # halves of the check order and payload on immutable pages, then the
-# committed transitions, the two arbiters and the held shootdown result.
+# committed transitions, the two arbiters, the second of two reclaims ready
+# for the shootdown port in one cycle, and the held shootdown result.
 [[fault]]
 patch = "tests/faults/immutable_release_order.patch"
 fails = "bench"
@@ -63,6 +64,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/shootdown_lowest_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shootdown_second_lost.patch"
 fails = "bench"
 
 [[fault]]

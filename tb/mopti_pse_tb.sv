@@ -2818,7 +2818,7 @@ module mopti_pse_tb;
       "copy_slots":   fork test_copy_slots(); join
       "rules":     fork begin test_rules(); test_count_errors(); test_head_fault(30000, 1'b1); end join
       "immutable": fork test_immutable(); join
-      "shootdown": fork begin test_shootdown(); test_sd_order(); end join
+      "shootdown": fork begin test_shootdown(); test_sd_order(); test_sd_pair(); end join
       "ordering":  fork begin test_ordering(); test_cpl_order(); end join
       "pressure":  fork test_pressure(); join
       "resets":    fork begin test_resets(); test_core_cut(); test_fabric_cut(); end join
@@ -2828,6 +2828,7 @@ module mopti_pse_tb;
       "count_errors": fork test_count_errors(); join
       "head_fault":   fork test_head_fault(30000, 1'b0); join
       "sd_order":     fork test_sd_order(); join
+      "sd_pair":      fork test_sd_pair(); join
       "cpl_order":    fork test_cpl_order(); join
       "fabric_cut":   fork test_fabric_cut(); join
       default:     fail($sformatf("no test named %s", test_name));

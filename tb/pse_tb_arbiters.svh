@@ -376,6 +376,149 @@
   endtask
 
   // =========================================================================
+  // sd_pair: two reclaims ready for the shootdown port in one cycle
+  // =========================================================================
+  // A reclaim becomes ready for the port in one of two ways: once its busy
+  // write is accepted, or, on a page already busy and not validated, at the
+  // result of its page step, which writes nothing (interface, Reclaim
+  // order, step 1). Each round sends a reclaim F of an owned page and then,
+  // after a gap, a reclaim B of a busy page, and waits until both have been
+  // shot down. The gap sweeps past the point where B's result falls in the
+  // cycle in which F's busy write is accepted, at five settings of the
+  // write channel's ready, so that in some rounds both become ready at once.
+  // Each must still get its own shootdown.
+  //
+  // The completions wait behind a full completion queue during a batch of
+  // rounds, so each round takes two tracker entries above the last round's
+  // and the order that the port keeps holds other entries than this round's
+  // where the second of them enters it.
+  localparam int SD_PAIR_FIRST  = 4;
+  localparam int SD_PAIR_GAPS   = 24;
+  localparam int SD_PAIR_PASSES = 5;
+  localparam int SD_PAIR_ROUNDS = SD_PAIR_PASSES * SD_PAIR_GAPS;
+  localparam int SD_PAIR_BATCH  = 20;
+  localparam int SD_PAIR_FILL   = CPL_HELD + 2;
+
+  function automatic bit [39:0] sd_pair_busy_page(int index);
+    return (40'(16'h500 + index) << 18) + 40'h0A5;
+  endfunction
+
+  function automatic bit [39:0] sd_pair_owned_page(int index);
+    return (40'(16'h600 + index) << 18) + 40'h05A;
+  endfunction
+
+  function automatic int sd_pair_gap(int round);
+    return SD_PAIR_FIRST + round % SD_PAIR_GAPS;
+  endfunction
+
+  function automatic int sd_pair_ready(int round);
+    case (round / SD_PAIR_GAPS)
+      0:       return 100;
+      1:       return 70;
+      2:       return 50;
+      3:       return 35;
+      default: return 25;
+    endcase
+  endfunction
+
+  function automatic bit sd_pair_shot(bit [39:0] page);
+    foreach (port_shootdowns[i]) begin
+      if (port_shootdowns[i].page == page) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_sd_pair();
+    bit [39:0] base;
+    bit [39:0] page;
+    int        shot [bit [39:0]];
+    int        fill;
+    longint    start;
+
+    base = 40'h84_0000_0000;
+    arbiter_set_up("sd_pair", base, 300);
+    for (int r = 0; r < SD_PAIR_ROUNDS; r++) begin
+      preload_page(base, sd_pair_busy_page(r), 16'h6100 + 16'(r % 7), SIZE_4K, 40'h6_1000 + 40'(r));
+      preload_page(base, sd_pair_owned_page(r), 16'h6200 + 16'(r % 5), SIZE_4K, 40'h6_2000 + 40'(r));
+    end
+
+    // Busy pages: agent 6 stays silent, so the first reclaim times out and
+    // the others find it owing. Each writes its page busy and leaves it so.
+    agent_mode[6] = AGENT_SILENT;
+    void'(send(reclaim_word(16'h0, SIZE_4K, sd_pair_busy_page(0)), ST_SD_TIMEOUT, 40'h0040));
+    drain("sd_pair time-out");
+    for (int r = 1; r < SD_PAIR_ROUNDS; r++) begin
+      void'(send(reclaim_word(16'h0, SIZE_4K, sd_pair_busy_page(r)), ST_AGENT_OWED, 40'h0040));
+    end
+    drain("sd_pair busy pages");
+    void'(config_write(REG_AGENT_RELEASE, 40'h0040, ST_OK));
+    drain("sd_pair release");
+    agent_mode[6]    = AGENT_NORMAL;
+    agent_restart[6] = 1'b1;
+
+    clear_port_records();
+    watch_ports = 1'b1;
+    fill        = 0;
+    for (int r = 0; r < SD_PAIR_ROUNDS; r++) begin /*verilator unroll_disable*/
+      // A batch starts with the completion queue filled by validates of
+      // unassigned pages
+      if (r % SD_PAIR_BATCH == 0) begin
+        cpl_ready_percent = 0;
+        for (int i = 0; i < SD_PAIR_FILL; i++) begin
+          void'(send(validate_word(16'h6300, SIZE_4K, 1'b1, (40'h7F0 << 18) + 40'(fill), 40'h0), ST_NOT_ASSIGNED, 0));
+          fill++;
+        end
+        wait_core(400);
+      end
+
+      awready_percent = sd_pair_ready(r);
+      wready_percent  = sd_pair_ready(r);
+      void'(send(reclaim_word(16'h0, SIZE_4K, sd_pair_owned_page(r)), ST_OK));
+      wait_fabric(sd_pair_gap(r));
+      void'(send(reclaim_word(16'h0, SIZE_4K, sd_pair_busy_page(r)), ST_OK));
+      start = core_cycle;
+      while (!(sd_pair_shot(sd_pair_owned_page(r)) && sd_pair_shot(sd_pair_busy_page(r)) && sd_valid !== 1'b1 &&
+               fk_valid !== 1'b1) && core_cycle - start < 4000) begin
+        @(posedge core_clk);
+      end
+      if (core_cycle - start >= 4000) begin
+        fail($sformatf("sd_pair: round %0d (gap %0d, ready %0d%%) did not shoot down both pages within 4000 core cycles",
+                       r, sd_pair_gap(r), sd_pair_ready(r)));
+      end
+      wait_core(20);
+
+      if (r % SD_PAIR_BATCH == SD_PAIR_BATCH - 1 || r == SD_PAIR_ROUNDS - 1) begin
+        cpl_ready_percent = 100;
+        drain($sformatf("sd_pair rounds to %0d", r));
+      end
+    end
+    watch_ports = 1'b0;
+    wait_fabric(2);
+
+    // One shootdown for each reclaim, and none for any other page
+    foreach (port_shootdowns[i]) begin
+      page = port_shootdowns[i].page;
+      shot[page] = shot.exists(page) ? shot[page] + 1 : 1;
+    end
+    for (int r = 0; r < SD_PAIR_ROUNDS; r++) begin
+      for (int k = 0; k < 2; k++) begin
+        page = (k == 0) ? sd_pair_owned_page(r) : sd_pair_busy_page(r);
+        if (!shot.exists(page) || shot[page] != 1) begin
+          fail($sformatf("sd_pair: %0d shootdowns of page %h, reclaimed in round %0d with gap %0d (each reclaim that passes its checks has one)",
+                         shot.exists(page) ? shot[page] : 0, page, r, sd_pair_gap(r)));
+        end
+        shot.delete(page);
+      end
+    end
+    foreach (shot[p]) begin
+      fail($sformatf("sd_pair: %0d shootdowns of page %h, which no reclaim of the rounds named", shot[p], p));
+    end
+    normal_agents(5, 30);
+  endtask
+
+  // =========================================================================
   // cpl_order: ready completions leave in turn by tracker index
   // =========================================================================
   bit cpl_order_value [int];
