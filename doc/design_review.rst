@@ -14,8 +14,10 @@ design and the mutant check D3 in the specification during the first full pass.
 The latency check of the queues found D4 in the specification. The review of
 the 900 MHz speed grade added R12 to R16, and that of functional ECO 1 added
 R17 to R20. Probes of release 1.2's RTL found R21 to R25, one of release 1.3's
-R26, and one of release 1.4's R27. Every finding was fixed in the plan and the
-specifications, or kept with its reason, but for R9, whose target is not met.
+R26, and one of release 1.4's R27. A fault planted in release 1.5's RTL
+showed the testbench gap R28. Every finding was fixed in the plan, the
+specifications or the testbench, or kept with its reason, but for R9, whose
+target is not met.
 Later changes to the architecture are reviewed the same way.
 
 The recomputed figures of the plan held: macro area 7,586 um2, a core of about
@@ -323,6 +325,18 @@ run records in ``runs/``.
      - ``misses`` (``copy_deadlock``, ``copy_wait_bound``,
        ``copy_miss_rate``)
      - none
+   * - R28
+     - A fault that drops the second of two reclaims that become ready for
+       the shootdown port in one core cycle passed every testbench run: that
+       reclaim never shoots down, and the port's order sends an old entry
+       instead. No run made a reclaim of a busy page reach its page result in
+       the cycle in which another reclaim's busy write was accepted.
+     - medium
+     - None in the design. The test ``sd_pair`` sends 120 such pairs over a
+       sweep of gaps and write channel settings and needs one shootdown of
+       each page (interface 7.2 and 8.2).
+     - ``shootdown`` (``sd_pair``)
+     - fault ``shootdown_second_lost``
    * - S1
      - After the 2 MiB page at frame 0x200 is assigned to guest A, an assign
        of the 4 KiB frame 0x205 to guest B reads only its own unowned entry

@@ -62,7 +62,7 @@ models and are estimates.
 | Validate hit latency | 8 core cycles | 8 | 8 | own checks |
 | Miss interval times depth, memory at 160 cycles after AR | 160 core cycles | 170.06 (3.543 cycles at N = 48): not met | the same bench | bench |
 | Equivalence of the layout with the RTL | proved | 6 of 6 | 6 of 6 | sign-off |
-| Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20; 8 of 8 faults caught | the same | sign-off |
+| Function, coverage, mutants, faults | pass | lines 99.8%, branches 99.8% (release 1.5; at b59ba25 only the excluded points are left out); mutants 27 of 30 and 19 of 20; 9 of 9 faults caught (release 1.0 at b59ba25, `runs/shootdown_pair.rst`) | 9 of 9 (bench and faults only at b59ba25) | sign-off |
 | DRC and LVS | clean | clean (stock markers aside) | clean (stock markers aside) | sign-off |
 | DRC on every 10 um window | clean | clean (stock markers aside) | clean (stock markers aside) | own check |
 | Starting utilization, synthesized cells and macros over the core | 53% | 66.5%: not met (53% at RTL freeze) | 66.5%: not met | synthesis, floorplan |
@@ -114,9 +114,7 @@ Still open:
   copy that no longer exists and print that they did not run; nothing fills
   the tracker at that case's core reset any more. The workload and the
   head-of-line wait are those of release 1.4 (54,280 cycles and 607.2 cycles
-  on seed 1). Two reclaims that become ready in one core cycle are never
-  seen at the ports, and the two tracker lines that take the second of them
-  are the only RTL lines left uncovered. At tracker depth 16 the `ordering`
+  on seed 1). At tracker depth 16 the `ordering`
   run ends on its watchdog, on release 1.3's RTL too.
 - Mutants: sign-off's draw leaves survivors in the shootdown request's
   ready during a core reset, the BIST march state, the clock of one head
@@ -128,7 +126,9 @@ Still open:
 - The sign-off power check charges the macros the fakeram Liberty power plus
   the configured macro powers, so its macro figure is the higher.
 
-Closed: the three defects of the head copies with their tests, both layouts
+Closed: the test `sd_pair` of two reclaims ready for the shootdown port
+in one cycle, with the fault that it catches (`runs/shootdown_pair.rst`);
+the three defects of the head copies with their tests, both layouts
 with equivalence, the RTL match, gate-level simulation, coverage, mutants,
 faults, crossings, placement, grid, routing, static drop, DRC and LVS of
 sign-off, timing in every mode and corner, the clock skew of both grades,
